@@ -105,7 +105,9 @@ def h4_byte(multiframe, frame, sq):
 # Each slot streams its VC-3 bytes through the slot's SPE opportunities. A negative
 # justification adds the H3 byte of row 3, a positive one removes the first SPE byte
 # after H3, and a pointer move cuts the VC-3 of one label short, so that the next J1
-# comes early.
+# comes early. A silence holds the VC-3 of one label back for whole frames of SPE
+# opportunities that are not flagged, so that the slot has no J1 in those frames and its
+# stream then goes on where it stopped.
 
 
 class SlotSource:
@@ -121,11 +123,14 @@ class SlotSource:
         self.bip_previous = 0
         self.position = self.multiframe * PAYLOAD_PER_MULTIFRAME + self.frame * PAYLOAD_PER_FRAME
         self.cut = scenario.moves.get((slot, self.multiframe, self.frame), VC3_BYTES)
+        self.silent = scenario.silences.get((slot, self.multiframe, self.frame), 0) * VC3_BYTES
         self.h1 = 0
         self.h2 = 0
 
     def pointer_bytes(self, justification):
-        remaining = self.cut - self.index
+        remaining = self.silent + self.cut - self.index
+        if justification and self.silent:
+            raise ValueError("slot %d: justification while the slot is silent" % self.slot)
         if justification < 0 and remaining % VC3_BYTES == 0:
             raise ValueError("slot %d: negative justification would put J1 in H3" % self.slot)
         if justification < 0:
@@ -184,6 +189,15 @@ class SlotSource:
         if (self.slot, self.multiframe) in self.scenario.sq_changes:
             self.sq = self.scenario.sq_changes[(self.slot, self.multiframe)]
         self.cut = self.scenario.moves.get((self.slot, self.multiframe, self.frame), VC3_BYTES)
+        self.silent = self.scenario.silences.get((self.slot, self.multiframe, self.frame), 0) * VC3_BYTES
+
+    def opportunity(self):
+        """One SPE opportunity of the slot: (spe, c1j1, data, slot or -1, first byte of a VC-3)."""
+        if self.silent:
+            self.silent -= 1
+            return 0, 0, 0x00, -1, False
+        value, first = self.emit()
+        return 1, int(first), value, self.slot, first
 
 
 class LineSource:
@@ -210,24 +224,23 @@ class LineSource:
             if row == 3 and overhead == 1:
                 return 0, 0, source.h2, -1, False
             if row == 3 and overhead == 2 and justification < 0:
-                value, first = source.emit()
-                return 1, int(first), value, slot, first
+                return source.opportunity()
             return 0, 0, 0x00, -1, False
         slot = (column - 36) % 12
         spe_column = (column - 36) // 12
         justification = self.scenario.justifications.get((frame_number, slot), 0)
         if row == 3 and spe_column == 0 and justification > 0:
             return 0, 0, 0x00, -1, False
-        value, first = self.slots[slot].emit()
-        return 1, int(first), value, slot, first
+        return self.slots[slot].opportunity()
 
 
 # RECEIVE RULES
 # Lock after frames 0 and 1 in sequence (MFI2 then known), loss after three frames in a
-# row with an unexpected MFI1 or at once on an unexpected MFI2 nibble. A mark at the J1 of
-# every frame whose expected MFI1 is 0 starts a multiframe record; the record holds the
-# payload bytes that follow it. A record ends at the next mark, at a loss, or where a
-# reset or a disable cuts it.
+# row with an unexpected MFI1, at once on an unexpected MFI2 nibble in a frame with the
+# expected MFI1, and at the C1 that ends the third whole bus frame without a J1 of the
+# member. A mark at the J1 of every frame whose expected MFI1 is 0 starts a multiframe
+# record; the record holds the payload bytes that follow it. A record ends at the next
+# mark, at a loss, or where a reset or a disable cuts it.
 
 
 class Record:
@@ -281,6 +294,7 @@ class SlotReceiver:
         self.expected_mfi1 = 0
         self.expected_mfi2 = 0
         self.bad = 0
+        self.frames_without_j1 = 0
         self.previous = None
         self.sq_high = 0
         self.sq_received = None
@@ -352,6 +366,17 @@ class Receiver:
                 slot.reset(time)
                 self.cut(member, time)
 
+    def frame_start(self, time):
+        """C1: one more bus frame since each member's last J1."""
+        if self.line_reset:
+            return
+        for slot in self.slots:
+            if not slot.enabled or not slot.locked:
+                continue
+            slot.frames_without_j1 += 1
+            if slot.frames_without_j1 > 3:
+                self.loss(slot, time)
+
     def loss(self, slot, time):
         slot.set_lock(time, False)
         slot.bad = 0
@@ -365,6 +390,7 @@ class Receiver:
         if first:
             slot.tracking = True
             slot.index = 0
+            slot.frames_without_j1 = 0
             if slot.locked:
                 slot.expected_mfi1 = (slot.expected_mfi1 + 1) & 0xF
                 if slot.expected_mfi1 == 0:
@@ -442,6 +468,7 @@ OP_CHECKED = 14
 OP_END = 15
 OP_WRITE_CHECK = 16
 OP_FILLER_SEEN = 17
+OP_NO_WRITES = 18
 
 FIGURES = {"workload_start_ns": 1, "workload_end_ns": 2, "idle_start_ns": 3, "idle_end_ns": 4}
 
@@ -482,6 +509,7 @@ class Scenario:
         self.h4_errors = {}
         self.jumps = {}
         self.sq_changes = {}
+        self.silences = {}
         self.actions = []
         self.end = end
         self.lock_checks = []
@@ -490,6 +518,7 @@ class Scenario:
         self.golden = None
         self.output_check = False
         self.output_minimums = []
+        self.write_windows = []
         self.idle_bus = False
 
     # line set-up
@@ -577,6 +606,20 @@ class Scenario:
         self.output_minimums.append((len(self.actions), member, members, after, floor, False))
         self.act(time, OP_CHECKED, slot, 0)
 
+    def checked_until(self, time, slot, member, members, until, floor=500):
+        """The slot must by then carry the member's exactly predicted bytes that the latest
+        group start allows up to until, counting the exact part of a multiframe that a loss
+        cuts (the member is in lock up to until)."""
+        self.output_minimums.append((len(self.actions), member, members, 0, floor, False, until))
+        self.act(time, OP_CHECKED, slot, 0)
+
+    def no_writes(self, start, end, member):
+        """No SDRAM write of the member from start to end: it lost lock before start and has
+        no mark before end (the model refuses the window otherwise)."""
+        self.write_windows.append((start, end, member))
+        self.act(start, OP_NO_WRITES, member, 1)
+        self.act(end, OP_NO_WRITES, member, 0)
+
     def filler_seen(self, time, slot, member, members, after=0, floor=300):
         """The slot must by then carry the filler bytes that the latest group start allows
         where its member has no multiframe (at least floor)."""
@@ -639,6 +682,8 @@ class ModelRun:
             spe, c1j1, value, slot, first = source.step()
             if window and window[0] <= time < window[1]:
                 self.golden_bytes.append((spe << 9) | (c1j1 << 8) | value)
+            if c1j1 and not spe:
+                receiver.frame_start(time)
             if slot >= 0:
                 slot_source = source.slots[slot]
                 if first and slot_source.frame == 0:
@@ -742,10 +787,11 @@ class ModelRun:
             ready = max(ready, record.ready)
         return ready + START_MARGIN + FRAME_BYTES, label
 
-    def output_minimum(self, time, member, members, after, filler=False):
+    def output_minimum(self, time, member, members, after, filler=False, cut=False):
         """Exact bytes of the member that the output carries by time at the latest start:
         the group leaves one multiframe every 16 frames from its start, and a multiframe
-        that may read as filler or has no record counts nothing."""
+        that may read as filler or has no record counts nothing (with cut, the exact part
+        of a multiframe that a loss cuts counts too)."""
         start, label = self.output_start(members, after)
         record = self.stored(member, after, label)
         multiframe = record.multiframe if record is not None else self.first_record(member, after).multiframe
@@ -758,16 +804,31 @@ class ModelRun:
             if filler:
                 if (member, multiframe) not in expected:
                     count += available
-            elif not limit & FILLER_ACCEPTED:
+            elif not limit & FILLER_ACCEPTED or (cut and (member, multiframe) in expected):
                 count += min(available, limit & LIMIT_MASK)
             window += 16 * FRAME_BYTES
             multiframe += 1
         return count - BURST_BYTES, start
 
+    def loss_before(self, member, time):
+        """Time of the member's last loss of lock before time, or None."""
+        loss = None
+        for change, state in self.receiver.slots[member].lock_history[1:]:
+            if change <= time and not state:
+                loss = change
+        return loss
+
     def resolve(self):
-        for index, member, members, after, floor, filler in self.scenario.output_minimums:
+        for entry in self.scenario.output_minimums:
+            index, member, members, after, floor, filler = entry[:6]
+            until = entry[6] if len(entry) > 6 else None
             action = self.scenario.actions[index]
-            count, start = self.output_minimum(action[1], member, members, after, filler)
+            if until is not None:
+                if until > action[1] or not self.lock_at(member, until):
+                    raise ValueError("%s: member %d is not in lock up to %d" % (self.scenario.name, member, until))
+                count, start = self.output_minimum(until, member, members, after, filler, cut=True)
+            else:
+                count, start = self.output_minimum(action[1], member, members, after, filler)
             if count < floor:
                 raise ValueError("%s: slot %d can carry only %d checked or filler bytes by %.2f frames (latest start %.2f)"
                                  % (self.scenario.name, action[2], count, action[1] / FRAME_BYTES, start / FRAME_BYTES))
@@ -781,6 +842,14 @@ class ModelRun:
                 if self.lock_at(member, time + 400):
                     value |= 1 << member
             self.scenario.actions[index][4] = value
+        for start, end, member in self.scenario.write_windows:
+            # the packer closes the open burst at the loss, so the window opens a while later
+            loss = self.loss_before(member, start)
+            if loss is None or start - loss < FRAME_BYTES // 4:
+                raise ValueError("%s: member %d has no loss of lock well before %d" % (self.scenario.name, member, start))
+            for mark_time, _, _ in self.receiver.slots[member].marks:
+                if loss < mark_time < end + 400:
+                    raise ValueError("%s: member %d marks at %d, inside its write window" % (self.scenario.name, member, mark_time))
         for index in self.scenario.sq_checks:
             action = self.scenario.actions[index]
             member = action[2] - REG_MEMBER_SQ
@@ -1203,10 +1272,51 @@ def scenario_stale():
     return scenario
 
 
+def scenario_j1loss():
+    scenario = Scenario("j1loss")
+    groups = {0: [0, 1, 2, 3], 1: [4, 5, 6]}
+    bases = {0: 0, 1: 4}
+    # Members 2, 3 and 4 lead the slowest member of their group by five frames, so that
+    # their groups never wait for them while their J1 is away or after their loss.
+    plan = [(5, 10, 0), (5, 40, 1), (0, 60, 2), (0, 480, 3), (0, 20, 0), (5, 90, 1), (3, 330, 2)]
+    for slot, (delay, pointer, sq) in enumerate(plan):
+        scenario.delayed(slot, delay, pointer, sq)
+    idle_slots(scenario, 7)
+    # member 2: no J1 in bus frames 25 to 27, loss at the C1 of frame 28, relock in 203,
+    # next mark 204; member 3: no J1 in bus frames 25 and 26, lock kept
+    scenario.silences[(2, 202, 7)] = 3
+    scenario.silences[(3, 202, 7)] = 2
+    # member 4: MFI2 high nibble 3 instead of 0xC with the expected MFI1 0, loss at once
+    # (bus frame 18, row 8); member 6: a wrong nibble with an unexpected MFI1, lock kept
+    scenario.h4_errors[(4, 202, 0)] = 0x30
+    scenario.h4_errors[(6, 202, 5)] = 0x70
+    scenario.h4_errors[(6, 202, 9)] = 0x51
+    scenario.start()
+    scenario.provision(PROVISION_TIME, groups, bases)
+    scenario.expect_lock(frames(10.5))
+    scenario.expect_lock(frames(19.3))
+    scenario.no_writes(frames(19.5), frames(49.8), 4)
+    scenario.poll(frames(24.3), REG_RUNNING, 0x3, 0x3, frames(1.5))
+    # member 2 keeps lock through two whole frames and part of a third without J1
+    scenario.expect_lock(frames(27.6))
+    scenario.checked_until(frames(28.0), 2, 2, groups[0], until=frames(27.95))
+    scenario.expect_lock(frames(28.3))
+    scenario.no_writes(frames(28.5), frames(53.0), 2)
+    scenario.expect_lock(frames(40.5))
+    scenario.expect_sq(frames(54.0), 2)
+    scenario.expect(frames(54.2), REG_RUNNING, 0x3, 0x3)
+    scenario.filler_seen(frames(56.5), 2, 2, groups[0])
+    scenario.filler_seen(frames(56.5), 4, 4, groups[1])
+    scenario.finish(frames(57.5), slot_checks(scenario, groups, bases), 0x7F, 0x00)
+    # line source compared with the model from before the silences to member 2's next J1
+    scenario.golden = (frames(25.2), frames(3.35))
+    return scenario
+
+
 SCENARIOS = [
     scenario_workload, scenario_capacity, scenario_delay, scenario_pointer, scenario_h4,
     scenario_groups, scenario_line_reset, scenario_core_reset, scenario_chip_reset,
-    scenario_idle, scenario_mbist, scenario_stale, scenario_delay64,
+    scenario_idle, scenario_mbist, scenario_stale, scenario_j1loss, scenario_delay64,
 ]
 
 
@@ -1325,6 +1435,8 @@ def scenario_words(scenario, run):
         events.append([4, slot, multiframe, frame, new_multiframe, new_frame])
     for (slot, multiframe), sq in sorted(scenario.sq_changes.items()):
         events.append([5, slot, multiframe, sq, 0, 0])
+    for (slot, multiframe, frame), count in sorted(scenario.silences.items()):
+        events.append([6, slot, multiframe, frame, count, 0])
     expectations = sorted(run.expectations().items())
     words += [len(events), len(scenario.actions), len(expectations)]
     for member in members:
@@ -1389,7 +1501,8 @@ def selftest(corrupt):
 
     # twelve members enabled in bus frame 1, first marks for multiframe 202; member 4 with
     # justifications, member 6 with a new pointer two rows early in frame 9 of 202, member 8
-    # with three wrong MFI1 values (loss, relock in 203), member 9 with one (no loss)
+    # with three wrong MFI1 values (loss, relock in 203), member 9 with one (no loss),
+    # member 10 with no J1 in three whole frames (loss, relock in 203), member 11 in two
     scenario = Scenario("selftest")
     for slot in range(MEMBERS):
         scenario.delayed(slot, slot % 4, 37 * slot + 5, slot)
@@ -1399,6 +1512,8 @@ def selftest(corrupt):
     for frame in (5, 6, 7):
         scenario.h4_errors[(8, 202, frame)] = 0x0C
     scenario.h4_errors[(9, 202, 6)] = 0x0C
+    scenario.silences[(10, 202, 4)] = 3
+    scenario.silences[(11, 202, 4)] = 2
     for member in range(MEMBERS):
         scenario.write(frames(1.2) + ACTION_SPACING * member, REG_MEMBER_CFG + member, 1)
     scenario.end = frames(56)
@@ -1410,11 +1525,11 @@ def selftest(corrupt):
     for member in range(MEMBERS):
         for multiframe in (202, 203):
             limit = expected.get((member, multiframe))
-            if member == 8 and multiframe == 202:
+            if member in (8, 10) and multiframe == 202:
                 check(limit & LIMIT_MASK < PAYLOAD_PER_MULTIFRAME and limit & FILLER_ACCEPTED,
-                      "member 8 multiframe 202 cut by the loss (got %s)" % limit)
-            elif member == 8 and multiframe == 203:
-                check(limit is None, "member 8 relocked too early")
+                      "member %d multiframe 202 cut by the loss (got %s)" % (member, limit))
+            elif member in (8, 10) and multiframe == 203:
+                check(limit is None, "member %d relocked too early" % member)
             elif member == 6 and multiframe == 202:
                 check(limit == SHORT | (9 * PAYLOAD_PER_FRAME + 7 * 84), "pointer move: member 6 exact up to %s" % limit)
                 check(run.tails().get((6, 202)) == (PAYLOAD_PER_MULTIFRAME - 2 * 84, 2 * 84),
@@ -1425,6 +1540,10 @@ def selftest(corrupt):
     check(run.lock_at(9, frames(30)), "one wrong MFI1 lost lock")
     check(not run.lock_at(8, frames(30)), "three wrong MFI1 kept lock")
     check(run.lock_at(8, frames(40)), "member 8 did not relock")
+    # member 10's last J1 in bus frame 23, loss at the C1 that ends frame 26
+    check(run.lock_at(10, frames(26.9)) and not run.lock_at(10, frames(27.1)), "member 10 lost lock away from bus frame 27")
+    check(run.lock_at(10, frames(42)), "member 10 did not relock")
+    check(run.lock_at(11, frames(30)), "two frames without J1 lost lock")
     check(not run.check_guards(), "enables meet a frame 0: %s" % run.check_guards()[:1])
     slot_members = {0: (0, 0), 1: (1, 1), 4: (3, 0)}
     out = build_output(None, slot_members, 7, 14, 3, 100, 9)
