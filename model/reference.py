@@ -1036,30 +1036,66 @@ def scenario_pointer():
 
 def scenario_h4():
     scenario = Scenario("h4")
-    groups = {0: [0, 1, 2], 1: [3, 4]}
-    bases = {0: 0, 1: 4}
-    for slot, (delay, pointer, sq) in enumerate([(0, 100, 0), (0, 80, 1), (0, 20, 2), (0, 260, 0), (0, 180, 1)]):
+    groups = {0: [0, 1, 2], 1: [3, 4], 2: [5, 6, 7, 8], 3: [9, 10, 11]}
+    bases = {0: 0, 1: 3, 2: 5, 3: 9}
+    # Groups 0 and 1 start together. In groups 2 and 3, members 7, 8 and 9 lead the slowest
+    # member of their group by five frames, so that their groups never wait for them while
+    # their J1 is away or after their loss.
+    plan = [(0, 100, 0), (0, 80, 1), (0, 20, 2), (0, 260, 0), (0, 180, 1),
+            (5, 10, 0), (5, 40, 1), (0, 60, 2), (0, 480, 3), (0, 20, 0), (5, 90, 1), (3, 330, 2)]
+    for slot, (delay, pointer, sq) in enumerate(plan):
         scenario.delayed(slot, delay, pointer, sq)
-    idle_slots(scenario, 5)
     # member 0: two single wrong MFI1 values, lock kept
     scenario.h4_errors[(0, 202, 3)] = 0x09
     scenario.h4_errors[(0, 202, 7)] = 0x02
     # member 2: three wrong frames in a row, loss, relock in 203, filler for 203
     for frame in (2, 3, 4):
         scenario.h4_errors[(2, 202, frame)] = 0x05
-    # member 4: an MFI2 nibble that differs, loss at once
+    # member 4: an MFI2 low nibble that differs, loss at once, relock in 203
     scenario.h4_errors[(4, 202, 1)] = 0x71
+    # member 7: no J1 in bus frames 25 to 27, loss at the C1 of frame 28, relock in 203,
+    # next mark 204; member 8: no J1 in bus frames 25 and 26, lock kept
+    scenario.silences[(7, 202, 7)] = 3
+    scenario.silences[(8, 202, 7)] = 2
+    # member 9: MFI2 high nibble 3 instead of 0xC with the expected MFI1 0, loss at once
+    # (bus frame 18, row 8); member 11: a wrong nibble with an unexpected MFI1, lock kept
+    scenario.h4_errors[(9, 202, 0)] = 0x30
+    scenario.h4_errors[(11, 202, 5)] = 0x70
+    scenario.h4_errors[(11, 202, 9)] = 0x51
     scenario.start()
     scenario.provision(PROVISION_TIME, groups, bases)
-    scenario.poll(frames(19.2), REG_RUNNING, 0x3, 0x3, frames(1.5))
+    scenario.expect_lock(frames(10.5))
+    scenario.expect_lock(frames(19.3))
+    # polled after the LOCK read, which must come at its time; groups 0 and 1 still have
+    # until frame 20.7
+    scenario.poll(frames(19.35), REG_RUNNING, 0x3, 0x3, frames(1.35))
+    scenario.no_writes(frames(19.5), frames(49.8), 9)
     scenario.expect_lock(frames(23.5))
+    scenario.poll(frames(24.3), REG_RUNNING, 0xF, 0xF, frames(1.5))
+    # member 7 keeps lock through two whole frames and part of a third without J1
+    scenario.expect_lock(frames(27.6))
+    scenario.checked_until(frames(28.0), 7, 7, groups[2], until=frames(27.95))
+    scenario.expect_lock(frames(28.3))
+    scenario.no_writes(frames(28.5), frames(53.0), 7)
     scenario.expect_lock(frames(30.5))
     scenario.expect_lock(frames(36.2))
-    scenario.expect(frames(36.35), REG_RUNNING, 0x3, 0x3)
+    scenario.expect(frames(36.35), REG_RUNNING, 0xF, 0xF)
+    # members 2 and 4 lose lock in their first stored multiframe, which may then read as
+    # filler, and have no multiframe 203
     scenario.filler_seen(frames(36.5), 2, 2, groups[0])
-    scenario.filler_seen(frames(36.5), 5, 4, groups[1])
-    # members 2 and 4 lose lock in their first stored multiframe, which may then read as filler
-    scenario.finish(frames(36.6), slot_checks(scenario, groups, bases, slots=(0, 1, 4)), 0x7F, 0x00)
+    scenario.filler_seen(frames(36.5), 4, 4, groups[1])
+    scenario.expect(frames(36.6), REG_ALARM, 0x7F, 0x00)
+    for item in slot_checks(scenario, groups, bases, slots=(0, 1, 3)):
+        scenario.checked(frames(36.6) + 200, *item)
+    scenario.expect_lock(frames(40.5))
+    scenario.expect_sq(frames(54.0), 7)
+    scenario.expect(frames(54.2), REG_RUNNING, 0xF, 0xF)
+    scenario.filler_seen(frames(56.5), 7, 7, groups[2])
+    scenario.filler_seen(frames(56.5), 9, 9, groups[3])
+    # every member slot, members 2 and 4 with their multiframe 204 after the relock
+    scenario.finish(frames(57.5), slot_checks(scenario, groups, bases), 0x7F, 0x00)
+    # line source compared with the model from before the silences to member 7's next J1
+    scenario.golden = (frames(25.2), frames(3.35))
     return scenario
 
 
@@ -1272,51 +1308,10 @@ def scenario_stale():
     return scenario
 
 
-def scenario_j1loss():
-    scenario = Scenario("j1loss")
-    groups = {0: [0, 1, 2, 3], 1: [4, 5, 6]}
-    bases = {0: 0, 1: 4}
-    # Members 2, 3 and 4 lead the slowest member of their group by five frames, so that
-    # their groups never wait for them while their J1 is away or after their loss.
-    plan = [(5, 10, 0), (5, 40, 1), (0, 60, 2), (0, 480, 3), (0, 20, 0), (5, 90, 1), (3, 330, 2)]
-    for slot, (delay, pointer, sq) in enumerate(plan):
-        scenario.delayed(slot, delay, pointer, sq)
-    idle_slots(scenario, 7)
-    # member 2: no J1 in bus frames 25 to 27, loss at the C1 of frame 28, relock in 203,
-    # next mark 204; member 3: no J1 in bus frames 25 and 26, lock kept
-    scenario.silences[(2, 202, 7)] = 3
-    scenario.silences[(3, 202, 7)] = 2
-    # member 4: MFI2 high nibble 3 instead of 0xC with the expected MFI1 0, loss at once
-    # (bus frame 18, row 8); member 6: a wrong nibble with an unexpected MFI1, lock kept
-    scenario.h4_errors[(4, 202, 0)] = 0x30
-    scenario.h4_errors[(6, 202, 5)] = 0x70
-    scenario.h4_errors[(6, 202, 9)] = 0x51
-    scenario.start()
-    scenario.provision(PROVISION_TIME, groups, bases)
-    scenario.expect_lock(frames(10.5))
-    scenario.expect_lock(frames(19.3))
-    scenario.no_writes(frames(19.5), frames(49.8), 4)
-    scenario.poll(frames(24.3), REG_RUNNING, 0x3, 0x3, frames(1.5))
-    # member 2 keeps lock through two whole frames and part of a third without J1
-    scenario.expect_lock(frames(27.6))
-    scenario.checked_until(frames(28.0), 2, 2, groups[0], until=frames(27.95))
-    scenario.expect_lock(frames(28.3))
-    scenario.no_writes(frames(28.5), frames(53.0), 2)
-    scenario.expect_lock(frames(40.5))
-    scenario.expect_sq(frames(54.0), 2)
-    scenario.expect(frames(54.2), REG_RUNNING, 0x3, 0x3)
-    scenario.filler_seen(frames(56.5), 2, 2, groups[0])
-    scenario.filler_seen(frames(56.5), 4, 4, groups[1])
-    scenario.finish(frames(57.5), slot_checks(scenario, groups, bases), 0x7F, 0x00)
-    # line source compared with the model from before the silences to member 2's next J1
-    scenario.golden = (frames(25.2), frames(3.35))
-    return scenario
-
-
 SCENARIOS = [
     scenario_workload, scenario_capacity, scenario_delay, scenario_pointer, scenario_h4,
     scenario_groups, scenario_line_reset, scenario_core_reset, scenario_chip_reset,
-    scenario_idle, scenario_mbist, scenario_stale, scenario_j1loss, scenario_delay64,
+    scenario_idle, scenario_mbist, scenario_stale, scenario_delay64,
 ]
 
 
