@@ -3,8 +3,8 @@ source flow/report.tcl
 source flow/clock_arrival.tcl
 
 # ECO ON THE ROUTED DATABASE
-# Setup, hold, slew and capacitance repair with extracted parasitics at the slow and fast corners, then only
-# the nets of new, resized or moved cells are routed again.
+# Setup, hold, slew and capacitance repair with extracted parasitics at the slow and fast corners, then the
+# signal nets are routed again from a new global route.
 set ::clock_tree_built 1
 load_stage $result_dir/6_route.odb {slow fast}
 set_propagated_clock [all_clocks]
@@ -26,14 +26,7 @@ foreach corner {slow fast} {
 }
 report_stage eco_before
 
-# Cells as routed: master and place
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
 remove_fillers
-global_route -start_incremental
 
 # TEST MODE NET
 # The flow's SDC holds test_mode low, and repair leaves a constant net alone: the clock gates' SCE, the reset
@@ -64,66 +57,72 @@ foreach pin [all_registers -clock_pins] {
 }
 repair_timing -setup -repair_tns 100 -max_passes $cts_repair_passes
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
 
-# Nets whose pins are new, resized or moved lose their wires and are routed again
-set touched {}
+# SRAM ANTENNA DIODES
+# The SRAM abstract carries no antenna values, so check_antennas passes nets across its edge that the GDS
+# can break. A diode goes beside each SRAM input and beside each gate that an SRAM output drives.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      lappend touched $net
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set gates [list $iterm]
+    } elseif {[$iterm isOutputSignal]} {
+      set gates {}
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          lappend gates $sink
+        }
+      }
+    } else {
+      continue
+    }
+    foreach gate $gates {
+      set diode [odb::dbInst_create $block $diode_master eco_sram_diode_$diodes]
+      lassign [$gate getAvgXY] found x y
+      set box [$inst getBBox]
+      if {[$gate getInst] eq $inst} {
+        set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 1000 : [$box yMin] - 5000}]
+      }
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diodes
     }
   }
 }
-# Nets on SRAM and pad pins too: their first route reaches the off-grid pins with jogs that the router
-# does not read back (DRT-1010, non-orthogonal wire)
+puts "eco: $diodes diodes at SRAM pins"
+global_connect
+detailed_placement
+
+# ROUTING AGAIN
+# The incremental detailed route stopped here with DRT-1231 (no access point) on pins of untouched cells,
+# again after those nets lost their wires, and the markers of each stopped run stayed in the router's next
+# run (518,000 at its first iteration). Every signal net is routed again instead, from a new global route.
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [$master isPad]} {
-      lappend touched $net
-      break
-    }
-  }
-}
-set touched [lsort -unique $touched]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $touched] nets routed again"
-global_route -end_incremental
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $routing_layers -clock $clock_layers
+global_route -congestion_iterations 100 -congestion_report_file $result_dir/reports/eco_congestion.rpt -verbose
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement
 filler_placement $fill_cells
 global_connect
 check_placement
-# If the router still cannot read a kept wire or reach a pin (DRT-1231), every signal wire goes and the
-# router works from the guides alone.
-if {[catch {detailed_route -output_drc $result_dir/reports/eco_drc.rpt -droute_end_iter $route_iterations \
-               -verbose 1} message]} {
-  puts "eco: detailed_route stopped ($message), so every signal net is routed again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $result_dir/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-}
+detailed_route -output_drc $result_dir/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # ANTENNAS ON THE ROUTED WIRES
-# Global routing's repair estimates; the routed wires can still break the ratio (12 nets on Metal4 in the
-# first pass). Diodes go in and the router runs again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc $result_dir/reports/eco_antenna_drc.rpt \
-    -droute_end_iter $route_iterations -verbose 1
-}
+# A repair round here would need another incremental detailed route, which stops on this design (above).
+# What remains is counted and left for the next pass.
+check_antennas
 global_connect
 save_stage 6_1_eco
 

@@ -104,6 +104,12 @@ for name, (layer, size, step) in metals.items():
     if layer != 67:
         region -= srams
     count = place(region, [(layer, db.Box(0, 0, um(size), um(size)))], step, step)
+    # Between the routed wires of the core the large boxes rarely fit, and 800 um windows there fell to
+    # 11% against the 25% of MFil.h. 1 um squares 0.5 um from the wires and the first boxes follow.
+    region = free_of([(layer, 0), (layer, 2), (layer, 22), (layer, 23), (160, 0), (26, 0)], 0.5, frame)
+    if layer != 67:
+        region -= srams
+    count += place(region, [(layer, db.Box(0, 0, um(1.0), um(1.0)))], 1.6, 1.6)
     print(f"fill: {name} {count} boxes, {time.time() - start:.0f} s", flush=True)
 
 # TOP METALS
