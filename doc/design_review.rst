@@ -36,8 +36,11 @@ named by their ``+test`` argument. A second review of the plan added rows S1 to 
      - high
      - Windows per corner from the sd_clk pad input, falling-edge pad delays for hold,
        5% pad derates, input edges 0.5 to 2.0 ns; pad registers at about 3.5 ns
-     - signoff timing at slow and fast after the clock tree; the tree placed the SDRAM pad
-       registers at 3.44 to 3.66 ns slow and 1.60 to 1.75 ns fast (runs/whole_design_route.rst)
+     - signoff slack at every corner on the final database (runs/signoff_pass.rst): the sd_*
+       command and data outputs meet setup and hold; the SDRAM pad registers sit 3.22 to 3.61 ns
+       slow and 1.45 to 1.61 ns fast after the sd_clk pad input (extracted, after the ECO). The
+       read capture is judged against the locked sd_dq driver, which misstates the SDRAM
+       (signoff/pending)
    * - R4
      - Read timeline put beat 0 in the pad register one cycle late; a tag pipe built to
        it pairs beat 1 with beat 0.
@@ -83,9 +86,9 @@ named by their ``+test`` argument. A second review of the plan added rows S1 to 
      - medium
      - Line output registers at least 1.5 ns after the lout_clk pad input at the fast
        corner; command window restated
-     - signoff output_hold at fast on lout_* and sd_*; line output registers at 1.62 to
-       1.65 ns fast (runs/whole_design_route.rst); the sd_dq output enable still misses at
-       fast and is open
+     - signoff output_hold at fast on lout_* and sd_* on the final database: lout_* met, line
+       output registers at 1.52 to 1.54 ns fast (runs/signoff_pass.rst); the sd_dq output
+       enable misses by 0.164 ns at fast and is open
    * - R11
      - sd_clk on the south side gives 24 south pads, a 2,560 um die and 47.6%
        utilization.

@@ -20,6 +20,7 @@ whole_design                       cts    -0.024   -0.05    0.048   not run   no
 whole_design                       grt    -17.872  -299.03  -0.136  0         not run  1.169
 whole_design (extracted, slow)     route  -16.635  -266.16  -0.601  0         0 (drt)  1.169
 whole_design (10 um grid)          grt    -17.833  -299.44  -0.118  0         not run  1.169
+whole_design (10 um grid, signoff)  route  -17.893  -284.3   -0.211  0         0 (drt)  1.169
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -27,8 +28,10 @@ whole_design (10 um grid)          grt    -17.833  -299.44  -0.118  0         no
   again, and the worst path between registers has +0.231 ns.
 - floorplan_check_bad_input: the floorplan check seen to fail on a swapped pad order.
 - whole_design (10 um grid): the same design rebuilt from the grid stage with 10 um TopMetal straps;
-  placement and tree came out the same, and detailed routing was at 18 markers in its later iterations
-  (18,716 at the first) when the session ended.
+  placement and tree came out the same. Detailed routing ended with 0 markers after 16 iterations in 53
+  minutes (the first attempt was stopped at 18 markers by the end of a session). The route row is
+  signoff's timing on the routed database before the ECO (setup at the sd_dq inputs, hold at the fast
+  corner from sd_dq_oe), record signoff_pass.
 - whole_design: the design itself on the die of the 52% start utilization, record whole_design_route.
   WNS and TNS are the sd_dq inputs' except at the tree (register paths only there). Area is the cells'
   after the tree and repair.

@@ -121,8 +121,8 @@ from = ["u_core.line_gate_enable", "u_core.line_gate_request", "u_core.lock_sync
         "u_core.u_ingress_fifo.rd_binary[4]", "u_core.u_ingress_fifo.rd_gray", "u_core.u_ingress_fifo.wr_gray",
         "u_core.u_line_config.request_seen", "u_core.u_line_config.request_toggle",
         "u_core.u_reorder.u_egress_fifo.rd_gray", "u_core.u_reorder.u_egress_fifo.wr_binary[4]",
-        "u_core.u_reorder.u_egress_fifo.wr_gray"]
-reason = "FIFO Gray pointers (the top bit is shared with the binary count), the configuration request and acknowledge toggles, the line gate enable and the status bits, each into a two-flop synchronizer"
+        "u_core.u_reorder.u_egress_fifo.wr_gray", "u_core.u_reorder.output_enable"]
+reason = "FIFO Gray pointers (the top bit is shared with the binary count), the configuration request and acknowledge toggles, the line gate enable, the output enable and the status bits, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -94,5 +94,6 @@ run = [str(work / "obj" / "Vscan_shift_tb"), "+verilator+rand+reset+2"] + \
 result = subprocess.run(run, capture_output=True, text=True)
 print(result.stdout, end="")
 print(result.stderr, end="", file=sys.stderr)
-lines = result.stdout.strip().splitlines()
+# Verilator's own report lines ("- ...") may follow the verdict
+lines = [line for line in result.stdout.strip().splitlines() if not line.startswith("- ")]
 sys.exit(0 if lines and lines[-1].startswith("SCAN SHIFT PASS") else 1)

@@ -1,0 +1,87 @@
+First whole sign-off pass
+=========================
+
+The whole design on the 2,639 um die with the 10 um TopMetal straps, from the tree database through
+routing, the ECO, fill, seal ring, GDS and views, then ``signoff run signoff/toubkal.toml`` whole. The RTL is
+that of the RTL freeze (commit 3d4eae4), the bench that of this pass (twelve runs, the J1 and MFI2 loss
+checks in the ``h4`` run). Flow stages ran at ``THREADS=8``.
+
+Routing
+-------
+
+Global route had no overflow::
+
+  Metal2          338928        121406           35.82%             0 /  0 /  0
+  Metal3          622034        189748           30.50%             0 /  0 /  0
+  Metal4          821563         85788           10.44%             0 /  0 /  0
+  Metal5         1065473         77427            7.27%             0 /  0 /  0
+  Total          2847998        474369           16.66%             0 /  0 /  0
+
+Antenna repair at global route inserted 59 jumpers and 927 diodes and ended with no violation. Timing at
+global route (slow corner, placement-style estimates) read -0.54 ns on the clk register paths, against
++0.45 ns after extraction on the earlier 4 um grid run, the usual pessimism of the global-route estimate.
+Detailed routing took 53 minutes and 16 iterations (18,716 markers at the first, 11 in the stubborn-tile
+iterations, then 0). The earlier attempt at this run had stopped at 18 markers only because the session
+ended.
+
+Sign-off timing on the routed database
+--------------------------------------
+
+``signoff run --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions`` on the
+routed database, before the ECO:
+
+===========  ======  ===================================================================================
+Check        Result  Figure
+===========  ======  ===================================================================================
+sdc          pass    33 items, the line input budgets now counted from the pin
+constrained  pass
+exceptions   pass
+slack        fail    setup only at the sd_dq inputs (-17.89 ns slow, the locked driver and load), in every
+                     mode; hold -0.066 ns slow and -0.173 ns fast on 9 and 25 endpoints, all SDRAM pad
+                     registers fed from the scheduler (sd_addr_core and the like); output hold -0.211 ns
+                     fast at sd_dq from sd_dq_oe (16 of 47 endpoints)
+clocks       fail    10 register clock pins over 150 ps at typical, worst 553 ps at a BIST flag register
+electrical   fail    test_mode unbuffered (31.9 ns at the clock gates' SCE, 1,653 pins); sd_dq 10.4 pF
+===========  ======  ===================================================================================
+
+The hold misses at the MFI table's SRAM inputs of the 4 um grid run did not return. The ECO aims at the
+pad register hold, the test_mode net and the clock pins.
+
+ECO
+---
+
+flow/eco.tcl with extracted parasitics at both corners: repair_design on the freed test_mode net (305
+buffers), two leaf buffers sized up and a buffer after four bank gates, 158 hold buffers for 178 endpoints,
+and 1,316 sg13g2_antennanp beside the SRAM inputs and the gates that SRAM outputs drive (the SRAM's
+abstract has no antenna values). Legalising them moved cells by 30 um at most.
+
+Routing the ECO incrementally failed three ways on this design:
+
+- The incremental detailed route stopped after 10 minutes with ``DRT-1231`` (a pin without access point)
+  on pins of untouched cells (scan flops' SCD, a clock buffer's output). Removing those nets' wires, as
+  the sign-off tool's closing notes (ECOs) advise, gave new pins of the same kind twice more.
+- Removing the wires of every cell within 2 um of a changed one (8,788 nets) stopped the same way.
+- The full reroute in the same session began with 518,000 markers: each stopped run had left its markers
+  in the router, 167,000 after the first stop and 334,000 after the second.
+
+The ECO now removes every signal wire, routes globally again (no overflow, 49 jumpers and 31 diodes for
+antennas) and routes in detail once. That run took about 50 minutes with 18,091 markers at its first
+iteration.
+
+Fill
+----
+
+The kit's density deck on the routed database's stream (finished in a scratch folder) read global
+densities over their minimums: Activ 35.24%, GatPoly 18.01%, Metal1 38.04%, Metal2 35.13%, Metal3 40.85%,
+Metal4 41.34%, Metal5 41.62%, TopMetal1 50.79%, TopMetal2 45.31%. The fill cells carry Activ and GatPoly
+(28% each in sg13g2_fill_8), which the earlier record missed. But 800 um windows over the core fell under
+the 25% of MFil.h on Metal2 to Metal5 (12, 9, 9 and 8 windows, worst 10.6% on Metal2 in the centre):
+between the routed wires the 4 to 4.5 um fill boxes rarely fit. flow/fill.py now adds 1 um squares 0.5 um
+from the wires and the first boxes. Our own window count on that stream (not the deck) then read worst
+windows of 15.7% (Metal2), 17.7% (Metal3), 22.8% (Metal4) and 24.4% (Metal5), still under 25%, and fill
+took 15 minutes instead of 3.
+
+On the same scratch stream, ``signoff run --only drc,lvs,routing,antenna,grid,macros,placement``: lvs
+passed 23 of 23 items (33 minutes), grid, macros and placement passed, routing failed only on the locked
+top layer (the bond pads), and antenna found 15 nets over the ratio (worst 285.8 at an SRAM data input,
+which the ECO's diodes now cover).

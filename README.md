@@ -7,7 +7,7 @@ out aligned at its slowest member and in sequence order, with up to 64 ms of
 differential delay. It is one flat chip with its pad ring in IHP SG13G2: a 100 MHz core
 clock, seven 1024x32 SRAMs, about 40,000 logic cells and 86 pads.
 
-![Placed chip](runs/toubkal_layout.png)
+![Final layout](runs/toubkal_layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the pad order in
@@ -16,15 +16,28 @@ registers are in [doc/interface.rst](doc/interface.rst), the pad order in
 
 ## Status
 
-**Not signed off.** The RTL and its bench are complete for the whole chip: every bench
-run passes on the RTL in sign-off, with coverage and mutants over their bars. The whole
-design is placed, clock-tree built and routed with no overflow and no router markers, and
-the early sign-off run passes on the placed database. The ECO, fill, seal ring and GDS
-stages and the whole `signoff run` have not been run on it, so timing after sign-off's
-extraction, power, IR drop, DRC and LVS are not yet signed off. Figures below name the
-run that made them.
+**Not signed off.** The whole chip has been taken from the frozen RTL to a filled GDS with
+its seal ring, and `signoff run signoff/toubkal.toml` has been run whole on it (record
+runs/signoff_pass.rst, verdict SIGNOFF FAIL). What fails is listed below and in
+signoff/pending. Figures below name the run that made them.
 
-RTL freeze has not been declared.
+### RTL freeze
+
+The RTL is frozen as it stands since commit 3d4eae4 (REQ_DEPTH 4). Later RTL changes need a
+reason from a report, a review or a failing test. The figures at freeze, from `make place`
+on the current scripts and `tests/check_floorplan.py` on build/toubkal/4_place.odb:
+
+| Figure | Value |
+|---|---|
+| Logic cells after synthesis | 40,088 (0.763 mm2), ABC buffers and ties left out |
+| Cells after placement, scan flops, buffers and taps included | 50,640 |
+| Standard-cell area after placement | 0.987 mm2 |
+| Macro area (seven RM_IHPSG13_1P_1024x32_c2_bm_bist) | 0.981 mm2 |
+| Core area at 52% utilization | 3.785 mm2 (1,945 um square); the floorplan's 1,937 um core gives 52.5% |
+| Die that the pad ring needs | 2,510 um; the die is 2,639 um, set by the utilization |
+
+The first RTL change known to be needed is the sd_dq output enable (see the open items):
+the routed timing shows the enable arc of the sd_dq pads outside the command window.
 
 ## Targets and results
 
