@@ -117,7 +117,18 @@ foreach inst [$block getInsts] {
       continue
     }
     odb::dbSBox_create $swire $layer [expr {$x - $half}] $y_low [expr {$x + $half}] $y_high STRIPE
-    if {$master eq "sg13g2_IOPadVss"} {
+    # A core strap of the net may end on the ring here with its own via array. Two arrays 0.4 um apart
+    # merge into cuts that break TV2.a and TV2.b, so the join then takes none.
+    set joined 0
+    foreach strap [$net getSWires] {
+      foreach box [$strap getWires] {
+        if {[$box isVia] && [$box xMin] < $x + $half && [$box xMax] > $x - $half &&
+            [$box yMin] < $ring_middle + $half && [$box yMax] > $ring_middle - $half} {
+          set joined 1
+        }
+      }
+    }
+    if {$master eq "sg13g2_IOPadVss" && !$joined} {
       odb::dbSBox_create $swire $ring_via $x $ring_middle STRIPE
     }
   }
