@@ -12,8 +12,8 @@ included ``power`` and ``ir``:
 
 Utilization against the 52% plan is printed by tests/check_floorplan.py and is not repeated here.
 
-No final database existed when these runs were made, so every figure below is from an earlier stage and
-is an estimate. The runs are listed with their databases.
+The figures of the final database come first. The earlier runs below it, on pre-route databases, are
+estimates and are kept for the grid change they led to.
 
 Method
 ------
@@ -44,6 +44,41 @@ analysis moved) is judged at the narrowest width or fewest cuts of its layer, an
 
 The IR figure is 1.25 times signoff's ``ir_drop_pct`` at the workload's power, since static drop is
 linear in current, against 2%.
+
+Final database
+--------------
+
+First whole sign-off pass (runs/signoff_pass.rst): build/toubkal/7_final.odb and 7_final.v of commit
+4148ae8, the 10 um grid, and the currents that the whole ``signoff run`` wrote (build/signoff/toubkal/ir).
+
+``make power-idle``, typical corner::
+
+  run            seq mW  comb mW  clock mW  cells mW  SRAM mW  pads mW  pins from SAIF
+  workload       16.769    2.012    16.359    35.140    0.675  148.190          100.0%
+  idle            0.656    0.025     2.006     2.688    0.003   28.223          100.0%
+  idle_power: PASS: idle 2.688 mW is 7.6% of the workload's 35.140 mW of standard-cell power, limit 15%
+
+``make power-em``, signoff's segment currents at 1.25 times::
+
+  layer       checked  over   worst  worst segment or via
+  Metal1       740400     0   18.6%  VSS at (2287.70, 1039.50): 0.082 mA, 0.44 um wide, 0.186 mA/um of 1
+  Metal4        25177     0    4.3%  VDD at (761.38, 718.59): 0.242 mA, 2.81 um wide, 0.086 mA/um of 2
+  Metal5        33055     0    4.7%  VDD at (761.20, 721.54): 0.282 mA, 3.00 um wide, 0.094 mA/um of 2
+  TopMetal1      7618     0    3.0%  VSS at (690.00, 2300.90): 4.474 mA, 10.00 um wide, 0.447 mA/um of 15
+  TopVia2        3165     0    1.0%  VDD at (2310.64, 514.08): 2.913 mA, 30 cuts, 0.097 mA/cut of 10
+  TopMetal2      6706     0    3.3%  VDD at (2340.64, 520.00): 6.932 mA, 13.33 um wide, 0.520 mA/um of 16
+  electromigration: PASS: 0 segments or vias over 70% of their limit; highest 18.6% of the limit
+
+(Via1 to Via4, Metal2, Metal3 and TopVia1 are under 4%.) 11,562 nodes lay off every supply shape (9,101
+on Metal1, 1,962 on Via1, the rest on the upper layers) and were judged at their layer's narrowest width
+or fewest cuts.
+
+Signoff's ``ir`` check passed with a worst static drop of 3.09 mV (0.26%) on VDD and 2.69 mV (0.22%) on
+VSS at the workload's power, fed at the five core pad points of each net. The earlier estimate below
+(OpenROAD's grid analysis of the tree database, 4 um straps) read 2.1% and 2.2%, and a TopMetal2 strap
+at 47 mA, more than the core's whole supply current (about 29 mA at 35 mW): that analysis spread the
+current differently, and its figures were not a sound basis for electromigration. The straps were
+widened from 4 to 10 um on its evidence, so the two runs differ in the grid as well.
 
 Runs
 ----
@@ -153,12 +188,8 @@ electromigration failed on the five feed segments, and ``ir_figure.py`` failed f
 Not run
 -------
 
-* No check ran on a final database: there was none. ``make power-checks`` waits for
-  build/toubkal/7_final.odb and a signoff run with ``--only power,ir``.
-* Signoff's ir/VDD.current.csv and VSS.current.csv were never produced, so ``electromigration.py`` has
-  not yet read signoff's own column names. It finds the node layers, positions and current by name and
-  fails on a header it cannot read.
-* ``ir_figure.py`` has not read a real signoff report.
+* The pre-route figures above were the only ones until the final database. ``electromigration.py``
+  has since read signoff's own current files (final database).
 * signoff/toubkal.toml names no window in ``[power]``, so signoff's power and drop are averaged over the
   whole workload run (reset, start-up and alignment included), while the idle ratio here uses the
   bench's workload window. ``from_ns = "workload_start_ns"`` and ``to_ns = "workload_end_ns"`` there

@@ -85,3 +85,68 @@ On the same scratch stream, ``signoff run --only drc,lvs,routing,antenna,grid,ma
 passed 23 of 23 items (33 minutes), grid, macros and placement passed, routing failed only on the locked
 top layer (the bond pads), and antenna found 15 nets over the ratio (worst 285.8 at an SRAM data input,
 which the ECO's diodes now cover).
+
+Final database
+--------------
+
+The ECO's own extraction, both corners loaded and the forwarded-clock ports left out, read setup +0.23 ns
+on clk (register paths +0.30 ns), +5.20 ns on lin_clk, and hold -0.034 ns at the fast corner. Cells,
+diodes and repair buffers take 2.167 mm2 with the SRAMs, 58% of the core. Finish renamed three ECO clock
+nets that carried their buffers' names (the SPEF reader had taken their nodes for pins of the buffers).
+
+Port register offsets on the final database (``make offsets OFFSET_STAGE=7_final`` with the views' SPEF,
+one corner a session), after the forwarded clock's pad input:
+
+===========  =========  ====================  ====================  ==========================
+Group        Registers  Slow min / mean / max  Fast min / mean / max  Spread slow / fast (ps)
+===========  =========  ====================  ====================  ==========================
+SDRAM        53         3.221 / 3.372 / 3.612  1.447 / 1.513 / 1.614  391 / 168
+line output  10         3.441 / 3.471 / 3.482  1.524 / 1.540 / 1.544  41 / 20
+line input   10         1.875 / 1.880 / 1.889  0.872 / 0.874 / 0.878  14 / 6
+===========  =========  ====================  ====================  ==========================
+
+The SDRAM group spreads 391 ps at slow, over the 300 ps that the specification asks (213 ps after the
+tree, before routing and the ECO's hold buffers). The line output registers keep their 1.5 ns at fast.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/toubkal.toml -j 12 --record`` on the final database and GDS (build of commit
+4148ae8; the crossing entry and the pending rows below came after it):
+
+===========  ======  ===================================================================================
+Check        Result  Figure and cause
+===========  ======  ===================================================================================
+lock         pass
+design       pass    twelve bench runs
+bench        pass    16 of 16 items; the runs took 127 s against the 40 s guideline
+coverage     pass
+mutants      pass    survivors 14 (receiver) and 106 (packer), both equivalent (tests/cases/bench_plan.rst)
+size         pass
+structure    pass
+equiv        pass    compared with scan_en = 0 and test_mode = 0
+rtl          pass    compared with scan_en = 0 and test_mode = 0
+crossings    fail    the output enable's synchroniser into lin_clk had no entry; with it, ``--only
+                     crossings`` passes (10 of 10 items)
+placement    pass
+macros       pass
+grid         pass
+routing      open    only the bond pads on TopMetal2 against the locked Metal5 (a limit item)
+antenna      fail    11 nets, worst 240.6 on Metal3; the ECO has no repair round on routed wires
+power        pass    4 of 4 items
+ir           pass    0.26% (VDD) and 0.22% (VSS) worst static drop at the workload's power
+lvs          pass    23 of 23 items
+gatesim      pass    24 of 24 items: every run on both netlists from three seeds and all ones, the
+                     ``mbist`` run on the final netlist among them
+corners      pass
+parasitics   pass
+sdc          pass
+constrained  pass
+exceptions   pass
+clocks       pass    the ECO's buffers and sized leaf buffers cleared the 10 slow clock pins
+electrical   fail    13 SRAM BIST inputs at 0.62 ns against 0.595 ns at slow, the load of the ECO's
+                     antenna diodes; sd_dq capacitance (a limit item)
+slack        fail    one scan path (bist_start to mbist_pass[3]'s scan input) misses hold by 0.020 ns
+                     at fast in every mode; sd_dq output hold from sd_dq_oe -0.164 ns at fast (16 of 47
+                     outputs); setup only at the sd_dq inputs (-17.86 ns slow, a limit item)
+===========  ======  ===================================================================================

@@ -46,41 +46,51 @@ corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Write and read burst pair, capacity run | at most 22 cycles | 21.70 cycles at REQ_DEPTH 4 and 8 | `signoff --only bench` at every landing; runs/req_depth.rst |
-| Bench on RTL, twelve runs | all pass | 16 of 16 items pass; the runs take 87 to 102 s against a 40 s guideline | `signoff --only lock,design,bench` at the landing commit |
-| Coverage | 90% lines and branches | 98.2% lines, 97.1% branches | `make ci` trial on a clean clone, commit 7830985 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95.0%; the two survivors are equivalent under the specification | same run; tests/cases/bench_plan.rst |
-| Start utilization | 52% | 52.1% at global placement, 52.5% after placement | `make place`, commit 35d550a; runs/die_size.rst |
-| Setup, slow corner, register paths | 0 ns | clk +0.45 ns, lin_clk +3.85 ns after routing (own extraction) | runs/whole_design_route.rst (4 um grid) |
-| Setup, sd_dq inputs | 0 ns | -16.6 ns: the locked limits drive sd_dq with sg13g2_buf_4 into the 10 pF board load | same; signoff/pending |
-| Hold, slow and fast, routed | 0 ns | -0.60 ns slow and -0.26 ns fast, only at the MFI table's data inputs; everything else met | same; the ECO stage has not run |
-| SDRAM pad register offset | 3.0 to 4.5 ns slow, 1.2 to 4.2 ns fast | 3.44 to 3.66 ns slow, 1.60 to 1.75 ns fast (53 registers) | same, after the tree |
-| Line output register offset | at least 1.5 ns fast | 1.62 to 1.65 ns fast, 3.55 to 3.60 ns slow | same |
-| Port register groups balanced | 300 ps | 213 ps (SDRAM), 48 ps (line output), 19 ps (line input), slow | same |
-| Global route overflow, detailed route markers | none | 0 and 0 | same |
-| Static IR drop at 1.25 x workload power | 2% per rail | about 2.8% on the 4 um grid (estimate on the tree database); grid widened to 10 um, not yet measured | runs/power.rst |
-| Current density at 1.25 x workload current | 70% of the DC limit | 87% at a TopVia2 array beside the east pads on the 4 um grid (estimate); widened, not yet measured | runs/power.rst |
-| Idle standard-cell power | 15% of full load | 7.2% (2.69 against 37.16 mW) on the tree database, an estimate | runs/power.rst |
-| MBIST on the final netlist | all seven pass | passes on RTL (`mbist` run); no final netlist yet | |
-| Whole sign-off: setup and hold in every mode, both corners, DRC, LVS, power, drop | SIGNOFF PASS | not run on the whole design; a partial run on the stand-in design is in runs/route_and_finish.rst | |
+| Write and read burst pair, capacity run | at most 22 cycles | 21.70 cycles at REQ_DEPTH 4 and 8 | whole `signoff run` of this pass; runs/req_depth.rst |
+| Bench on RTL, twelve runs | all pass | 16 of 16 items pass; the runs take 127 s against a 40 s guideline | whole `signoff run`, runs/signoff_pass.rst |
+| Coverage | 90% lines and branches | pass | same |
+| Mutants | 85% of 30, 70% of 20 in control | pass; the two survivors are equivalent under the specification | same; tests/cases/bench_plan.rst |
+| Bench on the synthesised and final netlists, MBIST on the final netlist | all pass | 24 of 24 items, the `mbist` run on the final netlist among them | same |
+| Start utilization | 52% | 52.1% at global placement, 52.5% after placement | `make place`; runs/die_size.rst |
+| Setup, slow corner, register paths | 0 ns | met in every mode at every corner; +0.30 ns on clk register paths by the ECO's own extraction | whole `signoff run`; runs/signoff_pass.rst |
+| Setup, sd_dq inputs | 0 ns | -17.86 ns slow: the locked limits drive sd_dq with sg13g2_buf_4 into the 10 pF board load | same; signoff/pending |
+| Hold, every mode and corner | 0 ns | -0.020 ns on one scan path at fast; sd_dq output hold -0.164 ns at fast from the output enable | same; signoff/pending |
+| SDRAM pad register offset | 3.0 to 4.5 ns slow, 1.2 to 4.2 ns fast | 3.22 to 3.61 ns slow, 1.45 to 1.61 ns fast (53 registers) | `make offsets OFFSET_STAGE=7_final`, runs/signoff_pass.rst |
+| Line output register offset | at least 1.5 ns fast | 1.524 to 1.544 ns fast, 3.44 to 3.48 ns slow | same |
+| Port register groups balanced | 300 ps | 391 ps (SDRAM, over), 41 ps (line output), 14 ps (line input), slow | same |
+| Global route overflow, detailed route markers | none | 0 and 0, at routing and after the ECO | runs/signoff_pass.rst |
+| Static IR drop at the workload's power | per the limits | 0.26% (VDD), 0.22% (VSS); `ir` passes | whole `signoff run` |
+| Idle standard-cell power | 15% of full load | see runs/power.rst for this pass's figure | `make power-idle` on the final database |
+| Current density at 1.25 x workload current | 70% of the DC limit | see runs/power.rst | `make power-em` with the sign-off run's currents |
+| LVS | pass | 23 of 23 items | whole `signoff run` |
+| DRC | pass | on the routed database before the ECO: TV2.a and TV2.b at one pad join (fixed in the grid script since), MFil.h windows on Metal2 to Metal5; the final GDS's result is in runs/signoff_pass.rst | runs/signoff_pass.rst |
+| Whole sign-off in every mode at every corner | SIGNOFF PASS | SIGNOFF FAIL: antenna, crossings (entry added after, passes), electrical, slack, drc; routing open on a limit item | runs/signoff_pass.rst |
 
 ## Open items
 
 - The locked limits put a sg13g2_buf_4 driver and the 10 pF board load on the bidirectional
-  sd_dq, which gives a 12.9 ns edge at its inputs (-16.6 ns setup) and 10.4 pF on the pad's
-  input pin, and they count the bond pads on TopMetal2 against the Metal5 top signal
-  layer. These stand in signoff/pending.
-- No ECO, fill, seal ring, GDS or whole sign-off run has been made on the whole design.
-  The partial sign-off of the stand-in design (runs/route_and_finish.rst) found a
-  VDD-VSS short from a pad strap, an unbuffered test_mode net, slow clock pins, antenna
-  ratios on Metal4 and fill density under the kit's minimum. The first four are fixed in
-  the scripts and not yet proven on a whole run; the fill density is open.
-- sd_dq output hold at the fast corner: the enable path of the sd_dq pad is 1 ns quicker
-  than the sd_clk pad, so the command window's 1.2 ns does not cover the output enable.
+  sd_dq, which gives a 12.9 ns edge at its inputs (-17.9 ns setup at slow in every mode) and
+  10.4 pF on the pad's input pin, and they count the bond pads on TopMetal2 against the
+  Metal5 top signal layer. These stand in signoff/pending as limit misstatements.
+- sd_dq output hold at the fast corner misses by 0.164 ns: the enable arc of the sd_dq pad
+  is 1 ns quicker than the sd_clk pad, so the command window does not cover the output
+  enable. The fix is the first RTL change after the freeze (the enable held one cycle past
+  the last write beat, with a bench assertion for the hold exception).
+- After the ECO: one scan path misses hold by 0.020 ns at fast, 13 SRAM BIST inputs are
+  25 ps over the slew limit at slow (the new antenna diodes' load), and 11 nets break the
+  antenna ratio (worst 240.6). The ECO's incremental routing stops on this design
+  (DRT-1231), so each ECO round is a full reroute of about 50 minutes.
+- The SDRAM pad register group spreads 391 ps at slow after the ECO, against 300 ps.
+- DRC on the routed database (before the ECO) found TopVia2 width and spacing at the pad
+  strap joins on the north edge (TV2.a, TV2.b), the kit's recommended metal exit length at
+  every bond pad (Pad.fR), and 800 um windows over the core under the 25% metal density of
+  MFil.h on Metal2 to Metal5. The fill now adds 1 um squares, which raised the worst window
+  but not to 25%. See runs/signoff_pass.rst for the final run's figures.
 - The output bus makes no pointer justification (design review S1).
-- The bench's twelve runs take about 100 s, over the 40 s guideline, because a member
-  needs 2.2 ms of line time before its first multiframe is stored.
-- The loss-of-lock rule "three bus frames without J1" is not exercised by the bench.
+- The bench's twelve runs take about 127 s in sign-off, over the 40 s guideline, because a
+  member needs 2.2 ms of line time before its first multiframe is stored.
+- The strict antenna deck that the sign-off tool's closing notes describe was not run on
+  the GDS.
 
 ## Tools
 
@@ -110,7 +120,8 @@ make bench         # the twelve bench runs with Verilator, outside signoff
 ```
 
 `build/` may be a link to a folder outside the checkout. Runs repeat exactly at a fixed
-thread count, set by `THREADS` (default 6).
+thread count, set by `THREADS` (default 6); the flow stages of the records in runs/ ran at
+`THREADS=8`.
 
 ## Layout of the repository
 
