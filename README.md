@@ -48,8 +48,8 @@ corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
 |---|---|---|---|
 | Write and read burst pair, capacity run | at most 22 cycles | 21.70 cycles at REQ_DEPTH 4 and 8 | whole `signoff run` of this pass; runs/req_depth.rst |
 | Bench on RTL, twelve runs | all pass | 16 of 16 items pass; the runs take 127 s against a 40 s guideline | whole `signoff run`, runs/signoff_pass.rst |
-| Coverage | 90% lines and branches | pass | same |
-| Mutants | 85% of 30, 70% of 20 in control | pass; the two survivors are equivalent under the specification | same; tests/cases/bench_plan.rst |
+| Coverage | 90% lines and branches | 98.7% lines, 97.4% branches | `make ci` on a clean clone of commit 0519a2d; the whole `signoff run` passes it too |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95.0%; the two survivors are equivalent under the specification | same; tests/cases/bench_plan.rst |
 | Bench on the synthesised and final netlists, MBIST on the final netlist | all pass | 24 of 24 items, the `mbist` run on the final netlist among them | same |
 | Start utilization | 52% | 52.1% at global placement, 52.5% after placement | `make place`; runs/die_size.rst |
 | Setup, slow corner, register paths | 0 ns | met in every mode at every corner; +0.30 ns on clk register paths by the ECO's own extraction | whole `signoff run`; runs/signoff_pass.rst |
