@@ -150,3 +150,14 @@ slack        fail    one scan path (bist_start to mbist_pass[3]'s scan input) mi
                      at fast in every mode; sd_dq output hold from sd_dq_oe -0.164 ns at fast (16 of 47
                      outputs); setup only at the sd_dq inputs (-17.86 ns slow, a limit item)
 ===========  ======  ===================================================================================
+
+Strict antenna deck
+-------------------
+
+The kit's antenna deck, changed as the sign-off tool's closing notes (ihp-sg13g2) describe so that a diode
+joined only by a higher metal does not count, ran on build/toubkal/7_final.gds in 15 minutes. It marked 26
+gate shapes on Metal4 and every layer above (cumulative), and 8 on Metal3. Six of the Metal4 markers read
+a ratio over 220, worst 329.5 near (1533, 1325) um in the core; 8 read a ratio of 0 (the markers just
+below the north SRAM row and one near (1215, 776) um), which we have not explained; the rest lie between
+200 and 220, which the notes let stand. The same nets' count in signoff's ``antenna`` check is 11. The
+report was read, not acted on: the next ECO round carries the antenna repair.
