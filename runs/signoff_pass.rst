@@ -159,5 +159,5 @@ joined only by a higher metal does not count, ran on build/toubkal/7_final.gds i
 gate shapes on Metal4 and every layer above (cumulative), and 8 on Metal3. Six of the Metal4 markers read
 a ratio over 220, worst 329.5 near (1533, 1325) um in the core; 8 read a ratio of 0 (the markers just
 below the north SRAM row and one near (1215, 776) um), which we have not explained; the rest lie between
-200 and 220, which the notes let stand. The same nets' count in signoff's ``antenna`` check is 11. The
+200 and 220, which the notes let stand. Signoff's ``antenna`` check counted 11 nets over the ratio. The
 report was read, not acted on: the next ECO round carries the antenna repair.
