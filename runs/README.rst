@@ -49,3 +49,5 @@ whole_design (10 um grid, signoff)  route  -17.893  -284.3   -0.211  0         0
   Offsets after the tree: SDRAM pad registers 3.444 / 3.525 / 3.658 ns slow and 1.600 / 1.687 / 1.751 ns
   fast (min / mean / max), line output registers 3.552 / 3.587 / 3.600 and 1.622 / 1.640 / 1.647.
   Routing was running when these notes were written.
+- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; its figures are those of
+  the first whole sign-off pass (record signoff_pass).

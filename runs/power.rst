@@ -74,7 +74,8 @@ on Metal1, 1,962 on Via1, the rest on the upper layers) and were judged at their
 or fewest cuts.
 
 Signoff's ``ir`` check passed with a worst static drop of 3.09 mV (0.26%) on VDD and 2.69 mV (0.22%) on
-VSS at the workload's power, fed at the five core pad points of each net. The earlier estimate below
+VSS at the workload's power, fed at the five core pad points of each net. ``make power-ir`` on that run's report gave
+``ir_figure: PASS: 0.321% at 1.25 times the workload's power, limit 2%``. The earlier estimate below
 (OpenROAD's grid analysis of the tree database, 4 um straps) read 2.1% and 2.2%, and a TopMetal2 strap
 at 47 mA, more than the core's whole supply current (about 29 mA at 35 mW): that analysis spread the
 current differently, and its figures were not a sound basis for electromigration. The straps were

@@ -112,7 +112,9 @@ Whole sign-off
 --------------
 
 ``signoff run signoff/toubkal.toml -j 12 --record`` on the final database and GDS (build of commit
-4148ae8; the crossing entry and the pending rows below came after it):
+4148ae8; the crossing entry and the pending rows came after it). It took 2 hours 38 minutes, most of it
+the kit's main DRC deck (9,500 s), and ended ``SIGNOFF FAIL toubkal (not signed off): 23 passed; failed:
+crossings, antenna, drc, slack, electrical; open: routing``. Its figures are in runs/signoff.csv:
 
 ===========  ======  ===================================================================================
 Check        Result  Figure and cause
@@ -136,6 +138,10 @@ antenna      fail    11 nets, worst 240.6 on Metal3; the ECO has no repair round
 power        pass    4 of 4 items
 ir           pass    0.26% (VDD) and 0.22% (VSS) worst static drop at the workload's power
 lvs          pass    23 of 23 items
+drc          fail    TV2.a 25 and TV2.b 20 at one north pad join (see Fill); MFil.h windows 7, 6, 2 and 2 on
+                     Metal2 to Metal5; 1,213 Pad.fR markers inside the kit's pad cells not counted
+goals        pass
+record       n/a     the run wrote runs/signoff.csv (20 figures)
 gatesim      pass    24 of 24 items: every run on both netlists from three seeds and all ones, the
                      ``mbist`` run on the final netlist among them
 corners      pass
@@ -161,3 +167,12 @@ a ratio over 220, worst 329.5 near (1533, 1325) um in the core; 8 read a ratio o
 below the north SRAM row and one near (1215, 776) um), which we have not explained; the rest lie between
 200 and 220, which the notes let stand. Signoff's ``antenna`` check counted 11 nets over the ratio. The
 report was read, not acted on: the next ECO round carries the antenna repair.
+
+Figures of the run (runs/signoff.csv): 51,067 synthesised cells, 1.186 mm2 of cells, 3.444 m of wire,
+189.1 mW at typical on the workload run (pads included), worst setup -17.86 ns (sd_dq inputs) and worst
+hold -0.164 ns (sd_dq output enable). ``make power-ir`` on its report: 0.321% at 1.25 times the
+workload's power, against 2%.
+
+The TV2 markers came from the grid stage: a VSS pad join's strap 0.4 um beside a core strap, each with its
+own TopVia2 array over the ring. The grid script is mended, and the windows need either more room for fill
+in the core or a fill generator that fits between the wires; both wait for the next pass.

@@ -59,12 +59,12 @@ corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
 | Line output register offset | at least 1.5 ns fast | 1.524 to 1.544 ns fast, 3.44 to 3.48 ns slow | same |
 | Port register groups balanced | 300 ps | 391 ps (SDRAM, over), 41 ps (line output), 14 ps (line input), slow | same |
 | Global route overflow, detailed route markers | none | 0 and 0, at routing and after the ECO | runs/signoff_pass.rst |
-| Static IR drop at the workload's power | per the limits | 0.26% (VDD), 0.22% (VSS); `ir` passes | whole `signoff run` |
-| Idle standard-cell power | 15% of full load | see runs/power.rst for this pass's figure | `make power-idle` on the final database |
-| Current density at 1.25 x workload current | 70% of the DC limit | see runs/power.rst | `make power-em` with the sign-off run's currents |
+| Static IR drop at 1.25 x workload power | 2% per rail | 0.321% (signoff's 0.257% VDD and 0.224% VSS at the workload's power) | whole `signoff run`, `make power-ir` |
+| Idle standard-cell power | 15% of full load | 7.6% (2.688 against 35.140 mW) | `make power-idle` on the final database; runs/power.rst |
+| Current density at 1.25 x workload current | 70% of the DC limit | 18.6% at worst (Metal1 rail) | `make power-em` with the whole run's currents; runs/power.rst |
 | LVS | pass | 23 of 23 items | whole `signoff run` |
-| DRC | pass | on the routed database before the ECO: TV2.a and TV2.b at one pad join (fixed in the grid script since), MFil.h windows on Metal2 to Metal5; the final GDS's result is in runs/signoff_pass.rst | runs/signoff_pass.rst |
-| Whole sign-off in every mode at every corner | SIGNOFF PASS | SIGNOFF FAIL: antenna, crossings (entry added after, passes), electrical, slack, drc; routing open on a limit item | runs/signoff_pass.rst |
+| DRC | pass | final GDS: TV2.a 25 and TV2.b 20 at one north pad join (the grid script is mended since), MFil.h windows 7, 6, 2 and 2 on Metal2 to Metal5 | whole `signoff run`; runs/signoff_pass.rst |
+| Whole sign-off in every mode at every corner | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; antenna, crossings (entry added after, passes), electrical, slack and drc fail; routing open on a limit item | runs/signoff_pass.rst, runs/signoff.csv |
 
 ## Open items
 
@@ -81,11 +81,10 @@ corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
   antenna ratio (worst 240.6). The ECO's incremental routing stops on this design
   (DRT-1231), so each ECO round is a full reroute of about 50 minutes.
 - The SDRAM pad register group spreads 391 ps at slow after the ECO, against 300 ps.
-- DRC on the routed database (before the ECO) found TopVia2 width and spacing at the pad
-  strap joins on the north edge (TV2.a, TV2.b), the kit's recommended metal exit length at
-  every bond pad (Pad.fR), and 800 um windows over the core under the 25% metal density of
-  MFil.h on Metal2 to Metal5. The fill now adds 1 um squares, which raised the worst window
-  but not to 25%. See runs/signoff_pass.rst for the final run's figures.
+- DRC on the final GDS: TopVia2 width and spacing at one pad strap join on the north edge
+  (TV2.a 25, TV2.b 20; the grid script no longer makes the second via array, not yet
+  rebuilt), and 800 um windows over the core under the 25% metal density of MFil.h on
+  Metal2 to Metal5 (7, 6, 2 and 2 windows).
 - The output bus makes no pointer justification (design review S1).
 - The bench's twelve runs take about 127 s in sign-off, over the 40 s guideline, because a
   member needs 2.2 ms of line time before its first multiframe is stored.
