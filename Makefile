@@ -11,7 +11,7 @@ CONSTRAINTS := $(filter-out %_func.sdc %_scan.sdc %_mbist.sdc,$(wildcard flow/co
 
 RTL := $(DESIGN_JSON) $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-.PHONY: synth floorplan pdn global_place place image cts_tree cts_repair cts offsets route eco finish views layout-picture scan-shift ci-flow check-floorplan
+.PHONY: synth floorplan pdn global_place place image cts_tree cts_repair cts offsets route eco_clock eco finish views layout-picture scan-shift ci-flow check-floorplan
 
 # FLOW
 synth:
@@ -78,9 +78,15 @@ route: cts
 	  --inputs flow/route.tcl flow/kit.tcl flow/report.tcl $(CONSTRAINTS) $(RESULTS)/5_cts.odb \
 	  --outputs $(RESULTS)/6_route.odb -- openroad -exit flow/route.tcl
 
-eco: route
+eco_clock: route
+	$(STAGE) eco_clock --settings DESIGN KIT PLACEMENT TREE ROUTING TIMING \
+	  --inputs flow/eco_clock.tcl flow/port_registers.tcl flow/clock_arrival.tcl flow/kit.tcl $(CONSTRAINTS) \
+	  $(RESULTS)/6_route.odb \
+	  --outputs $(RESULTS)/6_0_eco_clock.odb -- openroad -exit flow/eco_clock.tcl
+
+eco: eco_clock
 	$(STAGE) eco --settings DESIGN KIT PLACEMENT TREE ROUTING TIMING \
-	  --inputs flow/eco.tcl flow/kit.tcl flow/report.tcl $(CONSTRAINTS) $(RESULTS)/6_route.odb \
+	  --inputs flow/eco.tcl flow/kit.tcl flow/report.tcl $(CONSTRAINTS) $(RESULTS)/6_0_eco_clock.odb \
 	  --outputs $(RESULTS)/6_1_eco.odb -- openroad -exit flow/eco.tcl
 
 # Final database, DEF and netlist; GDS with the cells' layouts, the seal ring and fill

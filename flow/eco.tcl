@@ -4,9 +4,9 @@ source flow/clock_arrival.tcl
 
 # ECO ON THE ROUTED DATABASE
 # Setup, hold, slew and capacitance repair with extracted parasitics at the slow and fast corners, then the
-# signal nets are routed again from a new global route.
+# signal nets are routed again from a new global route. The clock fixes came before, at the slow corner.
 set ::clock_tree_built 1
-load_stage $result_dir/6_route.odb {slow fast}
+load_stage $result_dir/6_0_eco_clock.odb {slow fast}
 set_propagated_clock [all_clocks]
 
 # Ports timed against the forwarded clocks are left out here: with two corners loaded, a generated clock's
@@ -20,9 +20,9 @@ set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $result_dir/6_route.spef
+write_spef $result_dir/6_0_eco_clock.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $result_dir/6_route.spef
+  read_spef -corner $corner $result_dir/6_0_eco_clock.spef
 }
 report_stage eco_before
 
@@ -35,66 +35,9 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 
-# CLOCK PIN SLEW
-# Some bank gates drive a far register over a long wire, and some leaf buffers a spread cluster. A buffer
-# goes after such a gate, and such a leaf buffer is sized up.
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= $eco_clock_slew} continue
-  set net [get_nets -of_objects $pin]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  set cell [get_cells -of_objects $driver]
-  set master [get_property $cell ref_name]
-  if {$master in $clock_gate_masters} {
-    set loads [get_full_name [get_pins -of_objects $net -filter "direction == input"]]
-    set location [pin_centre [list [get_full_name $driver]]]
-    set buffer [insert_buffer -load_pins $loads -buffer_cell $cts_gate_buffer -buffer_name eco_clock \
-      -net_name eco_clock -location $location]
-    puts "eco: [get_full_name $buffer] after [get_full_name $cell] for [llength $loads] clock pins"
-  } elseif {[string match sg13g2_buf_* $master] && $master ne $cts_root_buffer} {
-    replace_cell $cell $cts_root_buffer
-    puts "eco: [get_full_name $cell] sized up to $cts_root_buffer"
-  }
-}
 repair_timing -setup -repair_tns 100 -max_passes $cts_repair_passes
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
-# SRAM ANTENNA DIODES
-# The SRAM abstract carries no antenna values, so check_antennas passes nets across its edge that the GDS
-# can break. A diode goes beside each SRAM input and beside each gate that an SRAM output drives.
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set diodes 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[$iterm isInputSignal]} {
-      set gates [list $iterm]
-    } elseif {[$iterm isOutputSignal]} {
-      set gates {}
-      foreach sink [$net getITerms] {
-        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-          lappend gates $sink
-        }
-      }
-    } else {
-      continue
-    }
-    foreach gate $gates {
-      set diode [odb::dbInst_create $block $diode_master eco_sram_diode_$diodes]
-      lassign [$gate getAvgXY] found x y
-      set box [$inst getBBox]
-      if {[$gate getInst] eq $inst} {
-        set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 1000 : [$box yMin] - 5000}]
-      }
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect $net
-      incr diodes
-    }
-  }
-}
-puts "eco: $diodes diodes at SRAM pins"
 global_connect
 detailed_placement
 
@@ -120,8 +63,16 @@ check_placement
 detailed_route -output_drc $result_dir/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # ANTENNAS ON THE ROUTED WIRES
-# A repair round here would need another incremental detailed route, which stops on this design (above).
-# What remains is counted and left for the next pass.
+# The detailed router's wires differ from the guides that repair_antennas judged. Nets still over the
+# ratio get diodes on their routed wires, and the router runs again in this session, where it keeps its
+# pin access. The database before this round is kept, should the router stop.
+save_stage 6_1_eco_unrepaired
+for {set round 0} {$round < 2} {incr round} {
+  if {![check_antennas]} break
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+  check_placement
+  detailed_route -output_drc $result_dir/reports/eco_antenna_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
+}
 check_antennas
 global_connect
 save_stage 6_1_eco

@@ -184,6 +184,8 @@ set tap_spacing 300.0
 set sdram_offset 3.5
 set line_output_offset 3.5
 set offset_leaf_buffer sg13g2_buf_4
+# After routing, a branch more than this below its target gets delay cells again (ns, slow corner)
+set offset_tolerance 0.06
 # Delay cells with their delay at the slow corner into one cell (ns)
 set offset_delay_cells {
   {sg13g2_dlygate4sd3_1 0.70} {sg13g2_dlygate4sd2_1 0.42} {sg13g2_dlygate4sd1_1 0.30} {sg13g2_buf_1 0.12}
@@ -193,15 +195,19 @@ set offset_delay_cells {
 set eco_clock_slew 0.2
 set cts_gate_buffer sg13g2_buf_8
 
-# Repair after the tree, at the slow and fast corners
-set hold_margin 0.05
+# Repair after the tree, at the slow and fast corners. With 0.05 ns the routed database missed hold by up
+# to 0.21 ns at the fast corner (placement estimates against extraction), and one scan path kept -0.020
+# after the ECO; the tree stage now leaves 0.15 ns and the ECO 0.10.
+set hold_margin 0.15
 set cts_repair_passes 10
 
 # ROUTING
 # Global-route capacity held back per layer; 8 threads are pinned by THREADS.
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
-set antenna_ratio_margin 30
+# Detailed routes ran up to 2.4 times the guides' ratio on 11 nets at a margin of 30 percent
+set antenna_ratio_margin 50
+set eco_hold_margin 0.10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 
