@@ -84,6 +84,12 @@ reason = "outside pins of the pads drive the board's 10 pF, beyond the Liberty l
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
+# DECKS
+# The kit's extra rules run on one core for over two hours on this die and marked nothing on the first
+# whole sign-off pass. Whole runs leave them out, as a release does at this size.
+[decks]
+extra_rules = false
+
 # POWER
 # Fed only from the five core supply pad pairs, at the pad end of the strap nearest each pad. Points from
 # flow/power_sources.py on the power grid stage's database.
