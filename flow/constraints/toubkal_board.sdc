@@ -1,8 +1,5 @@
 # BOARD
 set_load 10.0 [all_outputs]
-# The sd_dq pads' own 0.37 pF counts in their load, and their tables end at 10 pF, so the SDRAM data
-# nets are given 9.6 pF on the board (the SDRAM's 6.5 pF data pins and 3 pF of trace).
-set_load 9.6 [get_ports {sd_dq[*]}]
 # Every port of the chip meets a pad, so the board's edge at the pad is the input's transition:
 # 0.5 ns at the least and 2.0 ns at the most, rising and falling (specification, Board interface).
 # No driving cell: a buffer driving the pad's own input would see the 10 pF board load above
