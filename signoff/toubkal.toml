@@ -13,12 +13,17 @@ odb = "$build/toubkal/7_final.odb"
 gds = "$build/toubkal/7_final.gds"
 
 # SCAN PORTS
-# In shift the tester drives the inputs 5 ns after the clock edge at the pads and strobes the outputs at
-# the end of the 50 ns period.
+# In shift the tester drives the inputs 5 ns after the clock edge at the pads, sd_dq 8 ns after it, and
+# strobes the outputs at the end of the 50 ns period.
 [[timing.port]]
-name = ["lin_data", "lin_spe", "lin_c1j1", "sd_dq"]
+name = ["lin_data", "lin_spe", "lin_c1j1"]
 modes = ["scan"]
 input_ns = [5.0, 5.0]
+
+[[timing.port]]
+name = "sd_dq"
+modes = ["scan"]
+input_ns = [8.0, 8.0]
 
 [[timing.port]]
 name = ["lout_data", "lout_spe", "lout_c1j1", "lout_clk", "sd_dq", "sd_dqm", "sd_addr", "sd_ba", "sd_cs_n",

@@ -16,10 +16,14 @@ source flow/constraints/toubkal_asynchronous.sdc
 # The tester changes its inputs 5 ns after the shift clock's edge at the pad: past the tree's latency of
 # about 3 ns, so that scan_in holds, and inside the 10 ns bound between the two clocks, since each scan_in
 # also reaches a line input register on lin_clk. It strobes the outputs at the end of the period.
-set scan_inputs [get_ports {lin_data[*] lin_spe lin_c1j1 sd_dq[*]}]
+set scan_inputs [get_ports {lin_data[*] lin_spe lin_c1j1}]
 set scan_outputs [get_ports {lout_data[*] lout_spe lout_c1j1 lout_clk sd_dq[*] sd_dqm[*] sd_addr[*] sd_ba[*] sd_cs_n sd_ras_n sd_cas_n sd_we_n sd_cke sd_clk}]
 set tester_change 5.0
 set_input_delay $tester_change -clock clk $scan_inputs
 set_input_delay $tester_change -clock lin_clk -add_delay $scan_inputs
+# The SDRAM read registers are clocked 3.5 ns after the clock pad (slow corner) for the read window, so
+# with a 0.5 ns board edge a change at 5 ns reaches them before their own edge: sd_dq changes at 8 ns.
+set sdram_tester_change 8.0
+set_input_delay $sdram_tester_change -clock clk [get_ports {sd_dq[*]}]
 set_output_delay 0.0 -clock clk $scan_outputs
 set_output_delay 0.0 -clock lin_clk -add_delay $scan_outputs
