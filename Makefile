@@ -105,16 +105,44 @@ finish: eco
 	      --frame $$(cat $(RESULTS)/fill_frame.txt) --out $(RESULTS)/7_final.gds'
 
 # HAND-OFF VIEWS
+# From the final database (VIEWS_STAGE=4_place and so on for a trial; the GDS is always the final one).
+# Each Liberty is written in a session with its corner alone, then read back with the LEF in a fresh one
+# and held to the database's timing at that corner. A view that is missing, or fails to read back or to
+# match, fails the target.
 VIEWS := $(RESULTS)/views
+VIEWS_STAGE ?= 7_final
+VIEWS_RUN := VIEWS_DIR=$(VIEWS) VIEWS_STAGE=$(VIEWS_STAGE)
+VIEWS_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+VIEWS_FILES := toubkal_chip.gds toubkal_chip.lef toubkal_chip_synth.v toubkal_chip_scan.v toubkal_chip.v \
+  toubkal_chip_physical.v $(foreach rc,max nom min,toubkal_chip_$(rc).spef) \
+  $(foreach mode,func scan mbist,toubkal_chip_$(mode).sdc) \
+  $(foreach corner,$(VIEWS_CORNERS),toubkal_chip_$(lastword $(subst :, ,$(corner))).lib)
 views: finish
-	mkdir -p $(VIEWS)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/logs
 	cp $(RESULTS)/7_final.gds $(VIEWS)/toubkal_chip.gds
-	cp $(RESULTS)/7_final.v $(VIEWS)/toubkal_chip.v
-	cp flow/constraints/*.sdc $(VIEWS)/
-	for corner in slow typical fast; do \
-	  CORNER=$$corner openroad -exit flow/views.tcl > $(RESULTS)/logs/views_$$corner.log 2>&1 || exit 1; \
+	cp $(RESULTS)/1_synth.v $(VIEWS)/toubkal_chip_synth.v
+	$(VIEWS_RUN) openroad -exit flow/views_scan.tcl > $(VIEWS)/logs/scan.log 2>&1 || { tail -20 $(VIEWS)/logs/scan.log; exit 1; }
+	$(VIEWS_RUN) openroad -exit flow/views.tcl > $(VIEWS)/logs/views.log 2>&1 || { tail -20 $(VIEWS)/logs/views.log; exit 1; }
+	for mode in func scan mbist; do \
+	  $(VIEWS_RUN) VIEWS_MODE=$$mode openroad -exit flow/views_mode.tcl > $(VIEWS)/logs/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS)/logs/sdc_$$mode.log; exit 1; }; \
 	done
-	ls -la $(VIEWS)
+	@failed=""; \
+	for corner in $(VIEWS_CORNERS); do \
+	  name=$${corner#*:}; \
+	  $(VIEWS_RUN) VIEWS_CORNER=$${corner%%:*} openroad -exit flow/views_corner.tcl > $(VIEWS)/logs/liberty_$$name.log 2>&1 \
+	    || { tail -20 $(VIEWS)/logs/liberty_$$name.log; exit 1; }; \
+	  VIEWS_DIR=$(VIEWS) VIEWS_CORNER_NAME=$$name openroad -exit flow/views_check.tcl > $(VIEWS)/logs/check_$$name.log 2>&1 \
+	    || failed="$$failed $$name"; \
+	  grep "^views: " $(VIEWS)/logs/check_$$name.log || tail -20 $(VIEWS)/logs/check_$$name.log; \
+	done; \
+	for file in $(VIEWS_FILES); do \
+	  [ -s $(VIEWS)/$$file ] || failed="$$failed $$file"; \
+	done; \
+	ls -l $(VIEWS); \
+	if [ -n "$$failed" ]; then echo "views: FAIL:$$failed"; exit 1; fi; \
+	echo "views: every view built and read back"
 
 # Scan shift through every chain of the final netlist
 SCAN_NETLIST ?= $(RESULTS)/7_final.v

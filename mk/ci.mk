@@ -21,15 +21,44 @@ four-state:
 	tests/four_state/run.sh
 
 # SIGN-OFF
-# The whole chain from a clean build to the GDS and views, then the command and the project's own
+# The whole chain from a clean build to the GDS, then the views, the command and the project's own
 # checks. Every step runs, so that each figure is printed; the target fails if any step failed.
 .PHONY: signoff
-signoff: finish views
+signoff: finish
 	@failed=""; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/4_1_global_place.odb || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory power-checks || failed="$$failed power"; \
+	$(MAKE) --no-print-directory top-layer || failed="$$failed top-layer"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# TOP SIGNAL LAYER
+# Stands in for sign-off's top_layer item, which counts the ports on their bond pads: no routed or special
+# wire of a signal net above the top signal layer outside the pads, and at least one routed signal net.
+TOP_LAYER_ODB ?= $(RESULTS)/7_final.odb
+TOP_LAYER_WORK ?= $(BUILD_DIR)/top_layer
+
+.PHONY: top-layer top-layer-bad
+
+top-layer:
+	openroad -python -exit tests/top_layer/top_layer.py $(TOP_LAYER_ODB)
+
+# The check must fail on a copy with one TopMetal1 wire, routed on a new net or special on a signal net.
+top-layer-bad:
+	mkdir -p $(TOP_LAYER_WORK)
+	for kind in wire special; do \
+	  openroad -python -exit tests/top_layer/add_wire.py $(TOP_LAYER_ODB) $$kind $(TOP_LAYER_WORK)/$$kind.odb \
+	    > $(TOP_LAYER_WORK)/$$kind.log 2>&1 || { tail -5 $(TOP_LAYER_WORK)/$$kind.log; exit 1; }; \
+	  if openroad -python -exit tests/top_layer/top_layer.py $(TOP_LAYER_WORK)/$$kind.odb \
+	    >> $(TOP_LAYER_WORK)/$$kind.log 2>&1; then \
+	    echo "top-layer-bad: the check passed the copy with a $$kind on TopMetal1"; exit 1; \
+	  fi; \
+	  grep "^top_layer: " $(TOP_LAYER_WORK)/$$kind.log; \
+	  grep -q "^top_layer: net .* on TopMetal1 " $(TOP_LAYER_WORK)/$$kind.log \
+	    || { echo "top-layer-bad: the $$kind copy failed for another reason"; exit 1; }; \
+	done
+	@echo "top-layer-bad: the check failed on both copies, as it must"
