@@ -169,3 +169,4 @@ include model/model.mk
 include tests/unit/unit.mk
 include mk/ci.mk
 include mk/power.mk
+include mk/handoff.mk
