@@ -62,3 +62,19 @@ top-layer-bad:
 	    || { echo "top-layer-bad: the $$kind copy failed for another reason"; exit 1; }; \
 	done
 	@echo "top-layer-bad: the check failed on both copies, as it must"
+
+# TIMING TABLE
+# Setup and hold by clock, register and port paths apart, on the final database with the parasitics of the
+# last whole sign-off run, one corner a session; written to runs/ for the README's table.
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/toubkal
+TIMING_MODE ?= func
+
+.PHONY: timing-table
+timing-table:
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  name=$${corner#*:}; \
+	  [ -s $(SIGNOFF_OUT)/parasitics/$$name.spef ] || { echo "timing-table: no $$name.spef in $(SIGNOFF_OUT)"; exit 1; }; \
+	  CORNER=$${corner%%:*} SPEF=$(SIGNOFF_OUT)/parasitics/$$name.spef MODE_SDC=flow/constraints/toubkal_$(TIMING_MODE).sdc \
+	    OUT=runs/timing_$(TIMING_MODE)_$${corner%%:*}.txt openroad -exit flow/timing_table.tcl \
+	    > $(RESULTS)/logs/timing_table_$${corner%%:*}.log 2>&1 || { tail -20 $(RESULTS)/logs/timing_table_$${corner%%:*}.log; exit 1; }; \
+	done
