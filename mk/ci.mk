@@ -33,6 +33,7 @@ signoff: finish
 	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory power-checks || failed="$$failed power"; \
 	$(MAKE) --no-print-directory top-layer || failed="$$failed top-layer"; \
+	$(MAKE) --no-print-directory pinout || failed="$$failed pinout"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
