@@ -46,6 +46,16 @@ image: place
 layout-picture:
 	IMAGE_STAGE=7_final IMAGE_PNG=runs/toubkal_layout.png IMAGE_SIZE=600 openroad -exit flow/image.tcl
 
+# Cells coloured by unit on the final database, and the route stage's global route rerun on its input
+# database for the usage of every gcell
+.PHONY: layout-pictures
+PICTURE_RUN ?= final run
+layout-pictures:
+	openroad -python -exit flow/pictures.py placement --odb $(RESULTS)/7_final.odb --run "$(PICTURE_RUN)" \
+	  --png runs/toubkal_placement.png
+	openroad -python -exit flow/pictures.py congestion --odb $(RESULTS)/5_cts.odb --run "$(PICTURE_RUN)" \
+	  --png runs/toubkal_congestion.png
+
 cts_tree: place
 	$(STAGE) cts_tree --settings DESIGN KIT PLACEMENT TREE TIMING \
 	  --inputs flow/cts.tcl flow/port_registers.tcl flow/clock_arrival.tcl flow/kit.tcl $(CONSTRAINTS) \
