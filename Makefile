@@ -112,7 +112,7 @@ finish: eco
 	    $(PYTHON_EXE) flow/stream.py --def $(RESULTS)/7_final.def --top toubkal_chip --out $(RESULTS)/7_streamed.gds \
 	      --sealring $(RESULTS)/sealring.gds $$(cat $(RESULTS)/stream_files.txt) && \
 	    $(PYTHON_EXE) flow/fill.py --gds $(RESULTS)/7_streamed.gds --top toubkal_chip \
-	      --frame $$(cat $(RESULTS)/fill_frame.txt) --out $(RESULTS)/7_final.gds'
+	      --frame $$(cat $(RESULTS)/fill_frame.txt) --threads $(THREADS) --out $(RESULTS)/7_final.gds'
 
 # HAND-OFF VIEWS
 # From the final database (VIEWS_STAGE=4_place and so on for a trial; the GDS is always the final one).

@@ -1,10 +1,6 @@
-"""Density fill of the streamed layout, as shapes in the top cell on the filler datatype (22).
-
-Metal and TopMetal fill stands off the layer's own shapes, Activ and GatPoly fill off every cell, macro and
-pad. Nothing is filled in the seal ring's band, and Metal1 to Metal4 stay clear of the SRAMs. Spacings
-follow the kit's fill rules (AFil, GFil, MFil, TM1Fil, TM2Fil)."""
+"""Density fill of the streamed layout, as shapes in the top cell on the filler datatype (22)."""
 import argparse
-import sys
+import multiprocessing
 import time
 
 import klayout.db as db
@@ -14,7 +10,13 @@ parser.add_argument("--gds", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--frame", type=float, required=True, help="band of the die edge left empty, um")
 parser.add_argument("--out", required=True)
+parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--tile", type=float, default=200.0, help="tile edge of the metal fill, um")
+parser.add_argument("--target", type=float, default=40.0, help="metal density of a core tile with fill, %%")
+parser.add_argument("--layers", default="Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2,Activ",
+                    help="layers to fill (Activ includes GatPoly)")
 options = parser.parse_args()
+selected = options.layers.split(",")
 
 layout = db.Layout()
 layout.read(options.gds)
@@ -27,7 +29,7 @@ def um(value):
 
 
 def free_of(layers, space, frame):
-    """The frame less the given layers' shapes grown by space, computed in tiles on 8 threads"""
+    """The frame less the given layers' shapes grown by space, computed in tiles"""
     free = db.Region()
     tiles = db.TilingProcessor()
     names = []
@@ -42,7 +44,7 @@ def free_of(layers, space, frame):
     tiles.tile_size(400.0, 400.0)
     tiles.tile_border(2 * space + 1.0, 2 * space + 1.0)
     tiles.dbu = layout.dbu
-    tiles.threads = 8
+    tiles.threads = options.threads
     shapes = " + ".join(names) if names else "Region.new"
     tiles.queue(f"_output(free, (frame & _tile) - ({shapes}).sized({um(space)}))")
     tiles.execute("fill keep-out")
@@ -93,28 +95,220 @@ def place(region, shapes, step_x, step_y):
 
 
 # METALS
-# Boxes 1.0 um from the layer's shapes (MFil.c asks 0.42) and from NoMetFiller, TRANS and the layer's
-# nofill marks. Metal1 and Metal2, which the cells and pins fill least, take 4.5 um boxes 0.9 um apart; the
-# upper layers 4 um boxes 1.6 um apart, to stay under the 60% global limit. Pads take metal fill too.
-metals = {"Metal1": (8, 4.5, 5.4), "Metal2": (10, 4.5, 5.4), "Metal3": (30, 4.0, 5.6), "Metal4": (50, 4.0, 5.6),
-          "Metal5": (67, 4.0, 5.6)}
-for name, (layer, size, step) in metals.items():
-    start = time.time()
-    region = free_of([(layer, 0), (layer, 2), (layer, 23), (160, 0), (26, 0)], 1.0, frame)
-    if layer != 67:
-        region -= srams
-    count = place(region, [(layer, db.Box(0, 0, um(size), um(size)))], step, step)
-    # Between the routed wires of the core the large boxes rarely fit, and 800 um windows there fell to
-    # 11% against the 25% of MFil.h. 1 um squares 0.5 um from the wires and the first boxes follow.
-    region = free_of([(layer, 0), (layer, 2), (layer, 22), (layer, 23), (160, 0), (26, 0)], 0.5, frame)
-    if layer != 67:
-        region -= srams
-    count += place(region, [(layer, db.Box(0, 0, um(1.0), um(1.0)))], 1.6, 1.6)
-    print(f"fill: {name} {count} boxes, {time.time() - start:.0f} s", flush=True)
+# Every fill shape is 1 to 5 um a side (MFil.a1, MFil.a2), 0.42 um from the layer's shapes and from other
+# fill (MFil.c, MFil.b) and 1 um from TRANS (MFil.d). Open ground takes squares on a grid (bulk). Between
+# the routed wires, where a bulk square seldom fits, the free channels themselves become the fill: each is
+# cut every 5.42 um along the routing direction and kept where it is 1 um wide. The fill of a core tile is
+# then thinned to the target density, because the pad ring's own metal already holds about half of the
+# 60% that Mn.k allows globally. Pads take bulk squares only.
+fill_space = 0.42
+trans_space = 1.0
+metals = {
+    # name: (layer, routing direction, bulk square, bulk pitch)
+    "Metal1": (8, "x", 4.5, 5.4),
+    "Metal2": (10, "y", 4.5, 5.4),
+    "Metal3": (30, "x", 4.0, 5.6),
+    "Metal4": (50, "y", 4.0, 5.6),
+    "Metal5": (67, "x", 4.0, 5.6),
+}
+border = 20.0                           # context round a tile, beyond every step's reach
+target = options.target / 100
+cut_pitch = 5.0 + fill_space
+frame_box = frame.bbox()
+
+
+def layer_region(layer, datatype, window, skip_srams):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return db.Region()
+    shapes = top.begin_shapes_rec_touching(index, window)
+    if skip_srams:
+        shapes.unselect_cells("RM_IHPSG13*")
+    return db.Region(shapes)
+
+
+def opened(region, half):
+    return region.sized(-half).sized(half)
+
+
+def grid_lines(window, axis, pitch, width):
+    """Lines of the given width every pitch across window, perpendicular to axis, on the frame's grid"""
+    lines = db.Region()
+    if axis == "x":
+        first = (window.left - frame_box.left) // pitch
+        last = (window.right - frame_box.left) // pitch + 1
+        for index in range(first, last + 1):
+            start = frame_box.left + index * pitch
+            lines.insert(db.Box(start, window.bottom, start + width, window.top))
+    else:
+        first = (window.bottom - frame_box.bottom) // pitch
+        last = (window.top - frame_box.bottom) // pitch + 1
+        for index in range(first, last + 1):
+            start = frame_box.bottom + index * pitch
+            lines.insert(db.Box(window.left, start, window.right, start + width))
+    return lines
+
+
+def bulk_squares(window, size, pitch):
+    squares = db.Region()
+    first_x = (window.left - frame_box.left) // pitch
+    last_x = (window.right - frame_box.left) // pitch
+    first_y = (window.bottom - frame_box.bottom) // pitch
+    last_y = (window.top - frame_box.bottom) // pitch
+    for index_x in range(first_x, last_x + 1):
+        left = frame_box.left + index_x * pitch
+        for index_y in range(first_y, last_y + 1):
+            bottom = frame_box.bottom + index_y * pitch
+            squares.insert(db.Box(left, bottom, left + size, bottom + size))
+    return squares
+
+
+def spread(point):
+    """A fraction in [0, 1) that a point's coordinates scatter evenly"""
+    value = (point.x * 73856093 ^ point.y * 19349663) & 0xFFFFFFFF
+    value = (value * 2654435761) & 0xFFFFFFFF
+    return value / 2 ** 32
+
+
+def metal_tile(job):
+    """Fill shapes of one layer whose centre lies in one tile, as coordinate tuples"""
+    name, left, bottom, right, top_edge = job
+    layer, direction, bulk_size, bulk_pitch = metals[name]
+    window = db.Box(left, bottom, right, top_edge)
+    context = window.enlarged(um(border), um(border))
+    # The SRAMs carry their own Metal1 to Metal4 and take no fill there; Metal5 runs over them
+    skip_srams = layer != 67
+    space = um(fill_space)
+    half = um(0.5)
+
+    # Ground free for fill
+    free = frame & db.Region(context)
+    if skip_srams:
+        free -= srams.sized(space, space, 4)
+    if free.is_empty():
+        return name, []
+    drawn = db.Region()
+    for datatype in (0, 2, 22):
+        drawn += layer_region(layer, datatype, context, skip_srams)
+    # Square corners, so that the Euclidean space of MFil.c holds at every corner
+    blocked = drawn.sized(space, space, 4)
+    blocked += layer_region(26, 0, context, skip_srams).sized(um(trans_space), um(trans_space), 4)
+    for other in ((layer, 23), (layer, 24), (160, 0)):
+        blocked += layer_region(other[0], other[1], context, skip_srams)
+    free = opened(free - blocked, half)
+
+    # Bulk squares on open ground
+    bulk = bulk_squares(context, um(bulk_size), um(bulk_pitch)).inside(free)
+    rest = opened(free - bulk.sized(space, space, 4), half)
+
+    # Channels along the routing direction
+    # Ground over 5 um across the routing direction is cut across as well; elsewhere a channel keeps its
+    # full width, which is what lifts a routed window to the MFil.h minimum.
+    reach = um(2.5) + 1
+    across = "y" if direction == "x" else "x"
+    if direction == "x":
+        wide = rest.sized(0, -reach, 2).sized(0, reach, 2)
+    else:
+        wide = rest.sized(-reach, 0, 2).sized(reach, 0, 2)
+    cuts = grid_lines(context, direction, um(cut_pitch), space)
+    cuts += grid_lines(context, across, um(cut_pitch), space) & wide
+    pieces = opened(rest - cuts, half)
+
+    # Pieces over 5 um, where a channel steps round a wide patch, go through the full grid once more
+    large = pieces.with_bbox_max(um(5.0) + 1, None, False)
+    if not large.is_empty():
+        full = grid_lines(context, "x", um(cut_pitch), space) + grid_lines(context, "y", um(cut_pitch), space)
+        pieces = (pieces - large) + opened(large - full, half)
+
+    # Necks and gaps
+    # Opening leaves the union of 1 um squares, which may meet in a neck or at a corner, and a channel that
+    # narrows for a short length leaves two pieces closer than MFil.b. Each width or space marker is cut
+    # out with 0.42 um round it and the pieces are opened again; what still fails is dropped.
+    def markers(region):
+        found = db.Region()
+        for pair in region.width_check(um(1.0)).each():
+            found.insert(pair.bbox().enlarged(1, 1))
+        for pair in region.space_check(space).each():
+            found.insert(pair.bbox().enlarged(1, 1))
+        return found
+
+    for _ in range(4):
+        found = markers(pieces)
+        if found.is_empty():
+            break
+        pieces = opened(pieces - found.sized(space, space, 4), half)
+    pieces -= pieces.interacting(markers(pieces))
+    pieces -= pieces.interacting(pads)
+    pieces -= pieces.with_bbox_max(um(5.0) + 1, None, False)
+
+    # Pieces that this tile owns
+    def owned(region):
+        inside = []
+        for polygon in region.each():
+            centre = polygon.bbox().center()
+            if left <= centre.x < right and bottom <= centre.y < top_edge:
+                inside.append(polygon)
+        return inside
+
+    candidates = owned(pieces + bulk.not_interacting(pads))
+
+    # Thinning to the target
+    # Pieces are dropped by a hash of their centre, so that the thinning is even across the tile.
+    core = db.Region(window) - pads
+    if skip_srams:
+        core -= srams
+    supply = sum(polygon.area() for polygon in candidates)
+    need = target * core.area() - (core & drawn).area()
+    if supply > need:
+        keep = max(0.0, need / supply)
+        candidates = [polygon for polygon in candidates if spread(polygon.bbox().center()) < keep]
+    owned_shapes = candidates + owned(bulk.interacting(pads))
+
+    shapes = []
+    for polygon in owned_shapes:
+        box = polygon.bbox()
+        # A piece round a via or pin keeps its hole through a cut to the hull
+        polygon = polygon.resolved_holes()
+        if polygon.is_box():
+            shapes.append((box.left, box.bottom, box.right, box.top))
+        else:
+            shapes.append(tuple(coordinate for point in polygon.each_point_hull()
+                                for coordinate in (point.x, point.y)))
+    return name, shapes
+
+
+jobs = []
+tile = um(options.tile)
+for name in metals:
+    if name not in selected:
+        continue
+    for left in range(frame_box.left, frame_box.right, tile):
+        for bottom in range(frame_box.bottom, frame_box.top, tile):
+            right = min(left + tile, frame_box.right)
+            jobs.append((name, left, bottom, right, min(bottom + tile, frame_box.top)))
+
+# Workers are forked after the layout is read, so each sees it without reading it again
+start = time.time()
+counts = {}
+with multiprocessing.get_context("fork").Pool(options.threads) as pool:
+    for name, shapes in pool.imap_unordered(metal_tile, jobs, chunksize=1):
+        destination = top.shapes(layout.layer(metals[name][0], 22))
+        for shape in shapes:
+            if len(shape) == 4:
+                destination.insert(db.Box(*shape))
+            else:
+                points = [db.Point(shape[i], shape[i + 1]) for i in range(0, len(shape), 2)]
+                destination.insert(db.Polygon(points))
+        counts[name] = counts.get(name, 0) + len(shapes)
+for name, count in counts.items():
+    print(f"fill: {name} {count} shapes", flush=True)
+print(f"fill: metals {len(jobs)} tiles, {time.time() - start:.0f} s", flush=True)
 
 # TOP METALS
 # 10 by 5 um boxes, 4.9 um from the layer's shapes (TM1Fil.c, TM2Fil.c ask 3 um)
 for name, layer, width, height in [("TopMetal1", 126, 5.0, 10.0), ("TopMetal2", 134, 10.0, 5.0)]:
+    if name not in selected:
+        continue
     start = time.time()
     region = free_of([(layer, 0), (layer, 2), (layer, 23), (160, 0)], 4.9, frame) - pads
     count = place(region, [(layer, db.Box(0, 0, um(width), um(height)))], width + 3.0, height + 3.0)
@@ -125,13 +319,14 @@ for name, layer, width, height in [("TopMetal1", 126, 5.0, 10.0), ("TopMetal2", 
 # NWell and TRANS: dummy devices on a 5.8 um grid, each a 5 um GatPoly square (GFil.a) over a 4.64 um Activ
 # square, which it passes by 0.18 um on every side (GFil.j), 0.8 um from the next (GFil.c). The cells give
 # little GatPoly, so the fill carries most of the 15% that GFil.g asks.
-start = time.time()
-ground = frame - outlines.sized(um(1.5))
-region = free_of([(1, 0), (5, 0), (6, 0), (31, 0), (26, 0), (1, 23), (5, 23)], 1.1, ground)
-shapes = [(5, db.Box(0, 0, um(5.0), um(5.0))),
-          (1, db.Box(um(0.18), um(0.18), um(4.82), um(4.82)))]
-count = place(region, shapes, 5.8, 5.8)
-print(f"fill: Activ and GatPoly {count} dummy devices, {time.time() - start:.0f} s", flush=True)
+if "Activ" in selected:
+    start = time.time()
+    ground = frame - outlines.sized(um(1.5))
+    region = free_of([(1, 0), (5, 0), (6, 0), (31, 0), (26, 0), (1, 23), (5, 23)], 1.1, ground)
+    shapes = [(5, db.Box(0, 0, um(5.0), um(5.0))),
+              (1, db.Box(um(0.18), um(0.18), um(4.82), um(4.82)))]
+    count = place(region, shapes, 5.8, 5.8)
+    print(f"fill: Activ and GatPoly {count} dummy devices, {time.time() - start:.0f} s", flush=True)
 
 layout.write(options.out)
 print(f"fill: wrote {options.out}")
