@@ -110,6 +110,8 @@ dict for {group setting} $targets {
 close $report
 puts [exec cat $result_dir/reports/eco_clock_offsets.txt]
 
+# The ECO places the fill cells again after its own repairs
+remove_fillers
 detailed_placement
 global_connect
 save_stage 6_0_eco_clock
