@@ -85,7 +85,9 @@ sequencer's command and applies everything at the clock edge.
   The picker issues nothing while the request stands.
 * Timing: tRCD 2, tRP 2, tRAS 5, tRC 7, tRRD 2, tWR 2, tRFC 7, CAS latency 2,
   burst of 8 bus cycles. A separate owner table of the data bus checks that
-  read data never meets write data or the turnaround cycle.
+  read data never meets write data or the turnaround cycle. The chip holds
+  the last write beat for one cycle after the burst, and that cycle must not
+  fall in the cycle before read data or in the read data.
 * Idle fields (inputs between cycles, empty queue entries, the bank of a
   sequencer command, the row of a closed bank) are undefined.
 
@@ -103,15 +105,19 @@ picker that can never move, not one that starves a bank.
 Runs
 ----
 
-``make model`` on the development machine, four threads, rumur 2025.02.02
-(4 min 24 s with generation and compilation):
+``make model MODEL_THREADS=3`` on the development machine, rumur 2025.02.02
+(6 min 46 s with generation and compilation), with the write burst's release
+cycle in the picker model:
 
 =========  ============  ===============  ========  ========
 Model      States        Rules fired      Time      Result
 =========  ============  ===============  ========  ========
-message    20,729,297    101,968,596      134 s     no error
-picker     20,896,457    36,105,812       120 s     no error
+message    20,729,297    101,968,596      208 s     no error
+picker     20,896,457    36,105,812       185 s     no error
 =========  ============  ===============  ========  ========
+
+The release cycle left the picker's state count unchanged, since it always
+follows its burst.
 
 Each model has a ``FAULT`` constant. ``make model-faults`` sets it to each
 value in turn, which removes one rule, and expects an error. Each fault was
@@ -136,6 +142,10 @@ picker   5      sequencer's wait after its request          precharge-all breaks
 picker   6      WRITE only with a full buffer               WRITE with its data buffer not full
 picker   7      sequencer waits for precharged banks        no deadlock invariant fails
 =======  =====  ==========================================  ========================================
+
+The release check has no fault value, since it removes no rule of the
+design. A copy of the picker model that holds the last beat for two cycles
+fails it (chip still drives in the cycle before read data).
 
 The liveness property of rumur was tried first and dropped: on the picker
 model it proved about 15 states per second after the safety search, which
@@ -182,7 +192,8 @@ Decisions for the specification
 * Command spacing on the data bus, in cycles between command-register edges:
   READ after WRITE 8, READ after READ 8, WRITE after WRITE 8, WRITE after
   READ 11 (CAS latency, burst and one turnaround cycle). PRE after WRITE 9
-  (burst less one, plus tWR), PRE after READ 8.
+  (burst less one, plus tWR), PRE after READ 8. READ after WRITE 8 still
+  leaves one cycle with no driver after the chip's release cycle.
 * The sequencer holds the picker until its first command can come tRFC after
   the REF, because the picker's timers do not see the REF and its clock may
   be gated.

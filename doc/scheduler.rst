@@ -88,7 +88,9 @@ ACT, PRE            5       tRAS
 READ, PRE           8       burst 8; a PRE any earlier cuts the burst
 WRITE, PRE          9       last beat 7 cycles after the WRITE, then tWR 2
 READ, READ          8       burst 8
-WRITE, READ         8       a READ inside the write burst would cut it
+WRITE, READ         8       a READ inside the write burst would cut it; the
+                            chip lets go at edge 9, the SDRAM drives from
+                            edge 10
 WRITE, WRITE        8       burst 8
 READ, WRITE         11      CL 2 and 8 beats, then one idle cycle before the
                             chip drives
@@ -109,7 +111,10 @@ Write data
 * The WRITE takes the whole buffer into a beat shifter, so the buffer is
   free from the next cycle. Beat 0 leaves ``sd_dq_out`` at the WRITE's edge,
   beats 1 to 7 at the seven edges after it, and ``sd_dq_oe`` is high for
-  those 8 cycles.
+  those 8 cycles and one more. Beat 7 stays on the bus in that cycle, so the
+  pads let go of it one edge after the SDRAM has taken it. A register on
+  ``clk`` beside the pad registers remembers that a beat left at the last
+  edge.
 
 Read return
 -----------
@@ -170,7 +175,8 @@ Clocking and reset
   idle the gate closes two cycles after the next refresh's precharge-all.
 * A request opens the gate in the cycle it is offered. ``test_mode`` opens it.
 * The sequencer, the command, address and data pad registers, the ``sd_dq``
-  input register, ``busy`` and the request enable stay on ``clk``.
+  input register, the beat register of the enable, ``busy`` and the request
+  enable stay on ``clk``.
 * ``sys_rst_n`` resets the sequencer and pad registers. ``core_rst_n``
   resets the queues, picker, buffers and read return.
 
@@ -204,16 +210,16 @@ timing replaces it. The worst path runs from the picker's last-command
 register through the round robin to ``pick_bank``, whose fanout (about 150
 loads of the beat shifter and timers) needs a buffer tree.
 
-The unit bench is a debugging aid and not the chip testbench. Its SDRAM model
-checks every spacing above, the initialization sequence, the refresh
-interval and bus ownership, and the bench checks every returned word. It
-runs 480 write and 480 read bursts of 12 members (8,898 cycles, 18.5 cycles
-a pair, with requests offered as fast as the ports take them), a run with
-slow staging, one read at each of 24 phases of the refresh interval, 3,200
-idle cycles in which the gate stays closed across two refreshes, and a core
-reset at 20 points of the traffic. A core reset may cut a write burst, which
-the bench allows for 8 cycles after it. The bench was seen to fail on each
-of these changes to the RTL:
+The unit bench is a debugging aid and not the chip testbench. Its SDRAM
+model checks every spacing above, the initialization sequence, the refresh
+interval, bus ownership and the release cycle after each write burst, and
+the bench checks every returned word. It runs 480 write and 480 read bursts
+of 12 members (8,898 cycles, 18.5 cycles a pair, with requests offered as
+fast as the ports take them), a run with slow staging, one read at each of
+24 phases of the refresh interval, 3,200 idle cycles in which the gate stays
+closed across two refreshes, and a core reset at 20 points of the traffic. A
+core reset may cut a write burst, which the bench allows for 8 cycles after
+it. The bench was seen to fail on each of these changes to the RTL:
 
 ======================================  =======================================
 Change                                  First error
@@ -228,5 +234,7 @@ WRITE without a full buffer             wrong return data
 gate ignores the read-return pipe       return word out of order
 no recovery wait after a core reset     tWR
 no turnaround cycle (READ to WRITE 10)  chip and SDRAM drive sd_dq together
+enable falls at the edge that takes     chip lets go of sd_dq in the cycle
+the last beat                           after the last write beat
 precharge-all leaves the row table      READ or WRITE to a closed bank
 ======================================  =======================================

@@ -17,9 +17,10 @@ const
   CAS : 2;
   BURST : 8;
 
-  -- data bus window: a WRITE drives BURST cycles from its own edge; a READ's
-  -- data is driven from CAS cycles after it, and the cycle after its last
-  -- beat is left idle before the chip drives again
+  -- data bus window: a WRITE drives BURST cycles from its own edge and holds
+  -- its last beat one cycle more; a READ's data is driven from CAS cycles
+  -- after it, and the cycle after its last beat is left idle before the chip
+  -- drives again
   BUS : CAS + BURST + 1;
 
 type
@@ -44,7 +45,7 @@ type
 
   buffer_t : enum { BUFFER_EMPTY, BUFFER_FILLING, BUFFER_FULL };
   command_t : enum { NOP, ACT, PRE, RD, WR, PREALL, REF };
-  owner_t : enum { FREE, CHIP, SDRAM, TURN };
+  owner_t : enum { FREE, CHIP, RELEASE, SDRAM, TURN };  -- RELEASE: last beat held
   sequencer_t : enum { SEQUENCER_IDLE, SEQUENCER_DUE, SEQUENCER_WAIT, SEQUENCER_PRECHARGED };
   arrival_t : 0..BANKS*2*ROWS;               -- 0: none, else bank, kind and row
 
@@ -249,6 +250,9 @@ begin
     if command = RD then
       for i : bus_t do
         if bus[i] = CHIP then error "READ during a write burst"; end;
+        if i >= CAS - 1 & i < CAS + BURST & bus[i] = RELEASE then
+          error "chip still drives in the cycle before read data";
+        end;
         if i >= CAS & i < CAS + BURST & bus[i] != FREE & bus[i] != SDRAM & bus[i] != TURN then
           error "read data meets another driver";
         end;
@@ -259,7 +263,9 @@ begin
     else
       if buffer[b] != BUFFER_FULL then error "WRITE with its data buffer not full"; end;
       for i : bus_t do
-        if i < BURST & bus[i] != FREE then error "write data meets another driver or the turnaround"; end;
+        if i < BURST & bus[i] != FREE & bus[i] != RELEASE then
+          error "write data meets another driver or the turnaround";
+        end;
       end;
     end;
   case PREALL:
@@ -308,6 +314,7 @@ begin
         bus[i] := CHIP;
       end;
     end;
+    bus[BURST - 1] := RELEASE;
     buffer[b] := BUFFER_EMPTY;
     pop(b);
   case PREALL:

@@ -15,6 +15,11 @@ set_input_delay -clock sd_clk -max 5.5 [get_ports {sd_dq[*]}]
 set_input_delay -clock sd_clk -min 2.5 [get_ports {sd_dq[*]}]
 set_output_delay -clock sd_clk -max 4.0 [get_ports {sd_dq[*] sd_dqm[*]}]
 set_output_delay -clock sd_clk -min -0.8 [get_ports {sd_dq[*] sd_dqm[*]}]
+# The sd_dq enable falls one cycle after the last write beat and rises only at a WRITE with no beat in the
+# two cycles before, so it never changes at an edge at which the SDRAM takes a beat. Its hold is checked
+# against the edge before, the one that takes the last beat (Toubkal-DDC interface, SDRAM data bus).
+# The testbench asserts this rule at the pad enables in every run (Testbench plan, Checks in every run).
+set_multicycle_path -hold 1 -through [get_pins {u_pad_sd_dq_*/c2p_en}] -to [get_ports {sd_dq[*]}]
 
 # SDRAM ADDRESS AND COMMAND
 set sdram_commands [get_ports {sd_addr[*] sd_ba[*] sd_cs_n sd_ras_n sd_cas_n sd_we_n sd_cke}]

@@ -94,6 +94,7 @@ module sdram_scheduler_unit;
   int          refreshes = 0;
   bit          mode_done = 0;
   int          write_beats_left = 0;
+  bit          release_cycle = 0;
   int          write_address;
   longint      read_start [$];
   int          read_address [$];
@@ -141,8 +142,15 @@ module sdram_scheduler_unit;
       memory[write_address] = sd_dq_out;
       write_address++;
       write_beats_left--;
+      release_cycle = (write_beats_left == 0);
+    end else if (release_cycle) begin
+      // the chip holds the last beat for one more cycle
+      if (sd_dq_oe != 16'hFFFF && cycle - last_core_reset > 8) begin
+        fail("chip lets go of sd_dq in the cycle after the last write beat");
+      end
+      release_cycle = 0;
     end else if (sd_dq_oe != 16'h0000 && command != 4'b0100) begin
-      fail("chip drives sd_dq outside a write burst");
+      fail("chip drives sd_dq outside a write burst and its release cycle");
     end
     if (sd_dq_oe != 16'h0000 && drive_enable) begin
       fail("chip and SDRAM drive sd_dq together");
