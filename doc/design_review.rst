@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the statement of work before design work started, by
 working concrete cases through it. Each row gives the failing case, its severity, the fix
 that the specification now carries, and the test or run that covers it. Bench runs are
-named by their ``+test`` argument. A second review of the plan added rows S1 to S4.
+named by their ``+test`` argument. A second review of the plan added rows S1 to S4, and a
+review of the output pointer justification before its RTL added rows S5 to S10.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +89,9 @@ named by their ``+test`` argument. A second review of the plan added rows S1 to 
        corner; command window restated
      - signoff output_hold at fast on lout_* and sd_* on the final database: lout_* met, line
        output registers at 1.52 to 1.54 ns fast (runs/signoff_pass.rst); the sd_dq output
-       enable misses by 0.164 ns at fast and is open
+       enable missed by 0.164 ns at fast there. It is now held one cycle past the last
+       write beat under a multicycle hold exception, and the bench checks that rule at the
+       pads in every run. Sign-off timing has not been rerun on it
    * - R11
      - sd_clk on the south side gives 24 south pads, a 2,560 um die and 47.6%
        utilization.
@@ -107,9 +110,16 @@ named by their ``+test`` argument. A second review of the plan added rows S1 to 
        lin_clk runs its reorder slice dry (slow) or fills the SDRAM guard (fast) within
        seconds to hours.
      - high
-     - Not built: the output generator will make justifications for all members of a
-       group together, driven by the group's buffer fill
-     - open; listed in the README
+     - One AU-3 pointer per group, justified for all its member slots together at most
+       once every fourth frame (+/-319 ppm), positive at a fill of 7 bursts or less and
+       negative at 64 or more (S5); start at pointer 0, NDF at a stop, a join and a resume
+       after filler; one output MFI counter per group (output_sequencer, output_generator,
+       alignment_monitor)
+     - ``+test=pointer`` on RTL (a group whose input pointers rise every fourth frame
+       makes at least six positive justifications; a group whose slowest member leaves
+       makes the full-rate negative ones; every payload byte and pointer rule checked by
+       the line sink); ``make bench-justify`` outside signoff's runs (drift alone, 123
+       positive and 26 negative). Not yet run on the final netlist
    * - S2
      - A member that misses whole multiframes leaves no table entries, so a reader that
        waits for them stops its group.
@@ -130,3 +140,83 @@ named by their ``+test`` argument. A second review of the plan added rows S1 to 
      - medium
      - The gate also waits for an empty read-return and tag pipe
      - ``idle``; data check in every run
+   * - S5
+     - A group starts at the first H1 after slots 0 to 7 are complete, so up to 47 more
+       bursts are written by then: full slices and up to 39 bursts in the SDRAM. A fill of
+       the slices alone cannot see them and reads 14 to 16, so every start and restart
+       is followed by up to 2,800 frames (0.35 s) of negative justifications at the full
+       rate, an apparent +319 ppm on every member, and without end for a group that runs
+       fast at +319 ppm. That fill also misses payload waiting in the SDRAM once a read
+       takes more than two burst times (64 requests ahead at REQ_DEPTH 16, about 7 us),
+       and a fast group's surplus then grows as in S1.
+     - medium
+     - The fill is the lead of the slowest locked member's write position over the burst
+       being sent (slots in use plus SDRAM backlog), from the alignment monitor's status
+       scan; positive at 7 or less, negative at 64 or more, above the start level of at
+       most 58, so a start makes no justification. Specification (Output pointer
+       justification, Output pointer design, Unit interfaces) and interface (Output
+       pointers) amended
+     - planned: ``justify`` with group 1 started near a fill of 58, no justification of
+       either group in the first 60 frames after its start, only positive ones in group 0
+       and at least one negative one in group 1; the model's justify scenario needs these
+       start levels
+   * - S6
+     - Slot 5 joins group 1 at pointer 300 with NDF in frame n. The quiet count knows only
+       the group's own changes, so the group justifies in frame n+1 and slot 5 shows an
+       increment one frame after its NDF, which a receiver may ignore and then take J1 one
+       byte off. A stop or join that arrives between the H1s of slots 0 and 11 splits the
+       group's slots over two frames, and a join in a justification frame has no defined
+       NDF value.
+     - medium
+     - Stops, joins, leaves and moves take effect at the group's frame boundary (H1 of
+       slot 0); a frame in which a slot joins or moves in with NDF carries no
+       justification of the group and counts as its pointer change. Specification (Fill
+       and decision, Output pointer design) and interface (start, stop and reset,
+       outcomes) amended
+     - planned: ``groups`` with a member enabled into a running group at a pointer other
+       than 0 while the group justifies, the output checker given each slot's group per
+       frame
+   * - S7
+     - After a line reset the generator resumes a slot with NDF at an H1 without pointer
+       change, while the core's groups go on justifying; a justification one to three
+       frames later breaks the spacing after the NDF that the interface itself states.
+     - medium
+     - No justification in the first eight frames of the core's walk after
+       CONTROL.LINE_RESET is cleared (in step within two frames, resume at the next quiet
+       H1, three frames after it). Specification (Fill and decision, Resets, state table)
+       and interface amended
+     - planned: ``line_reset`` with a group that justifies every fourth frame across the
+       reset, the pointer checker on the whole capture
+   * - S8
+     - The resume after filler sends NDF 1001 in every slot, also at pointer 0 in a slot
+       without a member, which the interface says carries a normal pointer 0; the model's
+       checker refuses that bus.
+     - low
+     - NDF only where the resumed slot's pointer is not 0, as at a stop. Interface
+       (start, stop and reset) and specification (Resets) amended
+     - planned: ``line_reset`` and ``core_reset`` through the pointer checker
+   * - S9
+     - A group stops and starts again: the output MFI is per group and advances at the
+       group's J1s, but whether it counts the frames in which the group is idle is not
+       said, so an RTL that holds it and a bench that counts idle frames (as the bench
+       does today) disagree at every restart.
+     - low
+     - While idle, the group's VC-3 position is that of pointer 0 and the counter
+       advances once per bus frame. Specification (Output frame) and interface (Output
+       pointers) amended
+     - planned: ``groups`` and ``delay`` (restart after an alarm) with H4 checked across
+       the restart
+   * - S10
+     - The reference model's pointer checker passes a member whose payload is one byte or
+       one multiframe behind the rest of its group (same pointer and H4), an NDF with an
+       unchanged value in any frame, a justification one frame after a group start, and a
+       member slot that sends whole unequipped VC-3s while its group runs. It refuses a
+       slot that joins or leaves a running group, since its slot-to-group map is fixed for
+       a capture, and it holds no justification to a sign.
+     - medium
+     - Planned model change: payload of all member slots of a group compared at one
+       position, membership and starts given per frame, NDF only at a stop, join, leave,
+       move or resume, no justification in the three frames after a start, events
+       returned per group for the bench's sign checks; each case added to the self-test
+       as a bus that must be refused
+     - planned: model self-test; the bench's pointer checker on the same refused buses

@@ -73,8 +73,165 @@ Line bus format
   ``lin_c1j1`` high with ``lin_spe`` high marks the J1 byte of one slot.
 * ``lin_spe`` is high on every VC-3 byte. A negative justification shows as an SPE byte
   in the H3 position, a positive one as a non-SPE byte after H3.
-* The output bus follows the same rules, with J1 at pointer 0 in every slot (first SPE
-  byte after H3, row 3).
+* The output bus follows the same conventions, with the pointers given below.
+
+Output pointers
+---------------
+
+Each output slot carries its own AU-3 pointer in H1 and H2 of row 3. Byte ``s`` of row 3
+is H1 of slot ``s``, byte ``12 + s`` is H2 and byte ``24 + s`` is H3. Offset ``o`` (0 to
+782) of the area that follows H3 of frame ``n`` is the SPE byte of slot ``s`` in row
+``3 + o / 87`` and SPE column ``o mod 87``, that is byte ``36 + 12 (o mod 87) + s`` of
+that row. Rows 9 to 11 of the area are rows 0 to 2 of frame ``n + 1``.
+
+H1 is ``{NDF[3:0], 10, P[9:8]}`` and H2 is ``P[7:0]``, where ``P`` is the pointer word.
+The I bits are ``P[9,7,5,3,1]`` and the D bits ``P[8,6,4,2,0]``. Every slot of a frame is
+of one of these kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame of slot ``s``
+     - NDF
+     - ``P``
+     - H3
+     - Offset 0
+     - Pointer from frame ``n + 1``
+   * - normal, pointer ``p``
+     - 0110
+     - ``p``
+     - 0x00, ``lout_spe`` low
+     - VC-3 byte
+     - ``p``
+   * - positive justification
+     - 0110
+     - ``p`` XOR 0x2AA (I bits inverted)
+     - 0x00, ``lout_spe`` low
+     - stuff byte 0x00, ``lout_spe`` and ``lout_c1j1`` low
+     - ``p + 1`` (782 wraps to 0)
+   * - negative justification
+     - 0110
+     - ``p`` XOR 0x155 (D bits inverted)
+     - VC-3 byte, ``lout_spe`` high
+     - VC-3 byte
+     - ``p - 1`` (0 wraps to 782)
+   * - new data
+     - 1001
+     - new value ``q``
+     - 0x00, ``lout_spe`` low
+     - VC-3 byte
+     - ``q``
+
+These rules hold on every captured output bus and can be checked exactly:
+
+* The VC-3 bytes of a slot fill its SPE bytes in bus order, less the stuff byte of a
+  positive justification, plus H3 of a negative one. ``lout_spe`` is high on exactly
+  these bytes.
+* ``lout_c1j1`` with ``lout_spe`` high marks J1, every 783rd VC-3 byte of the slot,
+  counted anew from the J1 of a new-data frame. In a normal or new-data frame with value ``p`` the J1 of that frame's area is at offset
+  ``p``, and the area holds no other J1. In a justification frame J1 falls where the byte
+  order puts it: at offset ``p + 1`` after a positive justification (none in the area
+  when ``p`` is 782), at ``p - 1`` after a negative one (in H3 when ``p`` is 0, and then
+  a second J1 at offset 782).
+* A justification comes at least four frames after the slot's previous pointer change
+  (a justification, a new-data frame or the start of its group). The pointer value
+  changes only by a justification or in a new-data frame.
+* All member slots of one group carry the same pointer and justify in the same frames
+  with the same sign. Groups justify independently of one another.
+* A slot without a member carries a normal pointer 0 (H1 0x68, H2 0x00), zero in every
+  VC-3 byte, and never justifies.
+* In a member VC-3, H4 carries the group's output MFI, which rises by one from each VC-3
+  of the slot to the next, with C2, B3 and the zero POH bytes of :doc:`specification`
+  (Output frame). While the group is idle its count goes on by one per bus frame, so a
+  restart continues it. Columns 29 and 58 of the VC-3 are zero, and every other byte is the
+  member's next payload byte in order, or zero in a column where the group underflows.
+
+The frame of a justification cannot be predicted exactly. It depends on the group's fill
+(:doc:`specification`, Output pointer justification), and so on the SDRAM's timing. What
+is fixed is the direction over a long run. A group whose members run slower than lin_clk
+makes positive justifications once its fill has fallen to 7, and one that runs faster
+makes negative justifications once its fill has risen to 64. A start leaves the fill
+between 8 and 58, so a group makes no justification after its start until its drift has
+moved the fill that far. A group whose members drift by no more than one VC-3 byte in
+four frames (every legal input) never underflows in steady traffic, so ALARM bit 6
+stays 0.
+
+Output pointers at start, stop and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A group starts at pointer 0 at the H1 of the frame in which it starts. Its slots
+  carried pointer 0 while unequipped, so a start carries no NDF.
+* A group that stops (a restart after an alarm, a change of configuration, its last
+  member disabled) sends no more payload from that moment. Its member slots keep the
+  group's pointer up to the group's next frame boundary (H1 of slot 0). From that H1 on
+  they take pointer 0, with NDF where the group's pointer for that frame (after a
+  justification in the frame before) is not 0, and carry unequipped VC-3s from that
+  frame's J1 at pointer 0. The VC-3 that was under way is cut short. The group's next
+  start is again at pointer 0.
+* A slot that joins a running group (a member enabled or locked late, a new SQ or base)
+  takes the group's pointer at the group's next frame boundary (H1 of slot 0), with NDF
+  where that pointer is not 0, and carries member VC-3s from the group's next J1. Its
+  bytes before that J1 are zero. A slot that leaves a running group takes pointer 0 in
+  the same way, and a slot that moves between two running groups at one H1 carries NDF.
+  A frame in which a slot joins a group or moves into it with NDF carries no
+  justification of that group, and the group's next justification comes four frames
+  later at the earliest, as for any pointer change of the slot.
+* A core reset sets every group's pointer and output MFI to 0. The output generator sends
+  filler while the egress stream is empty, and every slot carries pointer 0 until its
+  group starts again.
+* A line reset leaves the pointers, justifications and MFI counters of the core running.
+  While the line side is in reset the bus is all zero, and after it the generator sends
+  filler while the stream is out of step. No group justifies in the first eight frames
+  after CONTROL.LINE_RESET is cleared, so that a slot that resumes with NDF is followed
+  by at least three frames without a pointer operation.
+* A chip reset does both, and the bus is all zero until a member is enabled.
+* Filler is the unequipped content at pointer 0 (H1 0x68, H2 0x00, zero bytes, J1 at
+  offset 0). After filler in a slot, the generator takes that slot's stream again at an
+  H1 of a frame without a pointer change, and sends that H1 with NDF 1001 where its
+  pointer is not 0. A slot at pointer 0 resumes without NDF. The change into filler from
+  a pointer other than 0 carries no NDF, because the stream that held the pointer is
+  gone.
+
+SDRAM data bus
+--------------
+
+``sd_dq`` is driven by the chip for write data and by the SDRAM for read data. Edges are
+the clk edges at the chip's pad registers, counted from the WRITE or READ in the command
+register (edge 0). The SDRAM takes that command at the next ``sd_clk`` edge (edge 1). Cycle
+*n* is the time between edges *n* and *n*\ +1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command at edge 0
+     - Bus
+   * - WRITE
+     - the chip drives beat *k* (k = 0 to 7) from edge *k*, and the SDRAM takes it at edge
+       *k*\ +1. The chip keeps beat 7 on the bus in cycle 8 and releases it at edge 9, one
+       cycle after the SDRAM has taken it.
+   * - READ
+     - the SDRAM drives beat *k* in cycle 2+\ *k* (CAS latency 2), and the chip's input
+       register takes it at edge 3+\ *k*.
+
+The command spacing keeps one cycle with no driver between the two sides:
+
+* After a WRITE at edge 0 a READ comes at edge 8 at the earliest. The chip releases the
+  bus at edge 9 and the SDRAM drives from edge 10, so cycle 9 has no driver.
+* After a READ at edge 0 a WRITE comes at edge 11 at the earliest. The SDRAM's last beat
+  is in cycle 9 and cycle 10 has no driver.
+* A WRITE at edge 8 or 9 after a WRITE at edge 0 keeps the chip driving without a break
+  (at edge 9 beat 7 is simply held one cycle). A WRITE at edge 10 or later leaves the bus
+  released in cycle 9 at least.
+
+The output enable of the pads therefore changes only at edges at which the SDRAM takes no
+write beat: it falls exactly one cycle after the last beat of a burst was launched, and it
+rises at a WRITE only when no beat was launched in the two cycles before. The hold of
+``sd_dq`` from the enable is timed against the edge that takes the last beat, and the
+testbench must check this rule. At the board the chip's release comes 0.6 to 1.4 ns after
+``sd_clk`` edge 9 at the fast corner and 1.5 to 3.7 ns after it at the slow corner. That
+leaves at least 8.6 ns (fast) and 6.3 ns (slow) before the SDRAM can drive at edge 10, and
+about 9.8 ns over the SDRAM's 0.8 ns hold of beat 7 at edge 8 (the derivation is in
+:doc:`specification`, Clock tree and port registers).
 
 SPI transactions
 ----------------
@@ -178,6 +335,17 @@ Observable outcomes where requests meet
      - a bit set by hardware in the cycle of a clearing write stays set
    * - Write of MEMBER_CFG while the line configuration is in flight
      - the newer mask is sent after the current transfer ends
+   * - Justification due in the frame in which a group stops
+     - a stop before the frame's decision leaves the frame without justification; a stop
+       after it lets the justification of that frame complete. The slots take pointer 0
+       at the group's next H1 of slot 0 either way
+   * - Justification due in the frame in which a slot joins the group or moves into it
+       with NDF
+     - the join wins: the frame carries no justification of that group, and the next
+       comes four frames later at the earliest
+   * - Fill crossing a threshold within a frame
+     - the decision takes the fill when the output walk reaches H1 of slot 0, once per
+       frame and group
    * - Soft reset against traffic
      - the reset side drops its state; both FIFOs between the domains are emptied; the
        other side continues and restarts members at their next marks

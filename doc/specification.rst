@@ -37,9 +37,11 @@ We follow one payload byte through the chip.
 #. The scheduler writes the burst to the SDRAM. The alignment monitor reads the same
    burst index of every member of a group together, at the slowest member's position,
    into the group's reorder buffer.
-#. The output stage walks the output frame in bus order and sends each VC-3 byte, with
-   regenerated path overhead, across a second asynchronous FIFO to the output frame
-   generator on the line clock.
+#. The output stage walks the output bus in bus order and places the VC-3s of each group
+   at the group's own AU-3 pointer. It sends every byte from H1 on, with regenerated
+   path overhead, across a second asynchronous FIFO to the output frame generator on the
+   line clock. A group's pointer moves by a justification when the payload buffered for
+   it runs low or high.
 
 Rates and sizes
 ---------------
@@ -137,24 +139,29 @@ Groups and output order
   slowest locked members' write positions. Above 24,192 bursts (64 ms) the group's delay
   alarm is raised, and the group restarts at the first multiframe that all its locked
   members hold.
-* The output stage starts a group at an output VC-3 frame boundary, once the group is
-  running and burst slots 0 to 7 are complete for every member that owns an output slot,
-  and sends filler in the group's slots until then. The read side follows the slowest
-  member's writes, so the slices fill no faster than the output empties them once it runs:
-  the eight bursts (21 us of payload) are the margin against the SDRAM's latency and the
-  refresh, and a start at slot 0 alone would underflow one burst later. One read position serves the
-  whole group, so an underflow puts a zero byte into every member of the group in that
-  column and the members stay aligned.
+* The output stage starts a group at pointer 0 at the H1 of an output frame, once the
+  group is running and burst slots 0 to 7 are complete for every member that owns an
+  output slot, and sends unequipped VC-3s in the group's slots until then. The read side
+  follows the slowest member's writes, so the slices fill no faster than the output
+  empties them once it runs: the eight bursts (21 us of payload) are the margin against
+  the SDRAM's latency and the refresh, and a start at slot 0 alone would underflow one
+  burst later. One read position serves the whole group, so an underflow puts a zero
+  byte into every member of the group in that column and the members stay aligned.
 * A member whose base plus SQ lies past slot 11, or whose slot is taken by a member of
   lower index, owns no output slot and does not hold its group back.
 * A change of a member's group while the group runs needs a restart of the group.
+* Once it runs, a group's output follows its members' rate by pointer justifications
+  (Output pointer justification below).
 
 Output frame
 ------------
 
-The output bus carries twelve AU-3 slots with a fixed pointer of 0, so J1 of every slot
-is the first SPE byte after H3 in row 3. Every slot that belongs to no group carries an
-unequipped VC-3 (all zero, C2 = 0x00). For a member slot:
+Every AU-3 slot of the output bus carries its own pointer. A member slot carries its
+group's pointer, so all member slots of a group show one value and move together. A slot
+that carries no member shows pointer 0 and an unequipped VC-3 (all zero, C2 = 0x00, B3
+and H4 included), with J1 as the first SPE byte after H3 in row 3. The pointer bytes,
+the bytes that a justification moves and the position of J1 are given in
+:doc:`interface` (Output pointers). For a member slot:
 
 .. list-table::
    :header-rows: 1
@@ -164,21 +171,267 @@ unequipped VC-3 (all zero, C2 = 0x00). For a member slot:
    * - J1
      - 0x00
    * - B3
-     - BIP-8 over every byte of the previous VC-3 of this slot
+     - BIP-8 over the VC-3 bytes that the slot sent from its previous J1 up to this J1
    * - C2
      - 0x1B (GFP)
    * - H4
-     - bits 3:0 MFI1 of the output counter; bits 7:4 MFI2 high nibble in frame 0, low
-       nibble in frame 1, SQ high nibble in frame 14, low nibble in frame 15, else 0
+     - bits 3:0 MFI1 of the group's output counter; bits 7:4 MFI2 high nibble in frame 0,
+       low nibble in frame 1, SQ high nibble in frame 14, low nibble in frame 15, else 0
    * - G1, F2, F3, K3, N1
      - 0x00
 
-The output MFI is one counter for all slots, so all members of a group leave aligned.
-A slot carries a member VC-3 only while its member is enabled and its group is running,
-and an unequipped VC-3 otherwise. A slot changes between the two only at its J1, and an
-unequipped VC-3 is all zero, H4 and B3 included.
-The transport overhead carries H1 = 0x68 and H2 = 0x00 (pointer 0, AU-3) and zero in
-every other byte.
+* The output MFI is one 12-bit counter per group. It advances by one at every J1 of the
+  group's VC-3s, so all members of a group leave aligned. While a group is idle its VC-3
+  position is that of pointer 0, so its counter advances once per bus frame, and a start
+  goes on from that count. A single counter for the bus no longer fits, because each
+  justification slips a group's VC-3s by one byte against the bus frame and against the
+  other groups. A negative justification at pointer 0 puts two J1s of the group into one
+  bus frame, and a positive one at pointer 782 leaves a bus frame without one.
+* A slot carries a member VC-3 only while its member is enabled and its group is
+  running, and an unequipped VC-3 otherwise. It changes between the two in two steps. Its
+  pointer changes at its H1, and its content changes at the first J1 of the new pointer.
+  The bytes in between are zero, so every VC-3 is wholly a member or an unequipped VC-3,
+  and the first member VC-3 after an unequipped one carries B3 = 0x00.
+* The transport overhead carries H1 and H2 of every slot, a VC-3 byte in H3 at a negative
+  justification, and zero in every other byte.
+
+Output pointer justification
+----------------------------
+
+A group's VC-3s reach the chip at their source's rate, which differs from lin_clk by a
+few ppm, while the output sends 783 VC-3 bytes per slot in every lin_clk frame. Without
+justification a group that runs slower than lin_clk empties its reorder slices, and one
+that runs faster leaves its surplus in the SDRAM until it overruns the read guard. The
+output stage therefore justifies each group's pointer, driven by the group's fill.
+
+Fill and decision
+~~~~~~~~~~~~~~~~~
+
+* The fill of a group is the lead, in bursts, of its slowest locked member's write
+  position over the burst that the output is sending. It is the sum of the group's burst
+  slots in use (read requested, returned or filler, until the output has sent byte 15 of
+  the slot) and the bursts that the slowest locked member has queued to the SDRAM beyond
+  the group's read pointer. The fill therefore sees payload that waits in the SDRAM
+  behind full slices, and a burst counts from the moment its write is queued. It
+  saturates at 127.
+* The decision for bus frame ``n`` is taken when the output walk reaches H1 of slot 0 in
+  that frame, from a fill at most 64 core cycles old.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fill
+     - Justification in frame ``n``
+     - Effect
+   * - 0 to 7
+     - positive
+     - the group sends one VC-3 byte less
+   * - 8 to 63
+     - none
+     -
+   * - 64 to 127
+     - negative
+     - the group sends one VC-3 byte more
+
+* A group justifies only if its pointer did not change in frames ``n-3`` to ``n-1``. The
+  frame in which the group started counts as a change, so the first justification comes
+  four frames after the start at the earliest. So does a frame in which a slot joins the
+  group or moves into it with NDF, and such a frame carries no justification of the
+  group, because the slot's NDF must also be followed by three frames without a pointer
+  operation.
+* A stop of the group and a slot's join, leave or move take effect at the group's frame
+  boundary (H1 of slot 0) for all the slots concerned, never between the H1s of two
+  slots.
+* The core makes no justification in the first eight frames of its walk after
+  CONTROL.LINE_RESET is cleared (Resets).
+* Only a group that runs in frame ``n`` justifies, and all its member slots justify in
+  that frame with the same sign.
+
+Thresholds
+~~~~~~~~~~
+
+A justification moves one VC-3 byte, which holds 756/783 of a payload byte on average, so
+the fill changes by one burst in 16.6 justifications, 66 frames at the full rate. The
+fill rises by one as the slowest member queues a burst and falls by one as the output
+finishes one, so a sample lies within one burst of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Burst time of one member
+     - 2.65 us
+     - 16 payload bytes at 6.048 MB/s
+   * - Range of the loop
+     - +/-319 ppm
+     - one VC-3 byte in every fourth frame, 1 / (4 x 783)
+   * - Range of a legal input
+     - +/-319 ppm at most
+     - the input VC-3's own AU-3 pointer changes at most once every fourth frame, so the
+       loop follows every input that the framer can deliver
+   * - Justifications at 20 ppm
+     - one per 64 frames (8 ms)
+     - 783 x 8,000 bytes/s x 20 ppm = 125 VC-3 bytes/s
+   * - Justifications at 4.6 ppm
+     - one per 278 frames (35 ms)
+     - 28.8 VC-3 bytes/s
+   * - Without the loop, 20 ppm slow
+     - slices dry after 2.1 s
+     - 256 bytes at 121 payload bytes/s
+   * - Without the loop, 20 ppm fast
+     - read guard gone after 19 min
+     - 32,768 - 24,192 = 8,576 bursts at 7.56 bursts/s
+   * - Read time of one burst
+     - about 3.7 us (1.4 bursts)
+     - from its queued write: the write and the read wait behind at most 32 requests
+       (8 per bank queue, above the chosen depth of 4) at about 11 cycles each (3.5 us),
+       a refresh (0.1 us), the return (12 cycles)
+   * - Low threshold
+     - positive at a fill of 7 or less
+     - the loop holds the fill at 7 or more against any legal input. At most two bursts
+       of it are still being read, so 4 whole bursts (10.6 us) lie ahead of the byte being
+       sent, more than twice the read time. The start margin of 8 complete bursts stays
+       above it
+   * - Start level
+     - 8 to 58 bursts
+     - the output waits for the first H1 after slots 0 to 7 are complete: less than 10
+       bursts (8 complete, 2 being read) at the H1 before, 47.25 written in one frame,
+       0.3 from H1 to the first payload byte
+   * - High threshold
+     - negative at a fill of 64 or more
+     - a full slice and one frame of payload (16 + 47.25), above the start level, so a
+       start makes no justification. The fill counts the bursts waiting in the SDRAM, so
+       this needs no bound on the read time
+   * - Dead band
+     - 8 to 63
+     - far wider than the one burst by which a sample can differ from the level, so the
+       loop never alternates sign
+   * - Fill of a group that runs fast
+     - about 64, 48 bursts of it in the SDRAM
+     - held at the high threshold; a group that runs slow is held at about 7
+
+The loop thus keeps the drift surplus of a group to about one frame of payload in the
+SDRAM, and the read guard of the member regions covers that and the bursts in flight. A
+start leaves the fill inside the dead band, so a group makes no justification after its
+start until its drift has moved the fill to a threshold. The cost is a delay through the
+chip that depends on the direction of the drift, by up to 57 bursts (150 us). The
+alternative, a fill of the slices alone, cannot see the up to 39 bursts that a start
+leaves in the SDRAM, and would drain them by up to 2,800 frames (0.35 s) of negative
+justifications at the full rate after every start.
+
+What the bus shows at a group's start and stop and after each reset is given in
+:doc:`interface` (Output pointers). In the core, a core reset clears every group's
+pointer, justification history and output MFI counter, and a line reset leaves them
+running but holds the justifications for eight frames after it.
+
+Output pointer design
+~~~~~~~~~~~~~~~~~~~~~
+
+The output sequencer (core clock) takes every decision and writes every pointer byte.
+The generator on lin_clk only places the egress entries, so it holds no pointer value and
+the decision needs no crossing of its own.
+
+* The walk follows the bus: rows 0 to 8, columns 0 to 89 of row 3 (H1, H2, H3, then the
+  SPE) and columns 3 to 89 of every other row, slots 0 to 11 in each column. That is
+  9,432 entries per frame, 75.5% of the core cycles against 75.2% before. A core reset
+  restarts the walk at H1 of slot 0 in row 3.
+* Each group keeps its own VC-3 position. It advances after every column that carries
+  the group's VC-3 byte: every SPE column, except column 3 of row 3 in a positive
+  justification frame, plus column 2 (H3) of row 3 in a negative one. The position
+  decides POH, fixed stuff, payload, J1, the slice consumption and the group's MFI.
+* Group state is updated when the walk reaches H1 of slot 0. The pointer takes the
+  previous frame's justification, stops, joins, leaves and moves are taken, then the
+  decision for this frame is made from the fill. The H1 and H2 entries of a
+  justification frame carry the old value with its I or D bits inverted.
+* The fill comes from the alignment monitor (``group_fill``, 7 bits per group). Its
+  status scan already has each group's slowest locked write position and read pointer,
+  and it adds their distance, saturated, to the group's slots in use (16 less its
+  reorder credits) once per scan of 48 cycles.
+* Each slot latches at its H1, from the group state taken at H1 of slot 0, whether it
+  carries a group's pointer, and which group, and sets NDF where that changes the
+  value. It latches at its J1 whether it carries member content, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Bits
+     - Use
+   * - pointer, per group
+     - 10
+     - value carried in this frame's H1 and H2, 0 to 782
+   * - justification, per group
+     - 2
+     - none, positive or negative in this frame
+   * - quiet frames, per group
+     - 2
+     - frames since the last pointer change, saturating at 3
+   * - output state, per group
+     - 2
+     - idle, running, or stopping (from a stop to the second frame boundary after it);
+       replaces the start flag
+   * - VC-3 row and column, per group
+     - 4 + 7
+     - position of the group's next VC-3 byte
+   * - output MFI, per group
+     - 12
+     - replaces the one counter of the walk
+   * - fill, per group
+     - 7
+     - ``group_fill`` of the last scan, 0 to 127
+   * - justification hold
+     - 3
+     - frames left without justification after a line reset
+   * - pointer group, per slot
+     - 1 + 2
+     - the slot carries this group's pointer, latched at H1
+   * - resumed, per slot, in the generator
+     - 1
+     - the slot takes entries again after filler
+
+The egress entry grows from 14 to 17 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - data
+     - 8
+     - byte for ``lout_data``
+   * - spe
+     - 1
+     - value of ``lout_spe``: high on every VC-3 byte, H3 of a negative justification
+       included; low on H1, H2, H3 otherwise and the stuff byte of a positive one
+   * - j1
+     - 1
+     - value of ``lout_c1j1`` with ``spe``
+   * - slot
+     - 4
+     - AU-3 slot
+   * - row start
+     - 1
+     - first entry of the slot's row (H1 in row 3, column 3 in the others)
+   * - frame start
+     - 1
+     - H1 entry
+   * - pointer change
+     - 1
+     - on an H1 entry: this frame justifies or carries NDF
+
+The generator pops one entry at every byte from H1 to the end of row 3 and at every SPE
+column of the other rows, and drives the three port registers from it. It makes C1 and
+the zero transport overhead itself, as before. The entry check and the early-H1 hold
+keep the form of the line reset rule (Resets), with H1 in place of J1.
+
+The state adds about 300 flip-flops: 170 in the sequencer, 36 for the slots, 12 in the
+generator and 48 in the egress FIFO. With the per-group position counters, the pointer
+byte multiplexers and the fill adder in the alignment monitor we estimate about 1,500
+cells (0.05 mm2, 5% of the logic), from these counts and not from synthesis. The die is
+fixed, so the start utilization of the core rises from 52% to about 53%.
 
 Clocks
 ------
@@ -283,8 +536,9 @@ pulses. Every unit takes the ungated ``clk`` and places its own root clock gate.
      - ``rtn_*`` word writes and ``rtn_done_*``
      - never stalled; the output reader yields the reorder SRAM to them
    * - alignment to reorder
-     - ``fill_*``, ``restart_*``, ``member_sq``, ``group_running``
-     - a filler burst marks a slice slot complete without an SDRAM read
+     - ``fill_*``, ``restart_*``, ``member_sq``, ``group_running``, ``group_fill``
+     - a filler burst marks a slice slot complete without an SDRAM read; ``group_fill``
+       is each group's fill for the justification decision
    * - reorder to alignment
      - ``free_*``
      - one pulse per burst slot that the output reader has emptied
@@ -315,14 +569,20 @@ Resets
 * No port accepts a transfer while the logic behind it is in reset: the receiver drops
   the line input, and the output generator sends an all-zero bus with ``lout_spe`` and
   ``lout_c1j1`` low.
-* A core reset restarts the output MFI counter at 0 from the first output frame after the
-  release and stops every group until its locked members' next common mark. Each slot
-  becomes a member slot again at its first J1 after its group runs, so the output MFI
-  restarts once at a core reset and is continuous from the first member VC-3 after it.
+* A core reset sets every group's output MFI counter and pointer to 0 and stops every
+  group until its locked members' next common mark. Every slot carries pointer 0 and
+  unequipped VC-3s until its group starts again, at pointer 0, so each group's output MFI
+  restarts once at a core reset and is continuous from its first member VC-3 after it.
 * After a line reset, the output generator sends filler until the egress stream is back
-  in step with its own position (design review R9). It holds a frame-start entry that
-  arrives early until its own J1 position of that slot, and drops other entries whose slot
-  or row-start flag does not match. The stream is in step again within two frames.
+  in step with its own position (design review R9). It holds a frame-start entry (an H1)
+  that arrives early until its own H1 position of that slot, and drops other entries
+  whose slot or row-start flag does not match. The stream is in step again within two
+  frames. The pointer processing in the core goes on through a line reset, and each slot
+  whose pointer is not 0 comes back with NDF (:doc:`interface`, Output pointers). The
+  core makes no justification in the first eight frames of its walk after
+  CONTROL.LINE_RESET is cleared: the stream is in step within two frames, a slot resumes
+  at the next H1 without a pointer change, and its NDF must be followed by three frames
+  without a pointer operation.
 
 Clock gating and idle
 ---------------------
@@ -366,7 +626,7 @@ Modes
      - test_mode = 1, scan_en = 1, shift at 20 MHz
      - clk and lin_clk at 50 ns
    * - mbist
-     - func with the March engines running at speed
+     - test_mode = 0, scan_en = 0, the March engines running
      - as func
 
 Scan is full scan in eight chains, one clock per chain, with ``scan_in`` on
@@ -377,6 +637,14 @@ seven the clk registers, stitched by location after global placement.
 While test_mode is 1, every clock gate is open and every asynchronous reset comes from
 the ``rst_n`` pad, not from a register or from logic, so that shifting never resets a
 chain. The flow adds these reset multiplexers; functional mode is unchanged.
+
+The memory test runs in the functional setup at 100 MHz, so the mbist mode reads the
+functional constraints unchanged. Nothing in the func mode holds an engine idle, so the
+engines, the BIST port of every SRAM and the compare paths are already timed there at
+speed, beside the functional port. The SRAM's Liberty has no timing arc on A_BIST_EN,
+the select between the two ports. Each engine raises it at least one cycle before its
+first access and drops it one cycle after its last compare, so the select never changes
+in a cycle in which the macro is accessed.
 
 Floorplan
 ---------
@@ -437,10 +705,48 @@ Clock tree and port registers
 
 Each group of port registers is balanced within 300 ps.
 
-The output enable of the sd_dq pads is 0.93 ns from its pin to the pad at the fast
-corner, against 1.90 ns for the sd_clk pad, so the enable registers need about 1.6 ns of
-offset at the fast corner for the 0.8 ns SDRAM hold. This is open (the first full pass
-missed output hold there by 0.24 ns).
+The output enable of the sd_dq pads is 0.93 ns from its pin to the pad at the fast corner,
+against 1.90 ns for the sd_clk pad. Released at the edge at which the SDRAM takes the last
+write beat, the bus went high-impedance inside the SDRAM's 0.8 ns hold of that beat
+(-0.164 ns on 16 of 47 sd_dq outputs at the fast corner in the first whole sign-off pass).
+We keep the enable high for one more cycle instead. A WRITE at edge 0 releases the bus at
+edge 9, and the earliest READ after it (edge 8) has the SDRAM drive from edge 10, so the
+enable's hold is timed against edge 8 by a multicycle exception (cycles in
+:doc:`interface`, SDRAM data bus). The margins below take the clock, register and pad
+delays of that pass (func mode, extracted, 5% derates) for the earliest release, and the
+kit's tristate-disable arc at 10 pF with the latest enable clock of that pass for the
+latest one (an estimate). OpenSTA with the functional constraints on that pass's final
+database and fast parasitics reads +9.83 ns for the enable's hold with the exception.
+Sign-off has not been rerun on the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the clk pin edge
+     - Fast corner
+     - Slow corner
+   * - sd_clk at its pad, earliest
+     - 2.65 ns
+     - 6.16 ns
+   * - sd_dq released at its pad, earliest
+     - 3.30 ns
+     - 7.70 ns
+   * - sd_dq released at its pad, latest
+     - 4.0 ns
+     - 9.9 ns
+   * - release after the sd_clk edge
+     - 0.6 to 1.4 ns
+     - 1.5 to 3.7 ns
+   * - hold of beat 7 at the edge before (0.8 ns and 0.05 ns uncertainty)
+     - +9.8 ns
+     - +10.7 ns
+   * - release ahead of the SDRAM's first drive, one edge later
+     - 8.6 ns
+     - 6.3 ns
+
+The SDRAM's own delay to low impedance after that edge only adds to the last row. Before
+the change the release came one cycle earlier, 10 ns closer to the beat's hold and 10 ns
+further from the read data.
 
 Power grid
 ----------

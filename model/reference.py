@@ -253,6 +253,7 @@ class Record:
         self.shift_ok = True
         self.start = start
         self.ready = None
+        self.bursts = []
         self.closed = False
         self.cut = False
 
@@ -262,6 +263,8 @@ class Record:
             return
         if self.count == START_BYTES - 1:
             self.ready = time
+        if self.count % BURST_BYTES == BURST_BYTES - 1 and self.count < PAYLOAD_PER_MULTIFRAME:
+            self.bursts.append(time)
         if self.count < PAYLOAD_PER_MULTIFRAME:
             if self.first_bad is None and value != payload(self.member, self.multiframe, self.count):
                 self.first_bad = self.count
@@ -469,6 +472,8 @@ OP_END = 15
 OP_WRITE_CHECK = 16
 OP_FILLER_SEEN = 17
 OP_NO_WRITES = 18
+OP_JUSTIFIED = 19
+FULL_RATE = -2                    # minimum of justifications at the full rate from the latest start
 
 FIGURES = {"workload_start_ns": 1, "workload_end_ns": 2, "idle_start_ns": 3, "idle_end_ns": 4}
 
@@ -519,6 +524,7 @@ class Scenario:
         self.output_check = False
         self.output_minimums = []
         self.write_windows = []
+        self.justified_checks = []
         self.idle_bus = False
 
     # line set-up
@@ -625,6 +631,13 @@ class Scenario:
         where its member has no multiframe (at least floor)."""
         self.output_minimums.append((len(self.actions), member, members, after, floor, True))
         self.act(time, OP_FILLER_SEEN, slot, 0)
+
+    def justified(self, time, slot, members, positive=(0, -1), negative=(0, -1)):
+        """The output slot must by then have made (minimum, maximum) positive and negative
+        justifications (maximum -1: any). A minimum of FULL_RATE is one in every fourth frame
+        from four frames after the latest start of the group of members, less one."""
+        self.justified_checks.append((len(self.actions), members))
+        self.act(time, OP_JUSTIFIED, slot, positive[0], negative[0], positive[1], negative[1])
 
     def finish(self, time, checked, alarm_mask=0x70, alarm_value=0):
         self.expect(time, REG_ALARM, alarm_mask, alarm_value)
@@ -789,7 +802,8 @@ class ModelRun:
 
     def output_minimum(self, time, member, members, after, filler=False, cut=False):
         """Exact bytes of the member that the output carries by time at the latest start:
-        the group leaves one multiframe every 16 frames from its start, and a multiframe
+        the group leaves one multiframe every 16 frames from its start, less its positive
+        justifications, and a multiframe
         that may read as filler or has no record counts nothing (with cut, the exact part
         of a multiframe that a loss cuts counts too)."""
         start, label = self.output_start(members, after)
@@ -808,7 +822,10 @@ class ModelRun:
                 count += min(available, limit & LIMIT_MASK)
             window += 16 * FRAME_BYTES
             multiframe += 1
-        return count - BURST_BYTES, start
+        # each positive output justification, at most one every fourth frame, sends one
+        # payload byte less than the count above
+        positive = max(0, time - start) // (JUSTIFY_SPACING * FRAME_BYTES) + 1
+        return count - BURST_BYTES - positive, start
 
     def loss_before(self, member, time):
         """Time of the member's last loss of lock before time, or None."""
@@ -850,6 +867,14 @@ class ModelRun:
             for mark_time, _, _ in self.receiver.slots[member].marks:
                 if loss < mark_time < end + 400:
                     raise ValueError("%s: member %d marks at %d, inside its write window" % (self.scenario.name, member, mark_time))
+        for index, members in self.scenario.justified_checks:
+            action = self.scenario.actions[index]
+            start, _ = self.output_start(members, 0)
+            first = (start - 3 * ROW_BYTES) // FRAME_BYTES + 1 + JUSTIFY_SPACING
+            last = (action[1] - 3 * ROW_BYTES) // FRAME_BYTES
+            for position in (3, 4):
+                if action[position] == FULL_RATE:
+                    action[position] = max(0, (last - first) // JUSTIFY_SPACING)
         for index in self.scenario.sq_checks:
             action = self.scenario.actions[index]
             member = action[2] - REG_MEMBER_SQ
@@ -857,6 +882,119 @@ class ModelRun:
             if sq is None:
                 raise ValueError("%s: member %d has no mark before %d" % (self.scenario.name, member, action[1]))
             action[4] = sq & 0xF
+
+
+# OUTPUT FILL
+# The fill of a group follows from the line: its slowest locked member's bursts, counted
+# from the moment their writes are queued, less the bursts that the output has finished.
+# The lags below are not fixed by the specification, so every estimate is made at both
+# ends of each, and a scenario takes the earliest and latest outcome as its window.
+
+FILL_LAG = (16, 170)              # bus bytes from a burst's last line byte to its write queued and scanned
+START_LAG = (60, 420)             # bus bytes from the eighth burst's last line byte to its slot complete
+LOW_THRESHOLD = 7
+HIGH_THRESHOLD = 64
+
+
+def payload_in(vc3_bytes):
+    """Payload bytes among the first VC-3 bytes from a J1."""
+    whole, rest = divmod(vc3_bytes, VC3_BYTES)
+    count = whole * PAYLOAD_PER_FRAME
+    for index in range(rest):
+        if index % VC3_COLUMNS not in (0, 29, 58):
+            count += 1
+    return count
+
+
+def output_fill(run, members, frames_count, fill_lag, start_lag, after=0):
+    """Start frame, fill at the start, and justifications [(bus frame, sign, fill)] of the
+    group of members at one pair of lags, with the fill and decision rules of the
+    specification."""
+    label = max(run.first_record(member, after).multiframe & 0xFF for member in members)
+    records = {}
+    first = None
+    ready = 0
+    for member in members:
+        record = run.stored(member, after, label)
+        first = record.multiframe if first is None else first
+        ready = max(ready, record.bursts[START_BYTES // BURST_BYTES - 1])
+        records[member] = [item for item in run.receiver.records[member] if item.start >= record.start]
+    start = 0
+    while start * FRAME_BYTES + 3 * ROW_BYTES < ready + start_lag:
+        start += 1
+
+    def written(member, time):
+        count = None
+        for record in records[member]:
+            if record.start > time:
+                break
+            done = sum(1 for moment in record.bursts if moment <= time)
+            count = (record.multiframe - first) * (PAYLOAD_PER_MULTIFRAME // BURST_BYTES) + done
+        return count
+
+    events = []
+    opening = None
+    sent = 0
+    last_change = start
+    for frame_number in range(start, frames_count):
+        time = frame_number * FRAME_BYTES + 3 * ROW_BYTES
+        positions = [written(member, time - fill_lag) for member in members
+                     if run.lock_at(member, time - fill_lag)]
+        positions = [position for position in positions if position is not None]
+        if not positions:
+            continue
+        fill = min(127, max(0, min(positions) - payload_in(sent) // BURST_BYTES))
+        opening = fill if opening is None else opening
+        sign = 1 if fill <= LOW_THRESHOLD else -1 if fill >= HIGH_THRESHOLD else 0
+        if sign and frame_number - last_change >= JUSTIFY_SPACING:
+            events.append((frame_number, sign, fill))
+            last_change = frame_number
+        else:
+            sign = 0
+        sent += VC3_BYTES - sign
+    return start, opening, events
+
+
+def justification_windows(run, members, frames_count, after=0, count=3):
+    """A group's start frame, its fill at the start, the frames of its first justifications
+    [(earliest, latest, signs)] and its count of justifications by frames_count, each as
+    the range over the ends of both lags."""
+    outcomes = [output_fill(run, members, frames_count, fill_lag, start_lag, after)
+                for fill_lag in FILL_LAG for start_lag in START_LAG]
+    starts = [start for start, _, _ in outcomes]
+    fills = [fill for _, fill, _ in outcomes if fill is not None]
+    windows = []
+    for number in range(count):
+        found = [events[number] for _, _, events in outcomes if len(events) > number]
+        if len(found) < len(outcomes):
+            windows.append(None)
+            continue
+        windows.append((min(item[0] for item in found), max(item[0] for item in found),
+                        sorted(set(item[1] for item in found))))
+    totals = [len(events) for _, _, events in outcomes]
+    return (min(starts), max(starts)), (min(fills), max(fills)), windows, (min(totals), max(totals))
+
+
+def print_windows(name):
+    """Justification windows of every group of a scenario, from its member enables."""
+    scenario = [builder() for builder in SCENARIOS if builder.__name__ == "scenario_" + name][0]
+    groups = {}
+    for action in scenario.actions:
+        if action[0] == OP_WRITE and REG_MEMBER_CFG <= action[2] < REG_MEMBER_CFG + MEMBERS and action[3] & 1:
+            groups.setdefault(action[3] >> 1, []).append(action[2] - REG_MEMBER_CFG)
+    run = ModelRun(scenario)
+    last = scenario.end // FRAME_BYTES
+    for group, members in sorted(groups.items()):
+        members = sorted(set(members))
+        starts, fills, windows, totals = justification_windows(run, members, last)
+        print("%s group %d (members %s): start in bus frame %d to %d at a fill of %d to %d, %d to %d "
+              "justifications by frame %d" % (name, group, members, starts[0], starts[1], fills[0], fills[1],
+                                               totals[0], totals[1], last))
+        for number, window in enumerate(windows):
+            if window is not None:
+                print("  justification %d: bus frames %d to %d, sign %s"
+                      % (number + 1, window[0], window[1], "/".join("+" if sign > 0 else "-" for sign in window[2])))
+    return 0
 
 
 # SCENARIO DEFINITIONS
@@ -872,6 +1010,16 @@ WORKLOAD_DELAY = {0: 0, 1: 1, 2: 0, 3: 1, 4: 0, 5: 0, 6: 0, 7: 1, 8: 1, 9: 1, 10
 WORKLOAD_POINTER = {0: 0, 1: 88, 2: 300, 3: 521, 4: 150, 5: 45, 6: 400, 7: 9, 8: 260, 9: 333, 10: 77, 11: 499}
 
 PROVISION_TIME = frames(1.0)
+# The output generator starts its frame when the first enable reaches the line side, about
+# 150 bus bytes after the start of the SPI write (measured on the RTL; the specification
+# leaves the output frame's phase free).
+ENABLE_TO_FRAME = 153
+
+
+def provision_in_phase(scenario, groups, bases):
+    """Provision so that the output frame keeps the input frame's phase, as output_fill
+    assumes: the first MEMBER_CFG write follows one GROUP_CFG write per group."""
+    return scenario.provision(PROVISION_TIME - ACTION_SPACING * len(groups) - ENABLE_TO_FRAME, groups, bases)
 
 
 def slot_checks(scenario, groups, bases, after=0, floor=500, slots=None):
@@ -1009,6 +1157,25 @@ def scenario_pointer():
     scenario.delayed(3, 0, 200, 0)
     idle_slots(scenario, 4)
     scenario.delayed(9, 0, 250, 3)
+    # Group 2 runs slow and group 3 fast (input_drift). Member 6, the slowest of group 2,
+    # has its eighth burst 450 bus bytes (5.8 us) before the H1 of bus frame 18, more than
+    # its write and read take, so that the group starts there at a fill of 9 or 10 bursts
+    # whatever the SDRAM's timing. The model (justification_windows, at both ends of the
+    # write and read lags) puts its first positive justification in bus frames 114 to 166
+    # and the next ones 13 frames later and then about every fourth frame: 9 to 20 by
+    # frame 209. Group 3 starts at its member 11, two frames behind the others, in bus
+    # frame 21. Member 11 is then disabled, which leaves it out of the slowest-member
+    # search: the fill jumps by two frames of payload (94 bursts) past the high threshold,
+    # and negative justifications follow at the full rate from bus frame 25 to the end of
+    # the run.
+    slow = {4: (560, 0), 5: (590, 1), 6: (610, 2)}
+    fast = {7: (740, 0), 8: (770, 1)}
+    for member, (pointer, sq) in list(slow.items()) + list(fast.items()):
+        scenario.delayed(member, 0, pointer, sq)
+    scenario.delayed(11, 2, 700, 2)
+    input_drift(scenario, slow, list(fast) + [11], POINTER_END)
+    groups.update({2: sorted(slow), 3: sorted(fast) + [11]})
+    bases.update({2: 6, 3: 9})
     # member 1: justifications of both signs all through, and a new pointer two rows
     # early in frame 12 of its first stored multiframe (bus frame 30)
     for frame_number, sign in ((4, 1), (8, 1), (12, -1), (16, -1), (20, 1), (24, -1), (28, 1), (30, -1), (33, 1)):
@@ -1020,16 +1187,32 @@ def scenario_pointer():
     # that its short multiframe ends 7 bytes into a burst, inside a word
     scenario.moves[(9, 202, 11)] = VC3_BYTES - 2 * VC3_COLUMNS - 1
     scenario.start()
-    scenario.provision(PROVISION_TIME, groups, bases)
-    scenario.poll(frames(19.2), REG_RUNNING, 0x3, 0x3, frames(1.5))
+    provision_in_phase(scenario, groups, bases)
+    scenario.poll(frames(19.2), REG_RUNNING, 0xF, 0xF, frames(1.5))
     scenario.expect_lock(frames(33.5))
-    scenario.expect(frames(33.7), REG_RUNNING, 0x3, 0x3)
+    scenario.expect(frames(33.7), REG_RUNNING, 0xF, 0xF)
     # member 1's short multiframe is exact up to the move (9,660 bytes), member 9's up to
     # 8,903 bytes, and their next multiframes must then be exact from byte 0
-    checks = slot_checks(scenario, groups, bases)
+    checks = slot_checks(scenario, {0: groups[0], 1: groups[1]}, bases)
     checks[1] = (1, 1, groups[0], 0, 9660 + 300)
     checks[3] = (3, 9, groups[0], 0, 8903 + 300)
-    scenario.finish(frames(36.75), checks, 0x7F, 0x00)
+    scenario.expect(frames(36.75), REG_ALARM, 0x7F, 0x00)
+    for item in checks:
+        scenario.checked(frames(36.75) + 200, *item)
+    # member 11 leaves group 3 two frames after the group's start
+    scenario.write(frames(23.6), REG_MEMBER_CFG + 11, 0)
+    scenario.map_slot(frames(23.6), 11, KIND_FREE)
+    scenario.map_slot(frames(24.6), 11, KIND_UNEQUIPPED)
+    # the slow and fast groups to the end of the run
+    end = frames(POINTER_END - 0.5)
+    scenario.expect_lock(end - frames(1.0))
+    scenario.expect(end - frames(0.9), REG_RUNNING, 0xF, 0xF)
+    for member in slow:
+        scenario.justified(end, bases[2] + slow[member][1], groups[2], positive=(6, -1), negative=(0, 0))
+    for member in fast:
+        scenario.justified(end, bases[3] + fast[member][1], groups[3], positive=(0, 0), negative=(FULL_RATE, -1))
+    checks = slot_checks(scenario, {2: groups[2], 3: groups[3]}, bases, floor=50000)
+    scenario.finish(end, [item for item in checks if item[1] != 11], 0x7F, 0x00)
     scenario.golden = (frames(29), frames(3))
     return scenario
 
@@ -1308,16 +1491,80 @@ def scenario_stale():
     return scenario
 
 
+POINTER_END = 210
+JUSTIFY_END = 700
+
+
+def input_drift(scenario, slow, fast, last):
+    """Input pointers of the slow members rise, and those of the fast members fall, in every
+    fourth frame from frame 4 (319 ppm, the most that a legal input drifts), each member in
+    its own phase."""
+    for frame_number in range(4, last):
+        for member in slow:
+            if frame_number % 4 == member % 4:
+                scenario.justifications[(frame_number, member)] = 1
+        for member in fast:
+            if frame_number % 4 == (member + 2) % 4:
+                scenario.justifications[(frame_number, member)] = -1
+
+
+def scenario_justify():
+    scenario = Scenario("justify")
+    # Group 0 runs slow: each member's input pointer rises in every fourth frame, one VC-3
+    # byte in four frames (319 ppm), the most that a legal input can drift. Its slowest
+    # member (pointer 610) has its eighth burst 450 bus bytes before the H1 of bus frame
+    # 18, so that the group starts there at a fill of 9 or 10 bursts. The model
+    # (justification_windows) puts its first positive justification in bus frames 114 to
+    # 166 and then about one in every fourth frame. Without justification its slices would
+    # run dry by about frame 650, and the run ends at 700 with the egress underflow alarm
+    # still clear.
+    # Group 1 runs fast: its input pointers fall in every fourth frame. Its slowest member
+    # (pointer 660) has its eighth burst 100 bus bytes after the H1 of bus frame 18, so the
+    # group waits for the H1 of frame 19 whatever the SDRAM's timing and starts at a fill
+    # of 53 or 54 bursts. Its drift brings the fill to the high threshold in bus frames
+    # 582 to 634 (model), and negative justifications follow about one in every fourth
+    # frame.
+    slow = {0: (550, 0), 1: (580, 1), 2: (610, 2)}
+    fast = {3: (630, 0), 4: (660, 1)}
+    for member, (pointer, sq) in list(slow.items()) + list(fast.items()):
+        scenario.delayed(member, 0, pointer, sq)
+    idle_slots(scenario, 5)
+    input_drift(scenario, slow, fast, JUSTIFY_END)
+    groups = {0: sorted(slow), 1: sorted(fast)}
+    bases = {0: 0, 1: 4}
+    scenario.start()
+    provision_in_phase(scenario, groups, bases)
+    scenario.poll(frames(19.2), REG_RUNNING, 0x3, 0x3, frames(1.5))
+    scenario.expect_lock(frames(400.5))
+    scenario.expect(frames(401), REG_ALARM, 0x7F, 0x00)
+    scenario.expect_lock(frames(JUSTIFY_END - 2.5))
+    # a start leaves the fill inside the dead band: no justification in the first 60
+    # frames, then only positive ones in group 0 and only negative ones in group 1
+    for member in slow:
+        scenario.justified(frames(75), bases[0] + slow[member][1], groups[0], positive=(0, 0), negative=(0, 0))
+    for member in fast:
+        scenario.justified(frames(75), bases[1] + fast[member][1], groups[1], positive=(0, 0), negative=(0, 0))
+    for member in slow:
+        scenario.justified(frames(JUSTIFY_END - 1.6), bases[0] + slow[member][1], groups[0], positive=(100, -1),
+                           negative=(0, 0))
+    for member in fast:
+        scenario.justified(frames(JUSTIFY_END - 1.6), bases[1] + fast[member][1], groups[1], positive=(0, 0),
+                           negative=(10, -1))
+    scenario.finish(frames(JUSTIFY_END - 1.5), slot_checks(scenario, groups, bases, floor=50000), 0x7F, 0x00)
+    return scenario
+
+
 SCENARIOS = [
     scenario_workload, scenario_capacity, scenario_delay, scenario_pointer, scenario_h4,
     scenario_groups, scenario_line_reset, scenario_core_reset, scenario_chip_reset,
-    scenario_idle, scenario_mbist, scenario_stale, scenario_delay64,
+    scenario_idle, scenario_mbist, scenario_stale, scenario_delay64, scenario_justify,
 ]
 
 
-# OUTPUT FRAME
-# Pointer 0 in every slot: J1 in row 3 after H3. H1 = 0x68, H2 = 0x00, other transport
-# overhead zero. A member slot carries J1 0, B3, C2 0x1B, H4 and the aligned payload.
+# OUTPUT FRAME WITHOUT JUSTIFICATION
+# Every slot at pointer 0, as before a group's first justification: J1 in row 3 after H3,
+# H1 = 0x68, H2 = 0x00, other transport overhead zero. A member slot carries J1 0, B3, C2
+# 0x1B, H4 and the aligned payload.
 
 
 def build_output(groups, slot_members, start_mfi, start_frame, frames_count, data_start, read_multiframe):
@@ -1399,6 +1646,587 @@ def check_output(out, slot_members):
     return problems
 
 
+# OUTPUT POINTERS
+# Each group carries one AU-3 pointer on all its member slots. A positive justification
+# sends the old value with its I bits inverted and a stuff byte after H3, a negative one
+# the old value with its D bits inverted and a VC-3 byte in H3. The value moves by one from
+# the next frame, and at most once every fourth frame. A group starts at pointer 0. The
+# frame of a justification follows from the group's fill and so from the SDRAM's timing,
+# so the builder takes the frames from a plan and the checker accepts any frame that
+# keeps the rules (output_fill above gives the windows of a scenario).
+
+JUSTIFY_SPACING = 4               # frames from a pointer change to the next justification
+NDF_NORMAL = 0b0110
+NDF_NEW = 0b1001
+I_BITS = 0x2AA
+D_BITS = 0x155
+ZERO_POH = {0: "J1", 261: "G1", 348: "F2", 522: "F3", 609: "K3", 696: "N1"}
+
+
+def pointer_bytes(ndf, word):
+    return (ndf << 4) | (0b10 << 2) | (word >> 8), word & 0xFF
+
+
+def area_offset(frame_number, row, spe_column):
+    """Area (frame whose H1 and H2 point into it) and offset of an SPE byte."""
+    area = frame_number if row >= 3 else frame_number - 1
+    return area, ((row - 3) % 9) * VC3_COLUMNS + spe_column
+
+
+class OutputGroup:
+    """VC-3 stream of one group from its start at pointer 0."""
+
+    def __init__(self, plan):
+        self.justifications = plan.get("justifications", {})
+        self.mfi = plan["mfi"]
+        self.data_start = plan["data_start"]
+        self.read_multiframe = plan["read_multiframe"]
+        self.start = plan.get("start", 0)
+        self.stop = plan.get("stop")
+        self.pointer = 0
+        self.justification = 0
+        self.index = 0
+        self.payload_count = 0
+        self.started = False
+
+    def frame_boundary(self, frame_number, held=False):
+        if self.justification > 0:
+            self.pointer = (self.pointer + 1) % VC3_BYTES
+        elif self.justification < 0:
+            self.pointer = (self.pointer - 1) % VC3_BYTES
+        self.justification = 0 if held else self.justifications.get(frame_number, 0)
+        self.started = frame_number >= self.start and (self.stop is None or frame_number < self.stop)
+        if not self.started:
+            self.justification = 0
+            self.pointer = 0
+
+    def word(self):
+        if self.justification > 0:
+            return self.pointer ^ I_BITS
+        if self.justification < 0:
+            return self.pointer ^ D_BITS
+        return self.pointer
+
+    def carries(self, row, column):
+        """The group's next VC-3 byte goes in this column of the bus."""
+        if not self.started:
+            return False
+        if column == 2:
+            return row == 3 and self.justification < 0
+        if column < 2:
+            return False
+        return not (row == 3 and column == 3 and self.justification > 0)
+
+    def byte(self, member, sq, bip_previous):
+        row, column = divmod(self.index, VC3_COLUMNS)
+        if column == 0:
+            if row == 1:
+                return bip_previous
+            if row == 2:
+                return 0x1B
+            if row == 5:
+                return h4_byte((self.mfi >> 4) & 0xFF, self.mfi & 0xF, sq)
+            return 0
+        if column in (29, 58):
+            return 0
+        index = self.payload_count - self.data_start
+        if index < 0:
+            return 0
+        return payload(member, self.read_multiframe + index // PAYLOAD_PER_MULTIFRAME, index % PAYLOAD_PER_MULTIFRAME)
+
+    def advance(self):
+        column = self.index % VC3_COLUMNS
+        if column not in (0, 29, 58):
+            self.payload_count += 1
+        self.index += 1
+        if self.index == VC3_BYTES:
+            self.index = 0
+            self.mfi += 1
+
+
+def build_output_pointers(slot_plan, group_plans, frames_count, line_reset=None):
+    """Output bus bytes (spe, c1j1, data) from a C1.
+
+    slot_plan: {slot: (group, member, sq) or (group, member, sq, join, leave)}, where the
+    slot carries its group from the H1 of bus frame join (default 0) up to the H1 of bus
+    frame leave (default never). group_plans: {group: {"mfi": count of its first VC-3
+    (multiframe * 16 + frame), "data_start": its first payload column that carries byte 0
+    of "read_multiframe", "justifications": {bus frame: +1 or -1}, "start": the bus frame
+    at whose H1 it starts at pointer 0 (default 0), "stop": the one at whose H1 it stops}}.
+    line_reset: {"filler": (first, last) bus frames in which every slot sends filler,
+    "hold": (first, last) bus frames in which the core makes no justification}. The bus
+    is all zero while the line side is in reset, which is left out here: the bus starts
+    at the first C1 after it. Justifications are taken as planned, legal or not.
+    """
+    groups = {group: OutputGroup(plan) for group, plan in group_plans.items()}
+    filler = range(0)
+    hold = range(0)
+    if line_reset:
+        filler = range(line_reset["filler"][0], line_reset["filler"][1] + 1)
+        hold = range(line_reset["hold"][0], line_reset["hold"][1] + 1)
+    plans = {}
+    for slot, plan in slot_plan.items():
+        plans[slot] = tuple(plan[:3]) + (tuple(plan[3:]) + (0, None)[len(plan) - 3:])
+    active = [None] * 12          # group whose VC-3 the slot carries in this frame
+    content = [False] * 12        # the slot has reached its group's J1
+    new_data = [False] * 12
+    value = [0] * 12              # pointer of the slot for the next frame
+    bip = [0] * 12
+    bip_previous = [0] * 12
+    out = []
+    for frame_number in range(frames_count):
+        for row in range(9):
+            for column in range(ROW_BYTES // 12):
+                if row == 3 and column == 0:
+                    # frame boundary of every group, then the slots take their group
+                    for group in groups.values():
+                        group.frame_boundary(frame_number, frame_number in hold)
+                    for slot in range(12):
+                        plan = plans.get(slot)
+                        group = None
+                        if (plan is not None and groups[plan[0]].started and plan[3] <= frame_number
+                                and (plan[4] is None or frame_number < plan[4]) and frame_number not in filler):
+                            group = plan[0]
+                        target = groups[group].pointer if group is not None else 0
+                        new_data[slot] = target != value[slot] and frame_number not in filler
+                        if group != active[slot]:
+                            content[slot] = False
+                        active[slot] = group
+                        value[slot] = target
+                        if group is not None and not new_data[slot]:
+                            value[slot] = (target + groups[group].justification) % VC3_BYTES
+                start = len(out)
+                for slot in range(12):
+                    group = groups[active[slot]] if active[slot] is not None else None
+                    justification = group.justification if group is not None else 0
+                    if column < 3:
+                        if row == 0 and column == 0 and slot == 0:
+                            out.append((0, 1, 0x00))
+                        elif row == 3 and column < 2:
+                            ndf = NDF_NEW if new_data[slot] else NDF_NORMAL
+                            word = value[slot] if new_data[slot] else group.word() if group is not None else 0
+                            h1, h2 = pointer_bytes(ndf, word)
+                            out.append((0, 0, h1 if column == 0 else h2))
+                        elif row == 3 and column == 2 and justification < 0:
+                            out.append((1, 0, 0))
+                        else:
+                            out.append((0, 0, 0x00))
+                        continue
+                    if row == 3 and column == 3 and justification > 0:
+                        out.append((0, 0, 0x00))
+                        continue
+                    out.append((1, 1 if (group is None and row == 3 and column == 3) else 0, 0x00))
+                # VC-3 bytes of the slots that carry a group, from the group's J1 on
+                for slot in range(12):
+                    if active[slot] is None or not groups[active[slot]].carries(row, column):
+                        continue
+                    group = groups[active[slot]]
+                    first = group.index == 0
+                    if first:
+                        content[slot] = True
+                    if not content[slot]:
+                        continue
+                    data = group.byte(plans[slot][1], plans[slot][2], bip_previous[slot])
+                    out[start + slot] = (1, 1 if first else 0, data)
+                for slot in range(12):
+                    spe, c1j1, data = out[start + slot]
+                    if spe and c1j1:
+                        bip_previous[slot] = bip[slot]
+                        bip[slot] = 0
+                    if spe:
+                        bip[slot] ^= data
+                for group in groups.values():
+                    if group.carries(row, column):
+                        group.advance()
+    return out
+
+
+def payload_lock(member, window, multiframes):
+    """Multiframe and index of the first of eight bytes that continue one payload stream, or None."""
+    if len(window) < 8:
+        return None
+    found = decode(member, window[:3], *multiframes)
+    if found is None:
+        return None
+    multiframe, index = found
+    for value in window:
+        if value != payload(member, multiframe + index // PAYLOAD_PER_MULTIFRAME, index % PAYLOAD_PER_MULTIFRAME):
+            return None
+        index += 1
+    return found
+
+
+def frame_maps(slot_groups, frames_count):
+    """Slot-to-group map of every bus frame, from one map for the whole capture or a list
+    of maps by frame (the last one holds on)."""
+    if isinstance(slot_groups, dict):
+        return [dict(slot_groups)] * frames_count
+    maps = [dict(item) for item in slot_groups][:frames_count]
+    return maps + [maps[-1] if maps else {}] * (frames_count - len(maps))
+
+
+def check_output_pointers(out, slot_groups, slot_members=None, slot_sq=None, payload_window=(0, 255),
+                          allow_gaps=False, limit=12, starts=None, filler=(), hold=()):
+    """Rules of a captured output bus that starts at a C1.
+
+    slot_groups: {slot: group} of the member slots, or a list with one such map per bus
+    frame, in which a slot that joins, leaves or moves does so at the H1 of that frame
+    (slots in no map must be unequipped). starts: {group: bus frames at whose H1 it starts
+    at pointer 0}; without it a group starts where it first has slots after frame 0, and
+    one that has slots in frame 0 runs from before the capture. filler: bus frames in which
+    a slot may send filler after a line reset; hold: bus frames without justification.
+    slot_members and slot_sq name the member and SQ of a member slot.
+
+    Returns (problems, events), events as (bus frame, group, kind, slots) with kind "+" or
+    "-" (the group justifies), "start", "stop", or "new" (NDF in those slots)."""
+    problems = []
+    events = []
+
+    def problem(text):
+        if len(problems) < limit:
+            problems.append(text)
+
+    frames_count = len(out) // FRAME_BYTES
+    maps = frame_maps(slot_groups, frames_count)
+    slot_members = slot_members or {}
+    slot_sq = slot_sq or {}
+    filler = set(filler)
+    hold = set(hold)
+    kinds = [[None] * frames_count for _ in range(12)]
+    in_filler = [[False] * frames_count for _ in range(12)]
+    start_frames = {}
+    if starts is not None:
+        for group, numbers in starts.items():
+            for frame_number in numbers:
+                start_frames.setdefault(frame_number, set()).add(group)
+    else:
+        for frame_number in range(1, frames_count):
+            start_frames[frame_number] = set(maps[frame_number].values()) - set(maps[frame_number - 1].values())
+
+    # POINTER BYTES
+    value = [None] * 12                # pointer of each slot for the next frame
+    slot_change = [None] * 12          # (frame, cause) of the slot's last pointer change
+    group_value = {}                   # pointer of each running group for the next frame
+    group_change = {}
+    slot_filler = [False] * 12
+    for frame_number in range(frames_count):
+        base = frame_number * FRAME_BYTES
+        for row in range(9):
+            for position in range(36):
+                spe, c1j1, data = out[base + row * ROW_BYTES + position]
+                if row == 3:
+                    continue
+                expected = (0, 1, 0) if (row == 0 and position == 0) else (0, 0, 0)
+                if (spe, c1j1, data) != expected:
+                    problem("frame %d row %d byte %d: overhead %s" % (frame_number, row, position, (spe, c1j1, data)))
+        row3 = base + 3 * ROW_BYTES
+        current = maps[frame_number]
+        previous = maps[frame_number - 1] if frame_number > 0 else current
+        starting = start_frames.get(frame_number, set())
+        for group in set(previous.values()) - set(current.values()):
+            events.append((frame_number, group, "stop", ()))
+            group_value.pop(group, None)
+        for group in sorted(starting):
+            events.append((frame_number, group, "start", ()))
+            group_value[group] = 0
+            group_change[group] = (frame_number, "the start of group %d" % group)
+
+        # each slot's pointer word against the value it carried
+        seen = {}
+        for slot in range(12):
+            h1, h2, h3, stuff = (out[row3 + slot], out[row3 + 12 + slot], out[row3 + 24 + slot], out[row3 + 36 + slot])
+            if h1[:2] != (0, 0) or h2[:2] != (0, 0):
+                problem("frame %d slot %d: H1 or H2 flagged" % (frame_number, slot))
+            ndf, size, word = h1[2] >> 4, (h1[2] >> 2) & 3, ((h1[2] & 3) << 8) | h2[2]
+            if size != 0b10:
+                problem("frame %d slot %d: SS bits %d" % (frame_number, slot, size))
+            kind, old = "normal", word
+            if ndf == NDF_NEW:
+                kind = "new"
+            elif ndf != NDF_NORMAL:
+                problem("frame %d slot %d: NDF %x" % (frame_number, slot, ndf))
+            elif value[slot] is not None and word != value[slot]:
+                if word == value[slot] ^ I_BITS:
+                    kind, old = "+", value[slot]
+                elif word == value[slot] ^ D_BITS:
+                    kind, old = "-", value[slot]
+                elif word == 0 and frame_number in filler:
+                    kind = "filler"
+                else:
+                    problem("frame %d slot %d: pointer %d after %d without justification or NDF"
+                            % (frame_number, slot, word, value[slot]))
+                    kind = "new"
+            if old >= VC3_BYTES:
+                problem("frame %d slot %d: pointer %d out of range" % (frame_number, slot, old))
+                old %= VC3_BYTES
+            if (h3[0] == 1) != (kind == "-") or (kind != "-" and h3 != (0, 0, 0)):
+                problem("frame %d slot %d: H3 %s in a %s frame" % (frame_number, slot, h3, kind))
+            if kind == "+" and stuff != (0, 0, 0):
+                problem("frame %d slot %d: stuff byte %s" % (frame_number, slot, stuff))
+            seen[slot] = (kind, old)
+
+        # stop, leave and unequipped slots
+        for slot in range(12):
+            kind, old = seen[slot]
+            if slot in current:
+                continue
+            if slot in previous and frame_number > 0:
+                carried = value[slot] if value[slot] is not None else old
+                wanted = ("new", 0) if carried != 0 else ("normal", 0)
+                if (kind, old) != wanted and not (kind == "filler" and carried != 0):
+                    problem("frame %d slot %d: %s %d where it leaves group %d, expected %s %d"
+                            % (frame_number, slot, kind, old, previous[slot], wanted[0], wanted[1]))
+            elif kind == "new":
+                problem("frame %d slot %d: NDF without a stop, join, leave, move or resume" % (frame_number, slot))
+            elif (kind, old) != ("normal", 0) and kind != "filler":
+                problem("frame %d slot %d: unequipped slot with pointer %s %d" % (frame_number, slot, kind, old))
+            if kind == "new":
+                events.append((frame_number, previous.get(slot), "new", (slot,)))
+            kinds[slot][frame_number] = ("normal", 0) if kind == "filler" else (kind, old)
+            in_filler[slot][frame_number] = frame_number in filler and old == 0
+            slot_filler[slot] = False
+            value[slot] = 0
+
+        # member slots, by group
+        for group in sorted(set(current.values())):
+            slots = sorted(slot for slot in current if current[slot] == group)
+            stayers = [slot for slot in slots if previous.get(slot) == group and group not in starting
+                       and not (frame_number > 0 and slot not in previous)]
+            if frame_number == 0 and group not in starting:
+                stayers = list(slots)
+            joiners = [slot for slot in slots if slot not in stayers]
+
+            # the group's own pointer operation, from the slots that stay in it
+            operations = set()
+            for slot in stayers:
+                kind, old = seen[slot]
+                if kind == "filler" or ((kind, old) == ("normal", 0) and frame_number in filler):
+                    slot_filler[slot] = True
+                    continue
+                if slot_filler[slot]:
+                    joiners.append(slot)
+                    continue
+                if kind == "new":
+                    problem("frame %d slot %d: NDF without a stop, join, leave, move or resume" % (frame_number, slot))
+                    continue
+                operations.add((kind, old))
+            if len(operations) > 1:
+                problem("frame %d group %d: slots differ %s" % (frame_number, group, sorted(operations)))
+            operation = min(operations) if operations else ("normal", group_value.get(group))
+            carried = group_value.get(group)
+            if carried is None:
+                carried = operation[1]
+                if carried is None:
+                    for slot in joiners:
+                        carried = seen[slot][1]
+                        break
+            elif operations and operation[1] != carried:
+                problem("frame %d group %d: pointer %d, expected %d" % (frame_number, group, operation[1], carried))
+
+            # joins, moves and resumes: NDF exactly where the value changes
+            for slot in joiners:
+                kind, old = seen[slot]
+                resume = slot_filler[slot] and previous.get(slot) == group
+                before = 0 if resume or value[slot] is None and frame_number == 0 else value[slot]
+                if before is None:
+                    before = 0
+                wanted = ("new", carried) if carried != before else ("normal", carried)
+                if (kind, old) != wanted:
+                    cause = "resumes" if resume else "joins"
+                    problem("frame %d slot %d: %s %d where it %s group %d at pointer %d, expected %s"
+                            % (frame_number, slot, kind, old, cause, group, carried, "NDF" if wanted[0] == "new" else "no NDF"))
+                slot_filler[slot] = False
+                if kind == "new":
+                    events.append((frame_number, group, "new", (slot,)))
+                    slot_change[slot] = (frame_number, "the NDF of slot %d" % slot)
+                if not resume and group not in starting:
+                    group_change[group] = (frame_number, "the join of slot %d" % slot)
+            if operation[0] in ("+", "-") and (set(joiners) or group in starting):
+                problem("frame %d group %d: justification in a frame in which a slot joins or resumes"
+                        % (frame_number, group))
+
+            # spacing of the group's justifications
+            if operation[0] in ("+", "-"):
+                if frame_number in hold:
+                    problem("frame %d group %d: justification in the hold after a line reset" % (frame_number, group))
+                causes = [group_change.get(group)] + [slot_change[slot] for slot in slots]
+                for cause in causes:
+                    if cause is not None and frame_number - cause[0] < JUSTIFY_SPACING:
+                        problem("frame %d group %d: justification %d frames after %s"
+                                % (frame_number, group, frame_number - cause[0], cause[1]))
+                        break
+                events.append((frame_number, group, operation[0], tuple(slots)))
+                group_change[group] = (frame_number, "its justification in frame %d" % frame_number)
+            step = {"+": 1, "-": -1}.get(operation[0], 0)
+            group_value[group] = None if carried is None else (carried + step) % VC3_BYTES
+            for slot in slots:
+                kind, old = seen[slot]
+                in_filler[slot][frame_number] = frame_number in filler and (slot_filler[slot] or (kind, old) == ("normal", 0))
+                if slot_filler[slot]:
+                    kinds[slot][frame_number] = ("normal", 0)
+                    value[slot] = 0
+                    continue
+                kinds[slot][frame_number] = (kind, old)
+                value[slot] = (old + 1) % VC3_BYTES if kind == "+" else (old - 1) % VC3_BYTES if kind == "-" else old
+
+    # VC-3 BYTES AND J1
+    streams = {slot: [] for slot in range(12)}
+    for frame_number in range(frames_count):
+        base = frame_number * FRAME_BYTES
+        for row in range(9):
+            for column in range(2, ROW_BYTES // 12):
+                for slot in range(12):
+                    spe, c1j1, data = out[base + row * ROW_BYTES + column * 12 + slot]
+                    kind = kinds[slot][frame_number][0]
+                    if column == 2:
+                        if row == 3 and kind == "-":
+                            streams[slot].append((data, c1j1, frame_number, -1))
+                        continue
+                    if row == 3 and column == 3 and kind == "+":
+                        continue
+                    if spe != 1:
+                        problem("frame %d row %d column %d slot %d: SPE byte not flagged" % (frame_number, row, column, slot))
+                    area, offset = area_offset(frame_number, row, column - 3)
+                    streams[slot].append((data, c1j1, area, offset))
+    for slot in range(12):
+        found = {}
+        for data, c1j1, area, offset in streams[slot]:
+            if c1j1:
+                found.setdefault(area, []).append(offset)
+        for area in range(frames_count - 1):
+            kind, old = kinds[slot][area]
+            if kind in ("normal", "new"):
+                expected = [old]
+            elif kind == "+":
+                expected = [old + 1] if old < VC3_BYTES - 1 else []
+            else:
+                expected = [old - 1] if old > 0 else [-1, VC3_BYTES - 1]
+            if sorted(found.get(area, [])) != expected:
+                problem("slot %d area %d (%s %d): J1 at %s, expected %s" % (slot, area, kind, old, found.get(area, []), expected))
+
+    # VC-3 CONTENT
+    mfi_by_j1 = {}
+    payload_at = {}
+    for slot in range(12):
+        stream = streams[slot]
+        starts_at = [index for index, item in enumerate(stream) if item[1]]
+        previous_bip = None
+        mfi1 = None
+        count = None
+        high = None
+        expected_payload = None
+        for number, start in enumerate(starts_at):
+            end = starts_at[number + 1] if number + 1 < len(starts_at) else len(stream)
+            area, offset = stream[start][2], stream[start][3]
+            map_area = maps[min(max(area, 0), frames_count - 1)]
+            if number + 1 < len(starts_at) and end - start != VC3_BYTES:
+                next_area = stream[end][2]
+                if not (0 <= next_area < frames_count
+                        and (kinds[slot][next_area][0] == "new" or in_filler[slot][next_area])):
+                    problem("slot %d area %d: next J1 %d VC-3 bytes later" % (slot, area, end - start))
+            bip = 0
+            for item in stream[start:end]:
+                bip ^= item[0]
+            if end - start < VC3_BYTES:
+                previous_bip = bip
+                continue
+            data = [item[0] for item in stream[start:start + VC3_BYTES]]
+            member_slot = slot in map_area
+            may_fill = 0 <= area < frames_count and in_filler[slot][area]
+            if not member_slot or data[174] == 0x00:
+                if any(data):
+                    problem("slot %d area %d: unequipped VC-3 not all zero" % (slot, area))
+                elif member_slot and not may_fill:
+                    problem("slot %d area %d: unequipped VC-3 while group %d runs" % (slot, area, map_area[slot]))
+                mfi1 = count = high = expected_payload = None
+                previous_bip = bip
+                continue
+            group = map_area[slot]
+            for position, name in ZERO_POH.items():
+                if data[position] != 0:
+                    problem("slot %d area %d: %s %02x" % (slot, area, name, data[position]))
+            if data[174] != 0x1B:
+                problem("slot %d area %d: C2 %02x" % (slot, area, data[174]))
+            for row in range(9):
+                if data[row * VC3_COLUMNS + 29] or data[row * VC3_COLUMNS + 58]:
+                    problem("slot %d area %d: fixed stuff not zero in row %d" % (slot, area, row))
+            if previous_bip is not None and data[87] != previous_bip:
+                problem("slot %d area %d: B3 %02x, expected %02x" % (slot, area, data[87], previous_bip))
+            previous_bip = bip
+
+            # H4: MFI1 rises by one; once frames 0 and 1 gave MFI2, the whole byte is known
+            h4 = data[435]
+            shared = h4 if h4 & 0xF in (0, 1) else h4 & 0xF
+            mfi_by_j1.setdefault((group, area, offset), set()).add(shared)
+            if mfi1 is not None and h4 & 0xF != (mfi1 + 1) & 0xF:
+                problem("slot %d area %d: MFI1 %d after %d" % (slot, area, h4 & 0xF, mfi1))
+            mfi1 = h4 & 0xF
+            if count is not None:
+                count += 1
+                expected = h4_byte((count >> 4) & 0xFF, count & 0xF, slot_sq.get(slot, 0))
+                if h4 != expected:
+                    problem("slot %d area %d: H4 %02x, expected %02x" % (slot, area, h4, expected))
+            elif mfi1 == 0:
+                high = h4 >> 4
+            elif mfi1 == 1 and high is not None:
+                count = ((high << 4) | (h4 >> 4)) * 16 + 1
+
+            # payload of the member in order, and its place in the member's stream at every
+            # 36th payload byte of the VC-3, for the comparison across the group below
+            member = slot_members.get(slot)
+            if member is None:
+                continue
+            payload_bytes = [data[index] for index in range(VC3_BYTES) if index % VC3_COLUMNS not in (0, 29, 58)]
+            for position, byte in enumerate(payload_bytes):
+                if expected_payload is None:
+                    expected_payload = payload_lock(member, payload_bytes[position:position + 8], payload_window)
+                    if expected_payload is None:
+                        continue
+                multiframe_read, index = expected_payload
+                if byte == payload(member, multiframe_read, index):
+                    if position % 36 == 0:
+                        payload_at.setdefault((group, area, offset, position), {})[slot] = \
+                            multiframe_read * PAYLOAD_PER_MULTIFRAME + index
+                    index += 1
+                    if index == PAYLOAD_PER_MULTIFRAME:
+                        multiframe_read, index = multiframe_read + 1, 0
+                    expected_payload = (multiframe_read, index)
+                elif not (allow_gaps and byte == 0):
+                    problem("slot %d area %d: payload byte %02x out of order" % (slot, area, byte))
+                    expected_payload = None
+    for (group, area, offset), values in sorted(mfi_by_j1.items()):
+        if len(values) > 1:
+            problem("group %d: members leave the VC-3 at area %d offset %d with H4 %s" % (group, area, offset, sorted(values)))
+    reported = set()
+    for (group, area, offset, position), places in sorted(payload_at.items()):
+        if len(set(places.values())) > 1 and (group, area) not in reported:
+            reported.add((group, area))
+            first = min(places)
+            for slot in sorted(places):
+                if places[slot] != places[first]:
+                    problem("group %d area %d: slot %d sends payload byte %d of its stream where slot %d sends byte %d"
+                            % (group, area, slot, places[slot], first, places[first]))
+                    break
+    return problems, events
+
+
+def justification_counts(events, group):
+    """Positive and negative justifications of one group in the events of a checked bus."""
+    kinds = [kind for _, event_group, kind, _ in events if event_group == group]
+    return kinds.count("+"), kinds.count("-")
+
+
+def pointer_check_bus():
+    """Known-good bus with every kind of justification: group 0 (slots 0 to 2) makes two
+    positive ones, group 1 (slots 5 and 6) a negative one at pointer 0 (J1 into H3) and a
+    positive one at 782 (a frame without J1)."""
+    slot_plan = {0: (0, 0, 0), 1: (0, 1, 1), 2: (0, 2, 2), 5: (1, 7, 0), 6: (1, 4, 1)}
+    plans = {0: dict(mfi=50 * 16 + 14, data_start=200, read_multiframe=120, justifications={4: 1, 8: 1}),
+             1: dict(mfi=9 * 16 + 15, data_start=10, read_multiframe=33, justifications={4: -1, 8: 1})}
+    return slot_plan, plans
+
+
+
 # VECTORS
 
 
@@ -1440,7 +2268,7 @@ def scenario_words(scenario, run):
         words += event
     # the bench carries the actions out in time order (sorted stably)
     for action in sorted(scenario.actions, key=lambda item: item[1]):
-        words += action
+        words += [word & 0xFFFFFFFF for word in action]
     tails = run.tails()
     for (member, multiframe), limit in expectations:
         stored, shift = tails.get((member, multiframe), (0, -1)) if limit & SHORT else (0, -1)
@@ -1476,10 +2304,143 @@ def generate(directory, only=None):
     words = ["%08x" % len(out)] + ["%03x" % ((spe << 9) | (c1j1 << 8) | value) for spe, c1j1, value in out]
     write_hex(os.path.join(directory, "output_check.hex"), words, None,
               "output bus built by the model for the bench's own checker: slots 0-2 members 0-2 (SQ 0-2), slot 5 member 7, MFI 50/14, data from payload byte 1000")
+    slot_plan, plans = pointer_check_bus()
+    out = build_output_pointers(slot_plan, plans, 10)
+    words = ["%08x" % len(out)] + ["%03x" % ((spe << 9) | (c1j1 << 8) | value) for spe, c1j1, value in out]
+    write_hex(os.path.join(directory, "output_pointer_check.hex"), words, None,
+              "output bus with justifications for the bench's own pointer checker: group 0 slots 0-2 members 0-2 "
+              "(SQ 0-2), + in frames 4 and 8; group 1 slots 5-6 members 7 and 4 (SQ 0-1), - in frame 4 (J1 in H3), "
+              "+ in frame 8 at 782")
     return report
 
 
 # SELF-TEST
+
+
+def pointer_join_bus():
+    """Group 0 (slots 0 to 2) justifies up in frames 4 and 10, and slot 3 joins it with NDF
+    at pointer 1 in frame 6. Group 1 (slots 5 and 6) justifies down at pointer 0 in frame 4,
+    and slot 6 leaves it with NDF (782 to 0) in frame 7."""
+    slot_plan = {0: (0, 0, 0), 1: (0, 1, 1), 2: (0, 2, 2), 3: (0, 3, 3, 6), 5: (1, 7, 0), 6: (1, 4, 1, 0, 7)}
+    plans = {0: dict(mfi=50 * 16 + 14, data_start=200, read_multiframe=120, justifications={4: 1, 10: 1}),
+             1: dict(mfi=9 * 16 + 15, data_start=10, read_multiframe=33, justifications={4: -1})}
+    maps = [{0: 0, 1: 0, 2: 0, 5: 1, 6: 1}] * 6 + [{0: 0, 1: 0, 2: 0, 3: 0, 5: 1, 6: 1}] + [{0: 0, 1: 0, 2: 0, 3: 0, 5: 1}] * 7
+    return slot_plan, plans, maps
+
+
+def pointer_reset_bus():
+    """Every slot sends filler in frames 5 and 6 after a line reset, and no group justifies
+    in frames 5 to 12. Group 0 (slots 0 and 1, pointer 1 from frame 5) resumes with NDF in
+    frame 7 and justifies up again in frame 15; group 1 (slot 5) stays at pointer 0 and
+    resumes without NDF."""
+    slot_plan = {0: (0, 0, 0), 1: (0, 1, 1), 5: (1, 7, 0)}
+    plans = {0: dict(mfi=50 * 16 + 14, data_start=200, read_multiframe=120, justifications={4: 1, 11: 1, 15: 1}),
+             1: dict(mfi=9 * 16 + 15, data_start=10, read_multiframe=33)}
+    return slot_plan, plans, dict(filler=(5, 6), hold=(5, 12))
+
+
+def pointer_faults(slot_plan, plans, good):
+    """Wrong versions of the known-good pointer buses, each of which the checker must refuse
+    for the reason given: (name, text of the expected problem, bus, checker arguments)."""
+    row3 = 3 * ROW_BYTES
+    groups = {slot: plan[0] for slot, plan in slot_plan.items()}
+    starts = {group: [0] for group in plans}
+    faults = []
+
+    def changed(bus, changes):
+        bad = list(bus)
+        for position, item in changes:
+            bad[position] = item
+        return bad
+
+    def fault(name, reason, bus, **check):
+        check.setdefault("slot_groups", groups)
+        check.setdefault("starts", starts)
+        faults.append((name, reason, bus, check))
+
+    # POINTER BYTES
+    fault("a pointer step without justification", "without justification or NDF", changed(good, [
+        (6 * FRAME_BYTES + row3 + 12 + slot, (0, 0, good[6 * FRAME_BYTES + row3 + 12 + slot][2] + 1)) for slot in (0, 1, 2)]))
+    wrong = []
+    for slot in (0, 1, 2):
+        h1, h2 = pointer_bytes(NDF_NORMAL, 0 ^ D_BITS)
+        wrong += [(4 * FRAME_BYTES + row3 + slot, (0, 0, h1)), (4 * FRAME_BYTES + row3 + 12 + slot, (0, 0, h2))]
+    fault("D bits inverted at a positive justification", "H3", changed(good, wrong))
+    fault("an unflagged H3 at a negative justification", "H3", changed(good, [
+        (4 * FRAME_BYTES + row3 + 24 + slot, (0, 0, 0)) for slot in (5, 6)]))
+    wrong = []
+    for slot in (0, 1, 2):
+        position = 6 * FRAME_BYTES + row3 + slot
+        wrong.append((position, (0, 0, (NDF_NEW << 4) | (good[position][2] & 0x0F))))
+    fault("NDF at an unchanged pointer", "NDF without a stop, join, leave, move or resume", changed(good, wrong))
+
+    # J1 AND POH
+    position = 6 * FRAME_BYTES + row3 + 36 + 12 * 1
+    fault("J1 away from its pointer", "J1 at", changed(good, [
+        (position, (1, 0, good[position][2])), (position + 12, (1, 1, good[position + 12][2]))]))
+    position = 6 * FRAME_BYTES + 8 * ROW_BYTES + 36 + 12 * 1 + 1
+    fault("a wrong MFI1", "MFI1", changed(good, [(position, (1, 0, good[position][2] ^ 0x01))]))
+
+    # JUSTIFICATION SPACING
+    closer = dict(plans)
+    closer[0] = dict(plans[0], justifications={4: 1, 6: 1})
+    fault("justifications two frames apart", "justification 2 frames after its justification",
+          build_output_pointers(slot_plan, closer, 10))
+    early = dict(plans)
+    early[1] = dict(plans[1], justifications={1: -1, 8: 1})
+    fault("a justification one frame after the start", "justification 1 frames after the start",
+          build_output_pointers(slot_plan, early, 10))
+    alone = dict(plans)
+    alone[2] = dict(plans[0], justifications={4: 1})
+    alone_slots = dict(slot_plan)
+    alone_slots[2] = (2,) + slot_plan[2][1:]
+    fault("a member that justifies without its group", "slots differ", build_output_pointers(alone_slots, alone, 10))
+
+    # MEMBER CONTENT
+    behind = dict(plans)
+    behind[2] = dict(plans[0], data_start=plans[0]["data_start"] + 1)
+    behind_slots = dict(slot_plan)
+    behind_slots[1] = (2,) + slot_plan[1][1:]
+    fault("a member one byte behind its group", "sends payload byte", build_output_pointers(behind_slots, behind, 10))
+    behind[2] = dict(plans[0], read_multiframe=plans[0]["read_multiframe"] - 1)
+    fault("a member one multiframe behind its group", "sends payload byte",
+          build_output_pointers(behind_slots, behind, 10))
+    # slot 2's VC-3 of area 5 all zero, with B3 of every later VC-3 made to match
+    bad = list(good)
+    j1 = [index for index in range(5 * FRAME_BYTES, len(bad)) if index % 12 == 2 and bad[index][0] and bad[index][1]]
+    positions = [index for index in range(j1[0], j1[1], 12) if bad[index][0]]
+    for index in positions:
+        bad[index] = (1, bad[index][1], 0)
+    change = None
+    for first in j1[1:]:
+        spe_bytes = [index for index in range(first, min(first + 2 * ROW_BYTES, len(bad)), 12) if bad[index][0]]
+        if len(spe_bytes) > 87:
+            change = bad[spe_bytes[87]][2] if change is None else change
+            bad[spe_bytes[87]] = (1, 0, bad[spe_bytes[87]][2] ^ change)
+    fault("a member slot with an unequipped VC-3 while its group runs", "unequipped VC-3 while group 0 runs", bad)
+
+    # JOIN, LEAVE AND LINE RESET
+    join_plan, join_plans, maps = pointer_join_bus()
+    late = dict(join_plans)
+    late[0] = dict(join_plans[0], justifications={4: 1, 8: 1})
+    fault("a justification two frames after a join", "justification 2 frames after the join of slot 3",
+          build_output_pointers(join_plan, late, 14), slot_groups=maps)
+    joined = build_output_pointers(join_plan, join_plans, 14)
+    position = 6 * FRAME_BYTES + row3 + 3
+    fault("a join at pointer 1 without NDF", "without justification or NDF",
+          changed(joined, [(position, (0, 0, (NDF_NORMAL << 4) | (joined[position][2] & 0x0F)))]), slot_groups=maps)
+    reset_plan, reset_plans, line_reset = pointer_reset_bus()
+    reset_groups = {slot: plan[0] for slot, plan in reset_plan.items()}
+    window = dict(filler=range(5, 7), hold=range(5, 13))
+    resumed = build_output_pointers(reset_plan, reset_plans, 17, line_reset)
+    position = 7 * FRAME_BYTES + row3 + 5
+    fault("NDF at a resume at pointer 0", "where it resumes group 1 at pointer 0, expected no NDF",
+          changed(resumed, [(position, (0, 0, (NDF_NEW << 4) | (resumed[position][2] & 0x0F)))]),
+          slot_groups=reset_groups, **window)
+    unheld = build_output_pointers(reset_plan, reset_plans, 17, dict(line_reset, hold=(0, -1)))
+    fault("a justification in the hold after a line reset", "hold after a line reset", unheld,
+          slot_groups=reset_groups, **window)
+    return faults
 
 
 def selftest(corrupt):
@@ -1545,6 +2506,57 @@ def selftest(corrupt):
     if corrupt:
         out[2 * FRAME_BYTES + 4 * ROW_BYTES + 36] = (1, 0, 0x55)
     check(not check_output(out, slot_members), "output B3: %s" % check_output(out, slot_members)[:2])
+
+    # output pointers: good buses pass, and every kind of bad pointer sequence is refused
+    slot_plan, plans = pointer_check_bus()
+    groups = {slot: plan[0] for slot, plan in slot_plan.items()}
+    members = {slot: plan[1] for slot, plan in slot_plan.items()}
+    sqs = {slot: plan[2] for slot, plan in slot_plan.items()}
+    starts = {group: [0] for group in plans}
+    good = build_output_pointers(slot_plan, plans, 10)
+    if corrupt:
+        # wrong input: group 0's pointer steps up in frame 6 without a justification
+        for slot in (0, 1, 2):
+            spe, c1j1, value = good[6 * FRAME_BYTES + 3 * ROW_BYTES + 12 + slot]
+            good[6 * FRAME_BYTES + 3 * ROW_BYTES + 12 + slot] = (spe, c1j1, value + 1)
+    problems, events = check_output_pointers(good, groups, members, sqs, starts=starts)
+    check(not problems, "output pointers: %s" % problems[:3])
+    justified = sorted((frame, group, kind) for frame, group, kind, _ in events if kind in "+-")
+    check(justified == [(4, 0, "+"), (4, 1, "-"), (8, 0, "+"), (8, 1, "+")], "output pointer events %s" % justified)
+    stopped = dict(plans)
+    stopped[1] = dict(plans[1], justifications={4: -1}, stop=7)
+    stop_bus = build_output_pointers(slot_plan, stopped, 10)
+    stop_maps = [groups] * 7 + [{slot: group for slot, group in groups.items() if group == 0}] * 3
+    problems, events = check_output_pointers(stop_bus, stop_maps, members, sqs, starts=starts)
+    check(not problems and (7, 1, "new", (5,)) in events and (7, 1, "stop", ()) in events,
+          "group stop with NDF: %s %s" % (problems[:3], events))
+    for slot in (5, 6):
+        position = 7 * FRAME_BYTES + 3 * ROW_BYTES + slot
+        stop_bus[position] = (0, 0, (NDF_NORMAL << 4) | (stop_bus[position][2] & 0x0F))
+    check(check_output_pointers(stop_bus, stop_maps, members, sqs, starts=starts)[0],
+          "output pointer checker accepts a stop without NDF")
+    join_plan, join_plans, maps = pointer_join_bus()
+    join_members = {slot: plan[1] for slot, plan in join_plan.items()}
+    join_sqs = {slot: plan[2] for slot, plan in join_plan.items()}
+    problems, events = check_output_pointers(build_output_pointers(join_plan, join_plans, 14), maps, join_members,
+                                             join_sqs, starts=starts)
+    check(not problems and justification_counts(events, 0) == (2, 0) and (6, 0, "new", (3,)) in events
+          and (7, 1, "new", (6,)) in events, "join and leave: %s %s" % (problems[:3], events))
+    reset_plan, reset_plans, line_reset = pointer_reset_bus()
+    problems, events = check_output_pointers(build_output_pointers(reset_plan, reset_plans, 17, line_reset),
+                                             {slot: plan[0] for slot, plan in reset_plan.items()},
+                                             {slot: plan[1] for slot, plan in reset_plan.items()},
+                                             {slot: plan[2] for slot, plan in reset_plan.items()},
+                                             starts=starts, filler=range(5, 7), hold=range(5, 13))
+    check(not problems and sorted(frame for frame, group, kind, _ in events if kind == "+") == [4, 15]
+          and sorted(slots for frame, group, kind, slots in events if kind == "new") == [(0,), (1,)],
+          "line reset: %s %s" % (problems[:3], events))
+    for text, reason, bad, arguments in pointer_faults(slot_plan, plans, good):
+        fault_members = join_members if arguments["slot_groups"] is maps else members
+        fault_sqs = join_sqs if arguments["slot_groups"] is maps else sqs
+        problems, _ = check_output_pointers(bad, slot_members=fault_members, slot_sq=fault_sqs, **arguments)
+        check(any(reason in line for line in problems),
+              "output pointer checker accepts %s, or refuses it for another reason: %s" % (text, problems[:2]))
     for text in failures:
         print("SELFTEST FAIL: %s" % text)
     if failures:
@@ -1553,15 +2565,96 @@ def selftest(corrupt):
     return 0
 
 
+def frame_list(text):
+    """Bus frames from "first-last" ranges separated by commas."""
+    numbers = []
+    for item in filter(None, text.split(",")):
+        first, _, last = item.partition("-")
+        numbers += range(int(first), int(last or first) + 1)
+    return numbers
+
+
+def check_capture(arguments):
+    words = []
+    with open(arguments.check_output) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("//"):
+                words.append(int(line, 16))
+    if words and len(words) - 1 == words[0]:
+        words = words[1:]
+    out = [((word >> 9) & 1, (word >> 8) & 1, word & 0xFF) for word in words]
+    if len(out) < 2 * FRAME_BYTES or not out[0] == (0, 1, 0):
+        print("OUTPUT CHECK FAIL: the capture must start at a C1 and hold two frames at least")
+        return 1
+    frames_count = len(out) // FRAME_BYTES
+
+    # slot:group:member:sq, with the bus frames from which and up to which the slot is in the group
+    maps = [{} for _ in range(frames_count)]
+    members, sqs = {}, {}
+    for item in filter(None, arguments.slots.split(",")):
+        fields = [int(field) for field in item.split(":")]
+        slot, group, member, sq = fields[:4]
+        first = fields[4] if len(fields) > 4 else 0
+        last = fields[5] if len(fields) > 5 else frames_count
+        members[slot], sqs[slot] = member, sq
+        for frame_number in range(first, min(last, frames_count)):
+            maps[frame_number][slot] = group
+    starts = None
+    if arguments.starts:
+        starts = {}
+        for item in arguments.starts.split(","):
+            group, frame_number = (int(field) for field in item.split(":"))
+            starts.setdefault(group, []).append(frame_number)
+    problems, events = check_output_pointers(out, maps, members, sqs, allow_gaps=arguments.gaps, limit=50,
+                                             starts=starts, filler=frame_list(arguments.filler),
+                                             hold=frame_list(arguments.hold))
+    groups = sorted(set(group for frame_map in maps for group in frame_map.values()))
+    for group in groups:
+        positive, negative = justification_counts(events, group)
+        new_data = sum(len(slots) for _, event_group, kind, slots in events if event_group == group and kind == "new")
+        print("group %d: %d positive, %d negative, %d slot frames with NDF in %d frames"
+              % (group, positive, negative, new_data, frames_count))
+    for item in arguments.justified:
+        group, positive_low, positive_high, negative_low, negative_high = (int(field) for field in item.split(":"))
+        positive, negative = justification_counts(events, group)
+        if not (positive_low <= positive and (positive_high < 0 or positive <= positive_high)
+                and negative_low <= negative and (negative_high < 0 or negative <= negative_high)):
+            problems.append("group %d: %d positive and %d negative justifications, expected %s" % (group, positive, negative, item))
+    for text in problems:
+        print("OUTPUT CHECK FAIL: %s" % text)
+    if problems:
+        return 1
+    print("OUTPUT CHECK PASS")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Toubkal-DDC reference model")
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--corrupt", action="store_true", help="self-test on a deliberately wrong input")
     parser.add_argument("--vectors", metavar="DIR")
+    parser.add_argument("--windows", metavar="SCENARIO",
+                        help="start, fill and first justifications of every group of a scenario")
     parser.add_argument("--only", nargs="*", help="scenarios to write (default all)")
+    parser.add_argument("--check-output", metavar="FILE",
+                        help="check a captured output bus from a C1, one {spe, c1j1, data} word a line in hex")
+    parser.add_argument("--slots", default="",
+                        help="member slots of the capture as slot:group:member:sq[:first[:last]], separated by "
+                             "commas, in the group from the H1 of bus frame first up to that of frame last")
+    parser.add_argument("--starts", default="", help="group starts as group:frame, separated by commas")
+    parser.add_argument("--filler", default="", help="bus frames in which a slot may send filler, as first-last")
+    parser.add_argument("--hold", default="", help="bus frames without justification, as first-last")
+    parser.add_argument("--justified", action="append", default=[], metavar="GROUP:PMIN:PMAX:NMIN:NMAX",
+                        help="required counts of positive and negative justifications (maximum -1: any)")
+    parser.add_argument("--gaps", action="store_true", help="accept zero bytes where a group underflows")
     arguments = parser.parse_args()
     if arguments.selftest:
         return selftest(arguments.corrupt)
+    if arguments.windows:
+        return print_windows(arguments.windows)
+    if arguments.check_output:
+        return check_capture(arguments)
     if arguments.vectors:
         for line in generate(arguments.vectors, arguments.only):
             print(line)

@@ -4,7 +4,7 @@ Reorder and output stage
 The reorder and output stage holds the four reorder SRAMs (one per group), brings every
 member's payload back in byte order, and builds the output STM-4 bus. The core part runs
 on the unit's gated core clock. The output frame generator runs on the gated line clock,
-behind the egress FIFO (14-bit entries, 16 deep).
+behind the egress FIFO (17-bit entries, 16 deep).
 
 Structure
 ---------
@@ -32,10 +32,12 @@ Structure
      - output slot of every member (group base plus SQ) and the owner of every slot
    * - ``output_sequencer``
      - core
-     - bus-order walk, group pointers, POH with B3 and H4, egress FIFO writes
+     - bus-order walk from H1, AU-3 pointers and justifications per group, slot pointer
+       sources and NDF, POH with B3 and H4, egress FIFO writes
    * - ``output_generator``
      - line
-     - frame counter, transport overhead, entry check, bus enable, port registers
+     - frame counter, C1 and zero transport overhead, entry check, slot resume, bus
+       enable, port registers
 
 Reorder SRAMs
 -------------
@@ -76,33 +78,68 @@ Slices and fetch
 Output sequencer
 ----------------
 
-The sequencer walks VC-3 rows 0 to 8, columns 0 to 86 and slots 0 to 11. It writes one
-egress entry per cycle while the FIFO is not full, so it runs ahead of the line by the
-FIFO depth. Its pipeline has four steps (position, slot content, payload byte, B3), and
-every step holds while the FIFO is full.
+The sequencer walks the output bus from H1 on: row 3 from column 0 (H1, H2, H3, then the
+SPE) and the other rows from column 3, slots 0 to 11 in each column, which is 9,432
+entries per frame. It writes one egress entry per cycle while the FIFO is not full, so it
+runs ahead of the line by the FIFO depth. Its pipeline has four steps (position, slot
+content, payload byte, B3), and every step holds while the FIFO is full. A core reset
+restarts the walk at H1 of slot 0. The walk counts its rows from bus row 3, so that every
+reset value of the sequencer is zero. The unit's root gate stays closed in reset, and a
+reset that is already low when a simulation starts loads nothing else.
 
-* A slot carries a member if the member is enabled, its group is running and
-  ``group_base + SQ`` is this slot. Other slots carry zero bytes only (C2 = 0x00).
+* Each group has its own VC-3 position (row, column), which stands on the group's next
+  byte. After every column that carries a byte of the group it moves on by one: every
+  SPE column, less column 3 of row 3 in a positive justification frame, plus H3 in a
+  negative one. The position decides J1, POH, fixed stuff, payload and the group's output
+  MFI, which moves on with the last byte of each VC-3. An idle group keeps moving as at
+  pointer 0, so its MFI goes on by one per bus frame.
+* The pointer is not stored. From the frame boundary to H3 the group's next byte is the
+  one at offset 0, so the pointer of the frame, the last justification included, is
+  ``783 - (87 row + column)`` of that position, and 0 at J1. A table of the nine row
+  offsets and one subtractor serve the H1 and H2 entries.
+* The group state changes at the frame boundary, the column end just before H1 of
+  slot 0. There a stop sets pointer 0 and cuts the VC-3 (the position returns to J1 and
+  the MFI moves on), a start is taken, and the frame's justification is decided from
+  ``group_fill``: positive at 7 or less, negative at 64 or more. A group justifies only
+  when it was running and stays running, its pointer has not changed in the three frames
+  before (a 2-bit count of quiet frames, cleared by a start, a justification or a slot
+  that joins with NDF), no slot joins or moves into it with NDF in this frame, and the
+  line reset hold is 0.
+* The hold is loaded with 8 while CONTROL.LINE_RESET is 1 and counts down at each frame
+  boundary, so the first eight frames of the walk after the bit clears carry no
+  justification. While the bit is set the groups go on justifying, because the line side
+  drops the stream then.
+* Each slot takes its pointer source at the frame boundary: it carries group ``g``'s
+  pointer if its member is mapped there and ``g`` runs in the new frame, and pointer 0
+  otherwise. NDF is set where that changes the value the slot would have shown: a join or
+  a leave at a pointer other than 0, a move between groups with different pointers, and a
+  stop at a pointer other than 0. The source and NDF are latched for all twelve slots at
+  once, so a membership change never splits a group's slots over two frames.
+* H1 is ``{NDF, 10, P[9:8]}`` and H2 is ``P[7:0]``, with the I bits (positive) or D bits
+  (negative) of ``P`` inverted in a justification frame. H3 is a VC-3 byte in a negative
+  frame and zero otherwise. The entry of column 3 of row 3 is the stuff byte in a
+  positive frame (``spe`` low). A slot without a source shows pointer 0 and its J1 right
+  after H3.
+* A slot turns from unequipped to member or back only at the J1 of its pointer source,
+  where it latches whether it has a source. A slot whose source changes at the boundary
+  is unequipped from there, so it sends zero bytes up to the new J1. Every VC-3 is
+  therefore wholly a member VC-3 or wholly unequipped, and the first member VC-3 after
+  an unequipped one carries B3 = 0x00. Words are still consumed by the live map, so a
+  member that changes slot within a VC-3 stays in step with its group.
 * POH of a member slot: J1 0x00, B3, C2 0x1B, H4, and 0x00 in G1, F2, F3, K3 and N1. H4
-  takes MFI1 from one 12-bit output MFI counter that counts VC-3 frames of the walk, with
-  MFI2 in frames 0 and 1 and the SQ nibble in frame 15 (frame 14 carries 0).
-* B3 is kept per slot as a running BIP-8 of the bytes that the sequencer sends. It is
-  stored at the slot's J1.
-* A slot changes between member and unequipped only at its J1. The live slot map is
-  latched per slot at J1 and decides the POH and whether payload bytes are sent, so
-  every VC-3 is wholly a member VC-3 or wholly unequipped. The first member VC-3 after
-  an unequipped one therefore carries B3 = 0x00 (the BIP-8 of an all-zero VC-3), and the
-  first unequipped VC-3 after a member one is all zero, B3 included. Words are still
-  consumed by the live map, so a member that changes slot within a VC-3 stays in step
-  with its group and sends zero bytes until the new slot's J1.
-* A core reset restarts the walk at row 0, column 0 of slot 0 with the output MFI
-  counter at 0, and clears every group's running state and every member's SQ. A member
-  slot then carries unequipped VC-3s, H4 included, until its group runs again and the
-  walk reaches the slot's next J1. That first member VC-3 carries the counter's MFI1 of
-  its frame, which is 0 only by chance. In the bench run ``core_reset`` both groups ran
-  again 217 us after the release, 11 us after the walk had passed the J1 of frame 1, so
-  slot 0 sent the VC-3s of frames 0 and 1 unequipped and then a member VC-3 with MFI1 2.
-* Columns 29 and 58 are zero.
+  takes MFI1 from the group's output MFI, with MFI2 in frames 0 and 1 and the SQ nibble in
+  frame 15 (frame 14 carries 0). Columns 29 and 58 are zero.
+* B3 is kept per slot as a running BIP-8 of the VC-3 bytes that the sequencer sends (H1,
+  H2, an empty H3 and the stuff byte are left out). It is stored at the slot's J1.
+* A stop (``restart_valid`` or ``group_running`` low) ends the group's payload at once.
+  The member slots keep the group's pointer and POH up to the next frame boundary, where
+  they take pointer 0.
+
+The egress entry is ``{slot, row start, frame start, pointer change, spe, j1, data}``.
+Row start marks H1 in row 3 and column 3 in the other rows, and frame start marks H1.
+Pointer change, on an H1 entry, marks a justification or NDF. On an H1 entry ``j1``
+(which is otherwise only valid with ``spe``) tells the generator that the pointer is
+not 0.
 
 Groups and alignment
 --------------------
@@ -112,29 +149,35 @@ Groups and alignment
   advances when every member it owns has the word under the pointer in its buffer.
   Otherwise every member of the group sends a zero byte in that column and the unit gives
   one ``underflow`` pulse. The members therefore stay aligned through an underflow.
-* A group starts only at the start of an output VC-3 frame, once it is running, burst
-  slots 0 to 7 are complete for every member that owns an output slot, and word 0 of
-  slot 0 is in every such member's buffer. Its first payload byte is then column 1 of
-  row 0 in every member slot. The eight bursts are the margin that the specification
-  sets (Groups and output order). The start flag of a member is registered from its
+* A group starts only at a frame boundary (H1 of slot 0), at pointer 0, once it is
+  running, burst slots 0 to 7 are complete for every member that owns an output slot, and
+  word 0 of slot 0 is in every such member's buffer. Its first payload byte is then
+  column 1 of row 0 of the VC-3 whose J1 follows H3 in that frame. The eight bursts are
+  the margin that the specification sets (Groups and output order). The start flag of a member is registered from its
   slot bits and again per group, and both are cleared by a restart or a flush, so a
   stale flag never starts a group.
 * ``free_valid`` pulses when a member sends byte 15 of a burst slot, at that member's own
   slot visit, so two pulses never fall in one cycle.
-* ``restart_valid`` clears the group's pointer and start flag, the pipeline's consume
-  flags for the group and the slices of its members. The group then waits for a new
-  frame start.
+* ``restart_valid`` clears the group's slice pointer, the pipeline's consume flags for
+  the group and the slices of its members, and the group stops. It waits for the frame
+  boundary after the one at which the stop takes effect before it can start again.
 
 Output frame generator
 ----------------------
 
-* The frame position is row 0 to 8, column 0 to 89 and slot 0 to 11. Columns 0 to 2 are
-  transport overhead: zero except H1 = 0x68 and H2 = 0x00 in row 3. C1 is the first byte
-  of row 0, with ``lout_c1j1`` high and ``lout_spe`` low. Every slot's J1 is at row 3,
-  column 3 (pointer 0), with ``lout_c1j1`` and ``lout_spe`` high.
-* Each SPE position takes the FIFO head if its slot, row-start and frame-start flags
-  match the position. A head that does not match is dropped, and the position sends zero.
-  A frame-start head that does not match is kept until its own J1 position.
+* The frame position is row 0 to 8, column 0 to 89 and slot 0 to 11. C1 is the first byte
+  of row 0, with ``lout_c1j1`` high and ``lout_spe`` low, and the other transport overhead
+  outside row 3 is zero. The generator holds no pointer value.
+* Each position from H1 to the end of row 3, and each SPE position of the other rows,
+  takes the FIFO head if its slot, row-start and frame-start flags match the position,
+  and drives ``lout_data``, ``lout_spe`` and ``lout_c1j1`` (``spe`` and ``j1``) from it. A
+  head that does not match is dropped. An H1 head that does not match is kept until its
+  own H1 position.
+* A slot that misses an entry (no head, or one that does not match) sends filler and
+  keeps sending it until an H1 entry without a pointer change matches: the unequipped
+  content at pointer 0 (H1 0x68, H2 0x00, zero bytes, J1 right after H3). At that H1
+  the slot takes its stream again, with NDF 1001 where the entry says the pointer is not
+  0. One ``resumed`` bit per slot holds this.
 * ``lout_data``, ``lout_spe`` and ``lout_c1j1`` come from port registers. They are zero
   in line reset.
 * The bus carries frames only while a member is enabled. The core registers "any member
@@ -143,8 +186,8 @@ Output frame generator
   frame is whole, and drives an all-zero bus with ``lout_spe`` and ``lout_c1j1`` low from
   the cycle after it clears. A core reset leaves the member enables as they are, so the
   frame structure goes on with filler through it. The first entry after the release is
-  the frame start of slot 0, which waits for that slot's J1 (0.65 frames in the bench
-  run ``core_reset``), and no entry is dropped after it.
+  the H1 of slot 0, which waits for that slot's H1, and every slot resumes there at
+  pointer 0.
 
 Decisions
 ---------
@@ -152,10 +195,22 @@ Decisions
 The specification leaves these points open, and we decided them as follows.
 
 * Dropping entries until one matches never converges alone. The generator
-  pops one entry per SPE byte, so the offset between the stream and the position never
-  changes. The generator therefore keeps an early frame-start entry until its J1. This
-  resynchronizes within two output frames after a reset of either side. While the head
-  waits, the FIFO stays full and the sequencer stops.
+  pops one entry per entry position, so the offset between the stream and the position
+  never changes. The generator therefore keeps an early frame-start entry until its H1.
+  This resynchronizes within two output frames after a reset of either side. While the
+  head waits, the FIFO stays full and the sequencer stops.
+* The resumed slot's NDF needs to know whether its pointer is 0, and H1 carries only
+  ``P[9:8]``. The H1 entry therefore uses its ``j1`` bit, which has no meaning without
+  ``spe``, for "pointer not 0", and the entry keeps the 17 bits of the specification.
+* The line reset hold counts eight frame boundaries, so it has 4 bits and not 3: a 3-bit
+  count that starts when the bit clears covers only seven frames.
+* A stop holds the group in the stopping state up to the next frame boundary, where the
+  slots take pointer 0 and the group is idle. A start is taken only from idle, so the
+  earliest start is at the second boundary after the stop.
+* NDF is computed for all twelve slots at the frame boundary and kept per slot (12
+  flip-flops beside the 36 of the slot sources), because a stopping group's pointer is
+  already 0 when the later slots' H1 entries are written.
+* The fill is taken from the alignment monitor as it is, without a copy in the sequencer.
 * The read pointer is kept per group and not per member, so that an underflow delays
   every member of the group by the same column.
 * A group starts at an output frame boundary and not at the first cycle in which slot 0
@@ -263,3 +318,30 @@ after the clock edge, as if from a flop.
 
 These are estimates before placement. Wires and the clock tree are not in them.
 
+
+Output pointer justification adds 273 flip-flops to the chip after ``make synth`` (9,180
+against 8,907), most of them in the sequencer and the egress FIFO entries (48). Synthesized
+alone with Yosys (``read_slang``, ``synth``, ``abc`` on the slow library, no clock gating),
+the sequencer grows from 2,402 to 4,033 cells (396 to 561 flip-flops) and the generator from
+117 to 170 cells. The chip figures of the change are in the README
+(RTL freeze). OpenSTA on the chip netlist of that ``make synth`` run, at the slow corner with
+ideal clocks and no wires, gives these worst setup slacks, against the same tree with the
+units at their committed version:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Slack
+     - Before the change
+   * - ``output_sequencer`` (``clk``)
+     - 4.84 ns
+     - 6.05 ns
+   * - ``output_generator`` (``lin_clk``)
+     - 10.00 ns
+     - 10.68 ns
+   * - egress FIFO write side (``clk``)
+     - 7.51 ns
+     - 7.48 ns
+
+These too are estimates before placement.

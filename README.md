@@ -36,8 +36,29 @@ on the current scripts and `tests/check_floorplan.py` on build/toubkal/4_place.o
 | Core area at 52% utilization | 3.785 mm2 (1,945 um square); the floorplan's 1,937 um core gives 52.5% |
 | Die that the pad ring needs | 2,510 um; the die is 2,639 um, set by the utilization |
 
-The first RTL change known to be needed is the sd_dq output enable (see the open items):
-the routed timing shows the enable arc of the sd_dq pads outside the command window.
+The first RTL change after the freeze is the sd_dq output enable. The first whole sign-off
+pass missed output hold at the fast corner by -0.164 ns on 16 of 47 sd_dq outputs: the pad's
+enable arc (0.93 ns) is much quicker than the sd_clk pad (1.90 ns), so releasing the bus at
+the edge that takes the last write beat cut that beat's hold at the SDRAM. The scheduler now
+keeps the enable high one cycle past the last beat, which still releases the bus a whole
+cycle before the earliest read data, and the enable's hold is timed against the edge that
+takes the beat (a multicycle exception in the interface constraints, which the testbench
+must back with an assertion). The specification derives the margins (Clock tree and port
+registers).
+
+The second RTL change after the freeze is output pointer justification (design review S1).
+With the fixed pointer of the freeze, a group whose members run a few ppm off lin_clk either
+empties its reorder slices and sends zero bytes, or leaves its surplus in the SDRAM until it
+overruns the read guard and loses payload. Each group now carries its own AU-3 pointer on
+its member slots and justifies it from its fill, which the alignment monitor's status scan
+gives (positive at 7 bursts or less, negative at 64 or more), with NDF at a stop, a join, a
+leave and a resume after filler, and an output MFI counter per group. The output sequencer
+takes every decision, the egress entry grows from 14 to 17 bits, and the change adds 273
+flip-flops. `make synth` on the working tree with the change counts 42,060 logic cells
+(0.795 mm2), ABC buffers and ties left out as above, against 40,017 (0.762 mm2) for the same
+tree with the six changed RTL files at their committed version: 2,043 cells and 0.033 mm2
+more. Placement has not been rerun on the fixed die, so the new start utilization is not
+measured.
 
 ## Targets and results
 
@@ -70,12 +91,28 @@ corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
 
 - The locked limits put a sg13g2_buf_4 driver and the 10 pF board load on the bidirectional
   sd_dq, which gives a 12.9 ns edge at its inputs (-17.9 ns setup at slow in every mode) and
-  10.4 pF on the pad's input pin, and they count the bond pads on TopMetal2 against the
-  Metal5 top signal layer. These stand in signoff/pending as limit misstatements.
+  10.4 pF on the pad's input pin. These stand in signoff/pending as limit misstatements.
+- Sign-off's routing item top_layer counts the 68 chip ports, which the kit draws on their
+  bond pads on TopMetal2, against the Metal5 top signal layer. It stands in signoff/pending
+  as a fault of the tool, and our own check `make top-layer` (tests/top_layer/) takes its
+  place in `make signoff`: no routed or special wire of a signal net may lie above Metal5
+  outside the pads, and a database without any routed signal net fails. On the final
+  database of the first whole sign-off pass it found 57,786 routed signal nets and no
+  shape above Metal5. `make top-layer-bad` adds one TopMetal1 wire by OpenDB, once as a
+  routed wire and once as a special wire, and the check fails on both copies.
+- `make views` fails on the final database of the first whole sign-off pass, because
+  OpenROAD's write_timing_model leaves bidirectional ports out and the Liberty views carry
+  no arc for the 16 sd_dq ports. Models written with the bus taken as outputs put sd_dq[0]
+  58 ps early to 179 ps late against the database, so they are not merged in. Nor do the
+  views carry the forwarded clocks (clk to sd_clk, lin_clk to lout_clk), since the reader
+  drops the arcs that the tool writes from these outputs to themselves (STA-1212). Each model
+  holds only the late delay of each arc. Early arrivals at the outputs are 52 to 81 ps later
+  in the fast model than in the database, so hold at the board is optimistic by that much.
 - sd_dq output hold at the fast corner misses by 0.164 ns: the enable arc of the sd_dq pad
   is 1 ns quicker than the sd_clk pad, so the command window does not cover the output
-  enable. The fix is the first RTL change after the freeze (the enable held one cycle past
-  the last write beat, with a bench assertion for the hold exception).
+  enable. The RTL now holds the enable one cycle past the last write beat, with a hold
+  multicycle exception on the enable. The bench assertion that the exception rests on is not
+  written yet, and sign-off timing has not been rerun on the change.
 - After the ECO: one scan path misses hold by 0.020 ns at fast, 13 SRAM BIST inputs are
   25 ps over the slew limit at slow (the new antenna diodes' load), and 11 nets break the
   antenna ratio (worst 240.6). The ECO's incremental routing stops on this design
@@ -85,7 +122,8 @@ corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
   (TV2.a 25, TV2.b 20; the grid script no longer makes the second via array, not yet
   rebuilt), and 800 um windows over the core under the 25% metal density of MFil.h on
   Metal2 to Metal5 (7, 6, 2 and 2 windows).
-- The output bus makes no pointer justification (design review S1).
+- Output pointer justification (design review S1) is in the RTL, but placement, routing and
+  sign-off have not been rerun on it.
 - The bench's twelve runs take about 127 s in sign-off, over the 40 s guideline, because a
   member needs 2.2 ms of line time before its first multiframe is stored.
 - The strict antenna deck that the sign-off tool's closing notes describe was not run on
@@ -112,8 +150,9 @@ make ci            # what CI runs: bench, coverage and mutants through signoff, 
                    # global placement with its checks, the early sign-off run, the four-state check
 make place         # synthesis, floorplan, grid and placement into build/toubkal/
 make finish        # clock tree, routing, fill, seal ring and GDS
-make views         # GDS, LEF, Liberty, netlist, SPEF and SDC of the chip
-make signoff       # the whole chain from a clean build, then signoff run signoff/toubkal.toml
+make views         # hand-off views of the final database into build/toubkal/views
+make signoff       # the whole chain from a clean build, then the views, signoff run signoff/toubkal.toml
+                   # and the project's own checks
 make model         # Murphi models of the scheduler (about 5 minutes)
 make bench         # the twelve bench runs with Verilator, outside signoff
 ```
@@ -121,6 +160,29 @@ make bench         # the twelve bench runs with Verilator, outside signoff
 `build/` may be a link to a folder outside the checkout. Runs repeat exactly at a fixed
 thread count, set by `THREADS` (default 6); the flow stages of the records in runs/ ran at
 `THREADS=8`.
+
+## Hand-off views
+
+`make views` writes the views below from the final database; they are built, never
+committed. Each Liberty is written by write_timing_model in an OpenROAD session with its
+corner alone and that corner's RC parasitics. It is then read back with the LEF in a fresh
+session, under the functional constraints, and the late arrival at seven outputs and the
+setup slack from three line inputs must lie within 20 ps of the database's timing at that
+corner. A view that is missing, or fails to read back or to match, fails the target. The
+SDC of each mode is read on the final netlist view and written back as one file.
+
+| File | View |
+|---|---|
+| toubkal_chip.gds | the GDS with seal ring and fill that sign-off reads (a copy of 7_final.gds) |
+| toubkal_chip.lef | abstract of the chip, its pins on the bond pads |
+| toubkal_chip_synth.v, toubkal_chip_scan.v | netlists after synthesis, and after scan stitching at global placement |
+| toubkal_chip.v, toubkal_chip_physical.v | final netlist, without and with fill, decap, diodes, pad fillers and bond pads |
+| toubkal_chip_slow_1p08V_125C.lib, _typ_1p20V_25C.lib, _fast_1p32V_m40C.lib | timing models, no derate |
+| toubkal_chip_max.spef, _nom.spef, _min.spef | parasitics, nominal extraction with capacitance at 1.12, 1 and 0.88 |
+| toubkal_chip_func.sdc, _scan.sdc, _mbist.sdc | constraints of each mode |
+
+On the final database of the first whole sign-off pass, every compared late arc agreed
+within 0.001 ns at all three corners, and sd_dq[0] had no arc (see the open items).
 
 ## Layout of the repository
 
@@ -131,6 +193,6 @@ thread count, set by `THREADS` (default 6); the flow stages of the records in ru
 | model/ | Murphi models of the scheduler |
 | flow/ | synthesis, floorplan, grid, placement, clock tree, routing, ECO and view scripts, constraints by mode |
 | signoff/ | sign-off configuration and the locked limits |
-| tests/ | project checks: floorplan, four-state, scan shift, scheduler unit bench, cases |
+| tests/ | project checks: floorplan, top signal layer, four-state, scan shift, scheduler unit bench, cases |
 | doc/ | specification, interface, pinout, integration notes, design review, unit notes |
 | runs/ | the table of runs and a record of each run that decided something |
