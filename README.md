@@ -57,8 +57,9 @@ takes every decision, the egress entry grows from 14 to 17 bits, and the change 
 flip-flops. `make synth` on the working tree with the change counts 42,060 logic cells
 (0.795 mm2), ABC buffers and ties left out as above, against 40,017 (0.762 mm2) for the same
 tree with the six changed RTL files at their committed version: 2,043 cells and 0.033 mm2
-more. Placement has not been rerun on the fixed die, so the new start utilization is not
-measured.
+more. `make place` of commit 17c5ae0 (build folder of its own, THREADS=4) and
+`tests/check_floorplan.py` on its 4_place.odb: 52,849 cells, 1.025 mm2 of standard cells and
+53.5% of the unchanged core (0.987 mm2 and 52.5% at the freeze). The die stays at 2,639 um.
 
 ## Targets and results
 
