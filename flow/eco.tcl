@@ -69,7 +69,11 @@ detailed_route -output_drc $result_dir/reports/eco_drc.rpt -droute_end_iter $rou
 save_stage 6_1_eco_unrepaired
 for {set round 0} {$round < 2} {incr round} {
   if {![check_antennas]} break
+  # The fill cells leave no site for a diode (DPL-0036), so they come out for the round
+  remove_fillers
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+  filler_placement $fill_cells
+  global_connect
   check_placement
   detailed_route -output_drc $result_dir/reports/eco_antenna_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
 }
