@@ -156,10 +156,12 @@ review of the output pointer justification before its RTL added rows S5 to S10.
        most 58, so a start makes no justification. Specification (Output pointer
        justification, Output pointer design, Unit interfaces) and interface (Output
        pointers) amended
-     - planned: ``justify`` with group 1 started near a fill of 58, no justification of
-       either group in the first 60 frames after its start, only positive ones in group 0
-       and at least one negative one in group 1; the model's justify scenario needs these
-       start levels
+     - ``pointer``: group 1 starts at a line lead of 54.6 bursts (model fill 53 to 54) and
+       groups 0 and 1 make no justification by frame 209.5, group 2 only positive ones
+       (11) and group 3 only negative ones (45), one in every due frame, also where its
+       fill is taken from the next multiframe. ``make bench-justify``
+       (outside signoff's runs): group 0 (slow) makes 123 positive justifications from bus
+       frame 155, group 1 (fast) 26 negative ones from frame 571, none of the other sign
    * - S6
      - Slot 5 joins group 1 at pointer 300 with NDF in frame n. The quiet count knows only
        the group's own changes, so the group justifies in frame n+1 and slot 5 shows an
@@ -173,9 +175,9 @@ review of the output pointer justification before its RTL added rows S5 to S10.
        justification of the group and counts as its pointer change. Specification (Fill
        and decision, Output pointer design) and interface (start, stop and reset,
        outcomes) amended
-     - planned: ``groups`` with a member enabled into a running group at a pointer other
-       than 0 while the group justifies, the output checker given each slot's group per
-       frame
+     - ``pointer``: slot 11 joins group 3 with NDF at pointer 764 in a frame in which the
+       group is due (four frames after its last justification); the other slots show no
+       justification in that frame and the next one comes four frames later in every slot
    * - S7
      - After a line reset the generator resumes a slot with NDF at an H1 without pointer
        change, while the core's groups go on justifying; a justification one to three
@@ -185,8 +187,13 @@ review of the output pointer justification before its RTL added rows S5 to S10.
        CONTROL.LINE_RESET is cleared (in step within two frames, resume at the next quiet
        H1, three frames after it). Specification (Fill and decision, Resets, state table)
        and interface amended
-     - planned: ``line_reset`` with a group that justifies every fourth frame across the
-       reset, the pointer checker on the whole capture
+     - Not covered, because it cannot be reached from the ports. At the rise of
+       CONTROL.LINE_RESET the packer sends a loss for every enabled member, so every group
+       stops at its next frame boundary and starts again only after a relock and a new
+       mark, at pointer 0 and at least 16 frames later. No group runs in the eight frames,
+       and no slot resumes at a pointer other than 0. The hold logic (its counter, the
+       eight-frame value and the line-reset term of the justification condition) therefore
+       changes no output, and its mutants cannot be caught by any test
    * - S8
      - The resume after filler sends NDF 1001 in every slot, also at pointer 0 in a slot
        without a member, which the interface says carries a normal pointer 0; the model's
@@ -194,7 +201,12 @@ review of the output pointer justification before its RTL added rows S5 to S10.
      - low
      - NDF only where the resumed slot's pointer is not 0, as at a stop. Interface
        (start, stop and reset) and specification (Resets) amended
-     - planned: ``line_reset`` and ``core_reset`` through the pointer checker
+     - ``pointer`` (line reset with groups 2 and 3 at pointers other than 0): rows 0 to 2
+       of the first frame on the bus after the reset are filler in every slot (3,240
+       bytes), and the H1s of the two frames after it (24 H1 and H2 pairs) are judged for
+       NDF, so every slot resumes at pointer 0 without NDF. ``line_reset`` checks the filler (3,240 bytes) but judges no H1, and
+       ``core_reset`` is not judged this way. A resume at a pointer other than 0 cannot be
+       reached (S7)
    * - S9
      - A group stops and starts again: the output MFI is per group and advances at the
        group's J1s, but whether it counts the frames in which the group is idle is not
@@ -204,8 +216,10 @@ review of the output pointer justification before its RTL added rows S5 to S10.
      - While idle, the group's VC-3 position is that of pointer 0 and the counter
        advances once per bus frame. Specification (Output frame) and interface (Output
        pointers) amended
-     - planned: ``groups`` and ``delay`` (restart after an alarm) with H4 checked across
-       the restart
+     - Not covered. A group stops only when it has no locked member or raises its delay
+       alarm, and a restart then waits for a relock and a new mark (two multiframes); no run
+       has that time, and the stop after the line reset of the pointer run falls under the
+       generator's filler
    * - S10
      - The reference model's pointer checker passes a member whose payload is one byte or
        one multiframe behind the rest of its group (same pointer and H4), an NDF with an

@@ -473,6 +473,7 @@ OP_WRITE_CHECK = 16
 OP_FILLER_SEEN = 17
 OP_NO_WRITES = 18
 OP_JUSTIFIED = 19
+OP_RESUME_CHECK = 20
 FULL_RATE = -2                    # minimum of justifications at the full rate from the latest start
 
 FIGURES = {"workload_start_ns": 1, "workload_end_ns": 2, "idle_start_ns": 3, "idle_end_ns": 4}
@@ -486,6 +487,7 @@ LIMIT_MASK = 0x3FFF
 KIND_UNEQUIPPED = 0
 KIND_MEMBER = 1
 KIND_FREE = 2
+KIND_JOIN = 3                     # pointer 0 until the slot's NDF, a member slot from then on
 
 REG_ID = 0x00
 REG_CONTROL = 0x01
@@ -550,8 +552,8 @@ class Scenario:
     def poll(self, time, address, mask, value, timeout):
         self.act(time, OP_POLL, address, mask, value, timeout)
 
-    def map_slot(self, time, slot, kind, member=0, group=0, sq=0):
-        self.act(time, OP_MAP, slot, kind, member, group, sq)
+    def map_slot(self, time, slot, kind, member=0, group=0, sq=0, due=False):
+        self.act(time, OP_MAP, slot, kind, member, group, sq, 1 if due else 0)
 
     def provision(self, time, groups, bases, check_map=True):
         """groups: {group: [members]}, bases: {group: base}. Returns the time after the writes."""
@@ -1154,7 +1156,9 @@ def scenario_pointer():
     scenario.delayed(0, 0, 300, 0)
     scenario.delayed(1, 0, 90, 1)
     scenario.delayed(2, 0, 450, 2)
-    scenario.delayed(3, 0, 200, 0)
+    # member 3 alone (group 1) has its eighth burst just after the H1 of bus frame 18, so that
+    # its group starts a frame later near the top of the start level
+    scenario.delayed(3, 0, 660, 0)
     idle_slots(scenario, 4)
     scenario.delayed(9, 0, 250, 3)
     # Group 2 runs slow and group 3 fast (input_drift). Member 6, the slowest of group 2,
@@ -1163,16 +1167,15 @@ def scenario_pointer():
     # whatever the SDRAM's timing. The model (justification_windows, at both ends of the
     # write and read lags) puts its first positive justification in bus frames 114 to 166
     # and the next ones 13 frames later and then about every fourth frame: 9 to 20 by
-    # frame 209. Group 3 starts at its member 11, two frames behind the others, in bus
-    # frame 21. Member 11 is then disabled, which leaves it out of the slowest-member
-    # search: the fill jumps by two frames of payload (94 bursts) past the high threshold,
-    # and negative justifications follow at the full rate from bus frame 25 to the end of
-    # the run.
+    # frame 209. Group 3 starts at its member 11, four frames behind the others, in bus
+    # frame 23. Member 11 is then disabled, which leaves it out of the slowest-member
+    # search: the fill jumps past the high threshold, and negative justifications follow
+    # at the full rate from bus frame 27 to the end of the run.
     slow = {4: (560, 0), 5: (590, 1), 6: (610, 2)}
     fast = {7: (740, 0), 8: (770, 1)}
     for member, (pointer, sq) in list(slow.items()) + list(fast.items()):
         scenario.delayed(member, 0, pointer, sq)
-    scenario.delayed(11, 2, 700, 2)
+    scenario.delayed(11, 4, 700, 2)
     input_drift(scenario, slow, list(fast) + [11], POINTER_END)
     groups.update({2: sorted(slow), 3: sorted(fast) + [11]})
     bases.update({2: 6, 3: 9})
@@ -1188,7 +1191,7 @@ def scenario_pointer():
     scenario.moves[(9, 202, 11)] = VC3_BYTES - 2 * VC3_COLUMNS - 1
     scenario.start()
     provision_in_phase(scenario, groups, bases)
-    scenario.poll(frames(19.2), REG_RUNNING, 0xF, 0xF, frames(1.5))
+    scenario.poll(frames(19.2), REG_RUNNING, 0xF, 0xF, frames(3.5))
     scenario.expect_lock(frames(33.5))
     scenario.expect(frames(33.7), REG_RUNNING, 0xF, 0xF)
     # member 1's short multiframe is exact up to the move (9,660 bytes), member 9's up to
@@ -1199,10 +1202,21 @@ def scenario_pointer():
     scenario.expect(frames(36.75), REG_ALARM, 0x7F, 0x00)
     for item in checks:
         scenario.checked(frames(36.75) + 200, *item)
-    # member 11 leaves group 3 two frames after the group's start
-    scenario.write(frames(23.6), REG_MEMBER_CFG + 11, 0)
-    scenario.map_slot(frames(23.6), 11, KIND_FREE)
-    scenario.map_slot(frames(24.6), 11, KIND_UNEQUIPPED)
+    # Member 11 leaves group 3 two frames after the group's start. The fill jumps by four
+    # frames of payload (189 bursts), so the slowest member writes the next multiframe more
+    # than four frames before the group reads it, and every multiframe has a frame in which
+    # the group is due while its fill is taken from the next multiframe.
+    scenario.write(frames(25.6), REG_MEMBER_CFG + 11, 0)
+    scenario.map_slot(frames(25.6), 11, KIND_FREE)
+    scenario.map_slot(frames(26.6), 11, KIND_UNEQUIPPED)
+    # Member 11 comes back into group 3 while the group justifies in every fourth frame (27,
+    # 31, ...). Its line repeats frame 0 of multiframe 203 from bus frame 38, so it stays out of
+    # lock and its slot carries filler. Its slot joins at the H1 of bus frame 103, a frame in
+    # which the group is due to justify, with NDF at the group's pointer: the join wins, and the
+    # group justifies again four frames later.
+    scenario.jumps[(11, 203, 0)] = (203, 0)
+    scenario.write(frames(102.8), REG_MEMBER_CFG + 11, 1 | (3 << 1))
+    scenario.map_slot(frames(102.8), 11, KIND_JOIN, 11, 3, 2, due=True)
     # the slow and fast groups to the end of the run
     end = frames(POINTER_END - 0.5)
     scenario.expect_lock(end - frames(1.0))
@@ -1211,8 +1225,35 @@ def scenario_pointer():
         scenario.justified(end, bases[2] + slow[member][1], groups[2], positive=(6, -1), negative=(0, 0))
     for member in fast:
         scenario.justified(end, bases[3] + fast[member][1], groups[3], positive=(0, 0), negative=(FULL_RATE, -1))
+    scenario.justified(end, 11, groups[3], positive=(0, 0), negative=(20, -1))
+    # Groups 0 and 1 drift by a few bytes at most, so their start levels (about 20 and 54
+    # bursts) keep them inside the dead band: no justification at all. Group 1 has about 38
+    # bursts in the SDRAM, so its slowest member writes the next multiframe before the group
+    # reads it for more than a frame at every multiframe boundary, and a decision falls there.
+    for group in (0, 1):
+        for slot, member, members, _, _ in slot_checks(scenario, {group: groups[group]}, bases):
+            scenario.justified(end, slot, members, positive=(0, 0), negative=(0, 0))
     checks = slot_checks(scenario, {2: groups[2], 3: groups[3]}, bases, floor=50000)
-    scenario.finish(end, [item for item in checks if item[1] != 11], 0x7F, 0x00)
+    scenario.expect(end, REG_ALARM, 0x7F, 0x00)
+    for item in checks:
+        if item[1] != 11:
+            scenario.checked(end + 200, *item)
+    # A line reset stops every group (its members lose lock). The reset comes just after the
+    # H1 of bus frame 210, so that groups 2 and 3, at pointers other than 0, stop at the next
+    # H1 with NDF while the generator sends filler after the reset. The bus comes back at the
+    # generator's second C1, and every slot then resumes at pointer 0 without NDF. The run
+    # ends after the H1s of two frames are judged that way while the frame is relearned.
+    reset = frames(POINTER_END + 0.74)
+    scenario.act(reset, OP_RESYNC, 1)
+    scenario.act(reset, OP_RESTART, 0xF)
+    scenario.act(reset, OP_POH, 0)
+    scenario.act(reset, OP_RESUME_CHECK, 1)
+    scenario.write(reset, REG_CONTROL, 0x1)
+    scenario.act(reset + 400, OP_LOUT_ZERO, 1)
+    scenario.act(reset + 1000, OP_LOUT_ZERO, 0)
+    scenario.write(reset + 1000, REG_CONTROL, 0x0)
+    scenario.act(frames(POINTER_END + 4.3), OP_END)
+    scenario.end = frames(POINTER_END + 4.3)
     scenario.golden = (frames(29), frames(3))
     return scenario
 
@@ -1341,6 +1382,7 @@ def scenario_line_reset():
     scenario.act(reset, OP_RESYNC, 1)
     scenario.act(reset, OP_RESTART, 0xF)
     scenario.act(reset, OP_POH, 0)
+    scenario.act(reset, OP_RESUME_CHECK, 1)
     scenario.write(reset, REG_CONTROL, 0x1)
     scenario.act(reset + 400, OP_LOUT_ZERO, 1)
     scenario.expect(reset + 450, REG_CONTROL, 0xFFFF, 0x0001)
@@ -1350,6 +1392,7 @@ def scenario_line_reset():
     scenario.expect(reset + 1050 + ACTION_SPACING, REG_ID, 0xFFFF, 0x7DDC)
     scenario.act(frames(21.0), OP_POH, 1)
     scenario.act(frames(21.0), OP_RESYNC, 0)
+    scenario.act(frames(21.0), OP_RESUME_CHECK, 0)
     scenario.expect_lock(frames(22.6))
     scenario.act(frames(37.0), OP_RESTART, 0)
     scenario.finish(frames(38.6), slot_checks(scenario, groups, bases, after=reset, floor=400), 0x3F, 0x00)
