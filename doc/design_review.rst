@@ -228,9 +228,12 @@ review of the output pointer justification before its RTL added rows S5 to S10.
        slot that joins or leaves a running group, since its slot-to-group map is fixed for
        a capture, and it holds no justification to a sign.
      - medium
-     - Planned model change: payload of all member slots of a group compared at one
-       position, membership and starts given per frame, NDF only at a stop, join, leave,
-       move or resume, no justification in the three frames after a start, events
-       returned per group for the bench's sign checks; each case added to the self-test
-       as a bus that must be refused
-     - planned: model self-test; the bench's pointer checker on the same refused buses
+     - The checker compares the payload of all member slots of a group at one position,
+       takes membership and starts per frame, allows NDF only at a stop, join, leave, move
+       or resume, refuses a justification in the three frames after a start or a join,
+       and returns events per group with their sign; each case is a bus of the self-test
+       that must be refused
+     - ``python3 model/reference.py --selftest`` (run by ``make vectors`` and
+       ``bench-selftest``): 16 faults, each refused for its own reason, and the join/leave
+       and line-reset buses accepted; the line sink's own ten corruptions in
+       ``bench-selftest``
