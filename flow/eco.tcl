@@ -64,10 +64,10 @@ detailed_route -output_drc $result_dir/reports/eco_drc.rpt -droute_end_iter $rou
 
 # ANTENNAS ON THE ROUTED WIRES
 # The detailed router's wires differ from the guides that repair_antennas judged. Nets still over the
-# ratio get diodes on their routed wires, and the router runs again in this session, where it keeps its
-# pin access. The database before this round is kept, should the router stop.
+# ratio can get diodes on their routed wires, with the router run again in this session, for
+# eco_antenna_rounds rounds. The database before the rounds is kept, should the router stop.
 save_stage 6_1_eco_unrepaired
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
   if {![check_antennas]} break
   # The fill cells leave no site for a diode (DPL-0036), so they come out for the round
   remove_fillers

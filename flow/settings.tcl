@@ -205,8 +205,13 @@ set cts_repair_passes 10
 # Global-route capacity held back per layer; 8 threads are pinned by THREADS.
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
-# Detailed routes ran up to 2.4 times the guides' ratio on 11 nets at a margin of 30 percent
-set antenna_ratio_margin 50
+# Detailed routes ran up to 2.4 times the guides' ratio on 11 nets at a margin of 30 percent, and up to
+# about twice it on 9 nets at 50 (closure trial), so the guides are held to a quarter of the limit
+set antenna_ratio_margin 75
+# Rounds of antenna repair on the ECO's routed wires. A second detailed route in a new session on the
+# trial's routed database stayed at 2,800 markers for three iterations; in the routing session itself
+# the round is not yet proven, so it is off.
+set eco_antenna_rounds 0
 set eco_hold_margin 0.10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
