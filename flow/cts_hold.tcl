@@ -18,7 +18,7 @@ set_false_path -to $forwarded_ports
 set_false_path -from [get_ports {sd_dq[*]}]
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 global_connect
 check_placement

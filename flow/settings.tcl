@@ -199,6 +199,9 @@ set cts_gate_buffer sg13g2_buf_8
 # to 0.21 ns at the fast corner (placement estimates against extraction), and one scan path kept -0.020
 # after the ECO; the tree stage now leaves 0.15 ns and the ECO 0.10.
 set hold_margin 0.15
+# Setup slack that a hold buffer must leave at the slow corner. The trial's routed database lost up to
+# 0.3 ns of setup against the tree stage's estimate on a path that took four hold buffers there.
+set hold_setup_margin 0.3
 set cts_repair_passes 10
 
 # ROUTING
