@@ -30,9 +30,11 @@ remove_fillers
 
 # TEST MODE NET
 # The flow's SDC holds test_mode low, and repair leaves a constant net alone: the clock gates' SCE, the reset
-# bypasses and the scan-out muxes then hang on one unbuffered net. Free it for repair_design.
+# bypasses and the scan-out muxes then hang on one unbuffered net. Free it for repair_design. The slew
+# margin covers the change of every wire in the reroute below: without it, three SRAM inputs came out up
+# to 47 ps over their 0.595 ns limit at slow on the trial build.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports test_mode]
 
 repair_timing -setup -repair_tns 100 -max_passes $cts_repair_passes

@@ -216,6 +216,8 @@ set antenna_ratio_margin 75
 # the round is not yet proven, so it is off.
 set eco_antenna_rounds 0
 set eco_hold_margin 0.10
+# Percent of each slew limit that the ECO's repair keeps free ahead of its reroute
+set eco_slew_margin 15
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 
