@@ -22,6 +22,8 @@ layout = db.Layout()
 layout.read(options.gds)
 top = layout.cell(options.top)
 unit = 1 / layout.dbu
+grid = round(0.005 * unit)             # drawing grid
+minimum = round(1.0 * unit)           # MFil.a1
 
 
 def um(value):
@@ -264,16 +266,23 @@ def metal_tile(job):
         candidates = [polygon for polygon in candidates if spread(polygon.bbox().center()) < keep]
     owned_shapes = candidates + owned(bulk.interacting(pads))
 
+    # Every vertex on the kit's 5 nm drawing grid (Offgrid rules): a box shrinks onto the grid and is
+    # dropped if that takes it under the 1 um minimum width, and a polygon with a vertex off the grid
+    # is dropped.
     shapes = []
     for polygon in owned_shapes:
         box = polygon.bbox()
         # A piece round a via or pin keeps its hole through a cut to the hull
         polygon = polygon.resolved_holes()
         if polygon.is_box():
-            shapes.append((box.left, box.bottom, box.right, box.top))
+            snapped = (-(-box.left // grid) * grid, -(-box.bottom // grid) * grid,
+                       box.right // grid * grid, box.top // grid * grid)
+            if snapped[2] - snapped[0] >= minimum and snapped[3] - snapped[1] >= minimum:
+                shapes.append(snapped)
         else:
-            shapes.append(tuple(coordinate for point in polygon.each_point_hull()
-                                for coordinate in (point.x, point.y)))
+            points = [coordinate for point in polygon.each_point_hull() for coordinate in (point.x, point.y)]
+            if all(coordinate % grid == 0 for coordinate in points):
+                shapes.append(tuple(points))
     return name, shapes
 
 
