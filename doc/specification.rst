@@ -674,6 +674,42 @@ utilization need.
 * Signals use Metal1 to Metal5. The supply grid uses TopMetal1 and TopMetal2, with
   Metal5 straps over the SRAMs only.
 
+The built floorplan, read from the final database of the closure trial build (RTL of the
+output-enable change, before pointer justification; runs/README.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Built
+     - Plan
+   * - Die
+     - 2,639 um square (6,964,321 um2, the locked outline)
+     - 2,639 um
+   * - Core
+     - (350.40, 351.54) to (2,288.64, 2,286.90) um, 1,938.24 x 1,935.36 um
+     - 1,939 um
+   * - Utilization
+     - 52.1% at global placement, 52.4% after placement, 59% of the core with the tree's
+       and the repairs' cells (53.5% after placement with pointer justification)
+     - 52% at the start
+   * - SRAMs
+     - 416.64 x 336.46 um each; north row 50 um from the core's top edge with a 100 um
+       middle gap, south row 50 um from its bottom edge with 20 um gaps
+     - as planned
+   * - Pad ring
+     - pads 80 x 180 um from 140 to 320 um in from the die edge, bond pad centres 105 um
+       from it, 23, 23, 23 and 17 pads (:doc:`pinout`, generated from the database)
+     - 2,510 um needed
+   * - Straps
+     - TopMetal1 and TopMetal2, 10 um on a 150 um pitch; Metal5 3 um on a 20 um pitch
+       over the SRAMs
+     - 10 um on 150 um (runs/power.rst)
+   * - Port register offsets, slow / fast
+     - SDRAM 3.422 to 3.574 / 1.513 to 1.572 ns (152 and 59 ps spread), line output
+       3.586 to 3.605 / 1.528 to 1.542 ns (runs/port_offsets.rst)
+     - 3.5 ns slow, within 300 ps
+
 Clock tree and port registers
 -----------------------------
 
@@ -717,7 +753,8 @@ delays of that pass (func mode, extracted, 5% derates) for the earliest release,
 kit's tristate-disable arc at 10 pF with the latest enable clock of that pass for the
 latest one (an estimate). OpenSTA with the functional constraints on that pass's final
 database and fast parasitics reads +9.83 ns for the enable's hold with the exception.
-Sign-off has not been rerun on the change.
+The whole sign-off run of the closure trial build passes output hold at every corner with
+the change (runs/sd_dq_output_enable.rst).
 
 .. list-table::
    :header-rows: 1

@@ -12,6 +12,8 @@ source $platform_dir/setRC.tcl
 read_spef $::env(SPEF)
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
+# The SDC's loads are timed wrongly until the parasitics are read again
+read_spef $::env(SPEF)
 
 proc slack_figures {paths} {
   set worst none

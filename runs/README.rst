@@ -21,6 +21,11 @@ whole_design                       grt    -17.872  -299.03  -0.136  0         no
 whole_design (extracted, slow)     route  -16.635  -266.16  -0.601  0         0 (drt)  1.169
 whole_design (10 um grid)          grt    -17.833  -299.44  -0.118  0         not run  1.169
 whole_design (10 um grid, signoff)  route  -17.893  -284.3   -0.211  0         0 (drt)  1.169
+closure_trial                      place  +0.060   0        -0.469  not run   not run  0.985
+closure_trial                      cts    -0.065   -0.137   +0.144  not run   not run  1.229
+closure_trial                      grt    -0.768   -35.715  +0.108  0         not run  1.235
+closure_trial (extracted)          route  -0.080   -0.084   -0.143  0         0 (drt)  1.235
+closure_trial (extracted)          eco    -0.083   -0.097   +0.038  0         0 (drt)  1.239
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -48,6 +53,12 @@ whole_design (10 um grid, signoff)  route  -17.893  -284.3   -0.211  0         0
   slow-corner setup stage); 3 register paths on clk miss by up to 24 ps after 1,458 hold buffers.
   Offsets after the tree: SDRAM pad registers 3.444 / 3.525 / 3.658 ns slow and 1.600 / 1.687 / 1.751 ns
   fast (min / mean / max), line output registers 3.552 / 3.587 / 3.600 and 1.622 / 1.640 / 1.647.
-  Routing was running when these notes were written.
+- closure_trial: the RTL of commit 2930d64 (sd_dq output enable, before pointer justification) through
+  the flow of commit d2e2a58 at THREADS=8: board edges by input transition, hold margin 0.15 ns at the
+  tree, the eco_clock stage, no diode on every SRAM pin, antenna margin 50%, the mended grid and the new
+  metal fill. Its ECO stopped at the antenna round on routed wires (DPL-0036: fill cells left no site
+  for the diodes) after a clean detailed route, so 6_1_eco.odb was saved from 6_1_eco_unrepaired.odb by
+  a script with the ECO's own last steps (check_antennas, extraction, report), and finish ran from it.
+  The route and eco rows are the flow's own extraction with both corners loaded. Record closure_trial.
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; its figures are those of
-  the first whole sign-off pass (record signoff_pass).
+  the closure trial's whole run (record closure_trial).

@@ -16,10 +16,16 @@ registers are in [doc/interface.rst](doc/interface.rst), the pad order in
 
 ## Status
 
-**Not signed off.** The whole chip has been taken from the frozen RTL to a filled GDS with
-its seal ring, and `signoff run signoff/toubkal.toml` has been run whole on it (record
-runs/signoff_pass.rst, verdict SIGNOFF FAIL). What fails is listed below and in
-signoff/pending. Figures below name the run that made them.
+**Not signed off.** The latest whole `signoff run signoff/toubkal.toml` ran on the closure
+trial build: the RTL of commit 2930d64 (the sd_dq output-enable change, before pointer
+justification) through the flow of commit d2e2a58, routed, filled and sealed. Its verdict
+is SIGNOFF FAIL (record runs/closure_trial.rst, runs/signoff.csv). Hold, the output
+enable, the SDRAM pad register spread, TV2, MFil.h and crossings are closed there; new
+fill off the drawing grid, two setup paths from hold buffers, a scan-mode bound on the
+line inputs, three SRAM input slews and 9 antenna nets are open, each with a fix in the
+flow since except the scan-mode bound. HEAD adds output pointer justification, which has
+passed the bench, coverage and mutants but not the layout: the closure rebuild of HEAD, a
+`make signoff` from a clean checkout, is the next step. Every figure names its run.
 
 ### RTL freeze
 
@@ -63,72 +69,78 @@ more. `make place` of commit 17c5ae0 (build folder of its own, THREADS=4) and
 
 ## Targets and results
 
-Figures name the run that made them; runs/README.rst has the table of flow runs. Slow
-corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
+Figures name the run that made them; runs/README.rst has the table of flow runs. "Trial"
+is the whole `signoff run` of the closure trial build (RTL of 2930d64, flow of d2e2a58,
+record runs/closure_trial.rst); "first pass" is that of commit 4148ae8 (record
+runs/signoff_pass.rst). Slow corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Write and read burst pair, capacity run | at most 22 cycles | 21.70 cycles at REQ_DEPTH 4 and 8 | whole `signoff run` of this pass; runs/req_depth.rst |
-| Bench on RTL, twelve runs | all pass | 16 of 16 items pass; the runs take 127 s against a 40 s guideline | whole `signoff run`, runs/signoff_pass.rst |
-| Coverage | 90% lines and branches | 98.7% lines, 97.4% branches | `make ci` on a clean clone of commit 0519a2d; the whole `signoff run` passes it too |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95.0%; the two survivors are equivalent under the specification | same; tests/cases/bench_plan.rst |
-| Bench on the synthesised and final netlists, MBIST on the final netlist | all pass | 24 of 24 items, the `mbist` run on the final netlist among them | same |
-| Start utilization | 52% | 52.1% at global placement, 52.5% after placement | `make place`; runs/die_size.rst |
-| Setup, slow corner, register paths | 0 ns | met in every mode at every corner; +0.30 ns on clk register paths by the ECO's own extraction | whole `signoff run`; runs/signoff_pass.rst |
-| Setup, sd_dq inputs | 0 ns | -17.86 ns slow: the locked limits drive sd_dq with sg13g2_buf_4 into the 10 pF board load | same; signoff/pending |
-| Hold, every mode and corner | 0 ns | -0.020 ns on one scan path at fast; sd_dq output hold -0.164 ns at fast from the output enable | same; signoff/pending |
-| SDRAM pad register offset | 3.0 to 4.5 ns slow, 1.2 to 4.2 ns fast | 3.22 to 3.61 ns slow, 1.45 to 1.61 ns fast (53 registers) | `make offsets OFFSET_STAGE=7_final`, runs/signoff_pass.rst |
-| Line output register offset | at least 1.5 ns fast | 1.524 to 1.544 ns fast, 3.44 to 3.48 ns slow | same |
-| Port register groups balanced | 300 ps | 391 ps (SDRAM, over), 41 ps (line output), 14 ps (line input), slow | same |
-| Global route overflow, detailed route markers | none | 0 and 0, at routing and after the ECO | runs/signoff_pass.rst |
-| Static IR drop at 1.25 x workload power | 2% per rail | 0.321% (signoff's 0.257% VDD and 0.224% VSS at the workload's power) | whole `signoff run`, `make power-ir` |
-| Idle standard-cell power | 15% of full load | 7.6% (2.688 against 35.140 mW) | `make power-idle` on the final database; runs/power.rst |
-| Current density at 1.25 x workload current | 70% of the DC limit | 18.6% at worst (Metal1 rail) | `make power-em` with the whole run's currents; runs/power.rst |
-| LVS | pass | 23 of 23 items | whole `signoff run` |
-| DRC | pass | final GDS: TV2.a 25 and TV2.b 20 at one north pad join (the grid script is mended since), MFil.h windows 7, 6, 2 and 2 on Metal2 to Metal5 | whole `signoff run`; runs/signoff_pass.rst |
-| Whole sign-off in every mode at every corner | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; antenna, crossings (entry added after, passes), electrical, slack and drc fail; routing open on a limit item | runs/signoff_pass.rst, runs/signoff.csv |
+| Target (specification) | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Write and read burst pair, capacity run | at most 22 cycles | 21.70 cycles | trial (bench) | closed |
+| Bench on RTL, twelve runs | all pass | 16 of 16 items; 127 s at 2930d64, 202 s at HEAD (pointer justification), against a 40 s guideline | trial; `make bench` at 509785c | closed, slow |
+| Coverage | 90% lines and branches | 98.7% lines, 97.5% branches | `signoff --only ...,coverage,mutants` at 509785c's bench | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at HEAD's bench; survivors argued in tests/cases/bench_plan.rst | same | closed |
+| Bench on the synthesised and final netlists | all pass | 24 of 24 items | trial | closed for 2930d64 |
+| Output pointer justification (design review S1) | as specified | pointer run: 10 positive and 45 negative justifications, every byte checked; `make bench-justify`: 123 and 26 | `make bench`, `bench-justify` at 509785c | RTL closed, layout not run |
+| Start utilization | 52% | 52.4% after placement (trial); 53.5% with pointer justification | trial; `make place` at 17c5ae0 | closed |
+| Die | at most 6,964,321 um2 | 2,639 um square | trial (goals) | closed |
+| Setup, every mode, register paths | 0 ns | -0.219 ns on 2 paths at slow (func, mbist); scan -1.398 ns on 2 line inputs against the 10 ns bound | trial | open |
+| sd_dq read capture (design review R3) | 0 ns | setup +0.520 / +1.784 ns, hold +2.672 / +2.563 ns (slow / fast, first pass's database) | runs/sd_dq_read_capture.rst | closed |
+| Hold, every mode and corner | 0 ns | pass; sd_dq output hold pass (was -0.164 ns) | trial | closed |
+| SDRAM pad register offsets | 3.0 to 4.5 ns slow, 1.2 to 4.2 ns fast, within 300 ps | 3.422 to 3.574 ns slow (152 ps), 1.513 to 1.572 ns fast (59 ps) | trial database, runs/port_offsets.rst | closed |
+| Line output register offset | at least 1.5 ns fast | 1.528 to 1.542 ns fast | same | closed |
+| Global route overflow, detailed route markers | none | 0 and 0 at routing and after the ECO | trial, runs/README.rst | closed |
+| Antenna ratio | none over | 9 nets, worst 262.4 | trial | open |
+| Slew, capacitance | within limits | 3 SRAM inputs up to 0.6425 against 0.595 ns; sd_dq pad pins 10.39 pF against their tables' 10 pF (limit item) | trial | open |
+| Static IR drop at 1.25 x workload power | 2% per rail | 0.26% VDD, 0.23% VSS at the workload's power | trial (ir) | closed |
+| Idle standard-cell power | 15% of full load | 7.6% (first pass); trial: not yet run | `make power-checks` | closed on the first pass |
+| Current density at 1.25 x workload current | 70% of the DC limit | 18.6% at worst (first pass); trial: not yet run | `make power-checks` | closed on the first pass |
+| LVS | pass | 23 of 23 items | trial | closed |
+| DRC | pass | TV2 and MFil.h pass; metal fill off the 5 nm grid on Metal1 to Metal5 (14 to 11,056 markers), mended in flow/fill.py since | trial | open |
+| Crossings | pass | 10 of 10 items | trial | closed |
+| Top signal layer (own check for sign-off's top_layer) | Metal5 | 61,352 routed signal nets, none above Metal5 | `make top-layer` on the trial database | closed; sign-off's item is a tool row |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc and slack fail; antenna, electrical and routing open on pending rows | trial, runs/signoff.csv | open |
 
 ## Open items
 
-- The locked limits put a sg13g2_buf_4 driver and the 10 pF board load on the bidirectional
-  sd_dq, which gives a 12.9 ns edge at its inputs (-17.9 ns setup at slow in every mode) and
-  10.4 pF on the pad's input pin. These stand in signoff/pending as limit misstatements.
+- signoff/pending holds every item that the trial's whole run failed, with its figure and
+  cause. Those marked "not yet rebuilt" have their fix in the flow since the trial: the
+  tree stage's hold repair keeps 0.3 ns of setup slack, the ECO keeps 15% of each slew limit
+  free, global-route antenna repair works at a 75% margin, and the fill stays on the 5 nm
+  grid.
+- The scan-mode bound on the line inputs (-1.398 ns at slow) is open without a fix: the
+  tester's 5 ns change, the pad's 2.29 ns with a 2.0 ns edge and the hold buffers of the
+  line inputs' functional hold exceed the 10 ns bound between clk and lin_clk, and an
+  earlier tester change would break the scan inputs' hold at slow (1.07 ns of margin).
+- The sd_dq pad pins read 10.36 to 10.39 pF: the locked 10 pF board load plus the
+  bidirectional pad's own 0.37 pF passes the 10 pF where the kit's InOut pad tables end, and
+  the SDC may not set less than 10 pF. This is a limit item in signoff/pending.
 - Sign-off's routing item top_layer counts the 68 chip ports, which the kit draws on their
-  bond pads on TopMetal2, against the Metal5 top signal layer. It stands in signoff/pending
-  as a fault of the tool, and our own check `make top-layer` (tests/top_layer/) takes its
-  place in `make signoff`: no routed or special wire of a signal net may lie above Metal5
-  outside the pads, and a database without any routed signal net fails. On the final
-  database of the first whole sign-off pass it found 57,786 routed signal nets and no
-  shape above Metal5. `make top-layer-bad` adds one TopMetal1 wire by OpenDB, once as a
-  routed wire and once as a special wire, and the check fails on both copies.
-- `make views` fails on the final database of the first whole sign-off pass, because
-  OpenROAD's write_timing_model leaves bidirectional ports out and the Liberty views carry
-  no arc for the 16 sd_dq ports. Models written with the bus taken as outputs put sd_dq[0]
-  58 ps early to 179 ps late against the database, so they are not merged in. Nor do the
-  views carry the forwarded clocks (clk to sd_clk, lin_clk to lout_clk), since the reader
-  drops the arcs that the tool writes from these outputs to themselves (STA-1212). Each model
-  holds only the late delay of each arc. Early arrivals at the outputs are 52 to 81 ps later
-  in the fast model than in the database, so hold at the board is optimistic by that much.
-- sd_dq output hold at the fast corner misses by 0.164 ns: the enable arc of the sd_dq pad
-  is 1 ns quicker than the sd_clk pad, so the command window does not cover the output
-  enable. The RTL now holds the enable one cycle past the last write beat, with a hold
-  multicycle exception on the enable. The bench assertion that the exception rests on is not
-  written yet, and sign-off timing has not been rerun on the change.
-- After the ECO: one scan path misses hold by 0.020 ns at fast, 13 SRAM BIST inputs are
-  25 ps over the slew limit at slow (the new antenna diodes' load), and 11 nets break the
-  antenna ratio (worst 240.6). The ECO's incremental routing stops on this design
-  (DRT-1231), so each ECO round is a full reroute of about 50 minutes.
-- The SDRAM pad register group spreads 391 ps at slow after the ECO, against 300 ps.
-- DRC on the final GDS: TopVia2 width and spacing at one pad strap join on the north edge
-  (TV2.a 25, TV2.b 20; the grid script no longer makes the second via array, not yet
-  rebuilt), and 800 um windows over the core under the 25% metal density of MFil.h on
-  Metal2 to Metal5 (7, 6, 2 and 2 windows).
-- Output pointer justification (design review S1) is in the RTL, but placement, routing and
-  sign-off have not been rerun on it.
-- The bench's twelve runs take about 127 s in sign-off, over the 40 s guideline, because a
-  member needs 2.2 ms of line time before its first multiframe is stored.
-- The strict antenna deck that the sign-off tool's closing notes describe was not run on
-  the GDS.
+  bond pads on TopMetal2, against the Metal5 top signal layer: a 'tool:' row in
+  signoff/pending. Our own check `make top-layer` (tests/top_layer/) stands in and runs in
+  `make signoff`: no routed or special wire of a signal net above Metal5 outside the pads,
+  and a database without routed signal nets fails; `make top-layer-bad` shows it failing on
+  a copy with one TopMetal1 wire, routed or special.
+- `make views` fails: the Liberty views carry no arc for the 16 sd_dq ports, because
+  OpenROAD's write_timing_model leaves bidirectional ports out, and none for the forwarded
+  clocks, whose arcs from an output to itself the reader drops (STA-1212). Each model holds
+  the late delay of each arc only, so early arrivals at the outputs are 52 to 81 ps later
+  in the fast model than in the database (first pass's database).
+- The layout has not been built from HEAD's RTL (pointer justification): its bench, coverage
+  and mutants pass, and placement reads 53.5% of the unchanged core.
+- Two mutants in the new output logic survive and are argued unobservable, not proved (the
+  generator's resume flag after a line reset, the sequencer's ready flag on a flush). The
+  line-reset justification hold (design review S7) cannot be reached from the ports, and the
+  output MFI across a group restart (S9) is not covered.
+- The bench takes 202 s at HEAD against signoff's 40 s guideline: positive justifications
+  by drift alone need about 155 frames at the legal input rate.
+- The ECO routes every signal net again (about 50 minutes): a second detailed route in a
+  new session on a routed database stayed at about 2,800 markers for three iterations, and
+  the antenna round in the routing session is off until proven.
+- The kit's extra DRC rules are left out of whole runs (signoff/toubkal.toml, decks): they
+  marked nothing on the first pass and take over two hours on one core.
+- CI (`.ci/run`) took 21.6 minutes on the first pass; the longer bench adds to its coverage
+  and mutant runs, which has not been measured.
 
 ## Tools
 
@@ -156,6 +168,11 @@ make signoff       # the whole chain from a clean build, then the views, signoff
                    # and the project's own checks
 make model         # Murphi models of the scheduler (about 5 minutes)
 make bench         # the twelve bench runs with Verilator, outside signoff
+make bench-justify # output pointer justification by drift alone (700 frames), outside signoff's runs
+make timing-table  # setup and hold by clock, register and port paths apart, into runs/
+make pinout        # doc/pinout.rst from the final database, held to the planned pad sides
+make top-layer     # no signal wire above Metal5 outside the pads (stands in for signoff's top_layer)
+make layout-pictures  # runs/toubkal_placement.png and runs/toubkal_congestion.png
 ```
 
 `build/` may be a link to a folder outside the checkout. Runs repeat exactly at a fixed
@@ -182,8 +199,14 @@ SDC of each mode is read on the final netlist view and written back as one file.
 | toubkal_chip_max.spef, _nom.spef, _min.spef | parasitics, nominal extraction with capacitance at 1.12, 1 and 0.88 |
 | toubkal_chip_func.sdc, _scan.sdc, _mbist.sdc | constraints of each mode |
 
-On the final database of the first whole sign-off pass, every compared late arc agreed
-within 0.001 ns at all three corners, and sd_dq[0] had no arc (see the open items).
+On the closure trial's final database, 27 of the 30 compared figures agreed within 5 fs at
+the three corners, and sd_dq[0] had no arc at any of them, so `make views` fails (see the
+open items).
+
+## Release
+
+Release 1.0 is not made: it needs a `make signoff` from a clean checkout with the verdict
+SIGNOFF PASS, and then `signoff run signoff/toubkal.toml --release`.
 
 ## Layout of the repository
 
