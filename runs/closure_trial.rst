@@ -55,7 +55,7 @@ slack        fail    hold passes everywhere (worst +0.088 ns fast; -0.020 ns and
                      against the 10 ns bound between clk and lin_clk
 electrical   open    3 SRAM inputs over their slew limit (13 on the first pass); sd_dq pad pins
                      10.39 pF (limit item)
-antenna      open    9 nets, worst 262.4 (11 and 240.6 on the first pass)
+antenna      open    9 nets, cumulative ratios 213.4 to 406.2 (11 nets up to 337.6 on the first pass)
 drc          fail    TV2.a, TV2.b and MFil.h pass (25, 20 and 7/6/2/2 on the first pass); metal fill off
                      the 5 nm grid: Metal1 to Metal5 14, 11,056, 4,694, 3,085 and 996 markers
 lvs          pass    23 of 23 items

@@ -134,7 +134,8 @@ placement    pass
 macros       pass
 grid         pass
 routing      open    only the bond pads on TopMetal2 against the locked Metal5 (a limit item)
-antenna      fail    11 nets, worst 240.6 on Metal3; the ECO has no repair round on routed wires
+antenna      fail    11 nets, cumulative ratios up to 337.6 (240.6, quoted here first, is the third net that
+                     the summary line names); the ECO has no repair round on routed wires
 power        pass    4 of 4 items
 ir           pass    0.26% (VDD) and 0.22% (VSS) worst static drop at the workload's power
 lvs          pass    23 of 23 items

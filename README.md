@@ -90,7 +90,7 @@ runs/signoff_pass.rst). Slow corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V
 | SDRAM pad register offsets | 3.0 to 4.5 ns slow, 1.2 to 4.2 ns fast, within 300 ps | 3.422 to 3.574 ns slow (152 ps), 1.513 to 1.572 ns fast (59 ps) | trial database, runs/port_offsets.rst | closed |
 | Line output register offset | at least 1.5 ns fast | 1.528 to 1.542 ns fast | same | closed |
 | Global route overflow, detailed route markers | none | 0 and 0 at routing and after the ECO | trial, runs/README.rst | closed |
-| Antenna ratio | none over | 9 nets, worst 262.4 | trial | open |
+| Antenna ratio | none over | 9 nets, cumulative ratios 213.4 to 406.2 against 200 | trial | open |
 | Slew, capacitance | within limits | 3 SRAM inputs up to 0.6425 against 0.595 ns; sd_dq pad pins 10.39 pF against their tables' 10 pF (limit item) | trial | open |
 | Static IR drop at 1.25 x workload power | 2% per rail | 0.26% VDD, 0.23% VSS at the workload's power | trial (ir) | closed |
 | Idle standard-cell power | 15% of full load | 7.6% (first pass); trial: not yet run | `make power-checks` | closed on the first pass |
