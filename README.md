@@ -92,12 +92,13 @@ runs/signoff_pass.rst). Slow corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V
 | Global route overflow, detailed route markers | none | 0 and 0 at routing and after the ECO | trial, runs/README.rst | closed |
 | Antenna ratio | none over | 9 nets, cumulative ratios 213.4 to 406.2 against 200 | trial | open |
 | Slew, capacitance | within limits | 3 SRAM inputs up to 0.6425 against 0.595 ns; sd_dq pad pins 10.39 pF against their tables' 10 pF (limit item) | trial | open |
-| Static IR drop at 1.25 x workload power | 2% per rail | 0.26% VDD, 0.23% VSS at the workload's power | trial (ir) | closed |
-| Idle standard-cell power | 15% of full load | 7.6% (first pass); trial: not yet run | `make power-checks` | closed on the first pass |
-| Current density at 1.25 x workload current | 70% of the DC limit | 18.6% at worst (first pass); trial: not yet run | `make power-checks` | closed on the first pass |
+| Static IR drop at 1.25 x workload power | 2% per rail | 0.320% at 1.25 times (0.256% VDD, 0.234% VSS at the workload's 202.0 mW) | trial (ir), `make power-checks` | closed |
+| Idle standard-cell power | 15% of full load | 7.7% (2.743 of 35.651 mW) | `make power-checks` on the trial database | closed |
+| Current density at 1.25 x workload current | 70% of the DC limit | 18.2% at worst (Metal1 rail) | `make power-checks` with the trial run's currents | closed |
 | LVS | pass | 23 of 23 items | trial | closed |
 | DRC | pass | TV2 and MFil.h pass; metal fill off the 5 nm grid on Metal1 to Metal5 (14 to 11,056 markers), mended in flow/fill.py since | trial | open |
 | Crossings | pass | 10 of 10 items | trial | closed |
+| Scan shift through every chain (own check) | pass | 8 chains, 2,277 bits checked on the final netlist | `make scan-shift` on the trial database | closed |
 | Top signal layer (own check for sign-off's top_layer) | Metal5 | 61,352 routed signal nets, none above Metal5 | `make top-layer` on the trial database | closed; sign-off's item is a tool row |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc and slack fail; antenna, electrical and routing open on pending rows | trial, runs/signoff.csv | open |
 
