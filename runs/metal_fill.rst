@@ -108,3 +108,15 @@ Not run
 - The full main deck (2.5 hours) and LVS were not run on the new fill. The fill is on the filler datatype,
   which the main deck's metal spacing rules and LVS do not read.
 - The rules of the kit's extra deck other than the filler ones were not read on the filled chip.
+
+Closure trial and the drawing grid
+----------------------------------
+
+On the closure trial's final GDS (record closure_trial) sign-off's drc passed MFil.h on every metal, and
+failed the kit's metal filler Offgrid rules: Metal1 to Metal5 14, 11,056, 4,694, 3,085 and 996 markers.
+Pieces that take their edges from wires and pins land off the 5 nm drawing grid (our own vertex count on
+that GDS: 6, 4,035, 1,786, 1,130 and 370 shapes). flow/fill.py now shrinks every box onto the grid,
+drops it under 1 um, and drops a polygon with a vertex off the grid. On the trial's stream that leaves
+no shape off the grid and 2.5% fewer shapes on Metal2, and the kit's density deck
+(``run_drc.py --density_only``, 636 s) reports no violation on the whole filled GDS. The main deck has not
+been run on the snapped fill.
