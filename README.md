@@ -48,8 +48,8 @@ enable arc (0.93 ns) is much quicker than the sd_clk pad (1.90 ns), so releasing
 the edge that takes the last write beat cut that beat's hold at the SDRAM. The scheduler now
 keeps the enable high one cycle past the last beat, which still releases the bus a whole
 cycle before the earliest read data, and the enable's hold is timed against the edge that
-takes the beat (a multicycle exception in the interface constraints, which the testbench
-must back with an assertion). The specification derives the margins (Clock tree and port
+takes the beat (a multicycle exception in the interface constraints, backed by a bench
+assertion in every run that fails on the old RTL). The specification derives the margins (Clock tree and port
 registers).
 
 The second RTL change after the freeze is output pointer justification (design review S1).
