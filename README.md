@@ -140,8 +140,10 @@ runs/signoff_pass.rst). Slow corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V
   the antenna round in the routing session is off until proven.
 - The kit's extra DRC rules are left out of whole runs (signoff/toubkal.toml, decks): they
   marked nothing on the first pass and take over two hours on one core.
-- CI (`.ci/run`) took 21.6 minutes on the first pass; the longer bench adds to its coverage
-  and mutant runs, which has not been measured.
+- CI (`.ci/run`) on a clean clone of commit 04c268a with an empty HOME passed in 29 min 37 s
+  (21.6 minutes on the first pass), over the 20 minutes aimed at: the mutant check alone
+  took 1,211 s with the longer bench. Its early run at global placement passed sdc,
+  constrained and exceptions with HEAD's RTL (53.1% utilization at global placement).
 
 ## Tools
 
