@@ -26,6 +26,8 @@ closure_trial                      cts    -0.065   -0.137   +0.144  not run   no
 closure_trial                      grt    -0.768   -35.715  +0.108  0         not run  1.235
 closure_trial (extracted)          route  -0.080   -0.084   -0.143  0         0 (drt)  1.235
 closure_trial (extracted)          eco    -0.083   -0.097   +0.038  0         0 (drt)  1.239
+closure_preview                    place  +0.018   0        -0.475  not run   not run  1.025
+closure_preview                    cts    +0.281   0        +0.147  not run   not run  1.274
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -60,5 +62,10 @@ closure_trial (extracted)          eco    -0.083   -0.097   +0.038  0         0 
   for the diodes) after a clean detailed route, so 6_1_eco.odb was saved from 6_1_eco_unrepaired.odb by
   a script with the ECO's own last steps (check_antennas, extraction, report), and finish ran from it.
   The route and eco rows are the flow's own extraction with both corners loaded. Record closure_trial.
+- closure_preview: the RTL and flow of commit 04c268a (output pointer justification in, hold repair at
+  the tree keeping 0.3 ns of setup slack, antenna margin 75%, fill on the 5 nm grid), a build of its
+  own at THREADS=8 to judge the new margins before the closure rebuild. The tree stage added 3,351 hold
+  buffers (4,306 on the trial) and clk register paths read +0.281 ns after it (-0.065 on the trial). Its
+  routing was still running when this was written and is not recorded.
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; its figures are those of
   the closure trial's whole run (record closure_trial).
