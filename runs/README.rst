@@ -28,6 +28,7 @@ closure_trial (extracted)          route  -0.080   -0.084   -0.143  0         0 
 closure_trial (extracted)          eco    -0.083   -0.097   +0.038  0         0 (drt)  1.239
 closure_preview                    place  +0.018   0        -0.475  not run   not run  1.025
 closure_preview                    cts    +0.281   0        +0.147  not run   not run  1.274
+closure_preview                    grt    -0.383   -4.814   -0.009  0         not run  1.274
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -65,7 +66,10 @@ closure_preview                    cts    +0.281   0        +0.147  not run   no
 - closure_preview: the RTL and flow of commit 04c268a (output pointer justification in, hold repair at
   the tree keeping 0.3 ns of setup slack, antenna margin 75%, fill on the 5 nm grid), a build of its
   own at THREADS=8 to judge the new margins before the closure rebuild. The tree stage added 3,351 hold
-  buffers (4,306 on the trial) and clk register paths read +0.281 ns after it (-0.065 on the trial). Its
-  routing was still running when this was written and is not recorded.
+  buffers (4,306 on the trial) and clk register paths read +0.281 ns after it (-0.065 on the trial). At
+  global route (placement-style estimates, about 0.6 ns pessimistic here) clk reads -0.383 ns on 27
+  endpoints (-0.768 on 108 on the trial), with no overflow; antenna repair at the 75% margin put in 48
+  jumpers and 128 diodes and ended with none. Its detailed route was still running when this was written
+  and is not recorded.
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; its figures are those of
   the closure trial's whole run (record closure_trial).
