@@ -32,6 +32,10 @@ proc read_corner_parasitics {name} {
   read_spef -corner fast $result_dir/${name}_min.spef
 }
 
+# The nets that the repair below makes or changes get the placement estimate, and every other net its
+# extraction: with the extraction alone, a new buffer's net had no parasitics (EST-0027), and one sg13g2_buf_1
+# placed so came out driving 760 um, four SRAM inputs over their slew limit at sign-off.
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 read_corner_parasitics 6_0_eco_clock
 report_stage eco_before
@@ -74,53 +78,32 @@ global_connect
 check_placement
 detailed_route -output_drc $result_dir/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-# LAST FIXES ON THE ROUTED WIRES
-# The reroute changes every wire that the repair above was judged on, so its slews and holds are judged
-# again on the new wires, and nets still over the antenna ratio get diodes. The changed nets are routed
-# in this session: a new session's router started over at about 2,800 markers on the same database and
-# did not converge. The database before the rounds is kept, should the router stop.
+# ANTENNAS ON THE ROUTED WIRES
+# The router's wires differ from the guides that repair_antennas judged: 13 nets broke the ratio on the
+# closure build. Nets over it get a diode beside the failing gate and are routed again, in this session,
+# with every cell held in place, so that no routed net loses a pin (the ECO's last round of slew, hold and
+# antenna repair, which moved cells and took wires off by hand, stopped here with DRT-0206).
 save_stage 6_1_eco_unrepaired
-for {set round 0} {$round < $eco_final_rounds} {incr round} {
-  read_corner_parasitics 6_1_eco_round_$round
-  report_stage eco_round_$round
+set held [dict create]
+for {set round 0} {$round < $eco_antenna_rounds && [check_antennas]} {incr round} {
   remove_fillers
-  set placed [dict create]
   foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  global_route -start_incremental
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin $eco_slew_margin
-  set_case_analysis 0 [get_ports test_mode]
-  repair_timing -hold -hold_margin $eco_hold_margin
-  detailed_placement
-
-  # Nets on new, resized or moved cells lose their wires, so that both routers take them again
-  set changed [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
+    if {![dict exists $held [$inst getName]]} {
+      dict set held [$inst getName] [$inst getPlacementStatus]
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set changed [$net getName] $net
-      }
-    }
+    $inst setPlacementStatus FIRM
   }
-  dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $eco_antenna_margin
+  detailed_route -output_drc $result_dir/reports/eco_antenna_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
+}
+dict for {name status} $held {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus $status
   }
-  puts "eco: round $round routes [dict size $changed] changed nets again"
-  global_route -end_incremental
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+}
+if {[dict size $held] > 0} {
   filler_placement $fill_cells
-  global_connect
-  check_placement
-  detailed_route -output_drc $result_dir/reports/eco_round_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas
 global_connect

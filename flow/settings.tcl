@@ -211,6 +211,13 @@ set antenna_diode sg13g2_antennanp
 # Detailed routes ran up to 2.4 times the guides' ratio on 11 nets at a margin of 30 percent, and up to
 # about twice it on 9 nets at 50 (closure trial), so the guides are held to a quarter of the limit
 set antenna_ratio_margin 75
+# Rounds of antenna repair on the ECO's routed wires. A second detailed route in a new session on the
+# trial's routed database stayed at 2,800 markers for three iterations; in the routing session itself
+# the round is not yet proven, so it is off.
+set eco_antenna_rounds 0
+set eco_hold_margin 0.10
+# Percent of each slew limit that the ECO's repair keeps free ahead of its reroute
+set eco_slew_margin 15
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 
@@ -218,12 +225,18 @@ set route_iterations 64
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # ECO
+# The three eco_* settings under ROUTING stay there, with their old comment, until the route stage is next
+# built, since the route stage's record hashes that whole section; the ECO alone reads them, and takes
+# the values set here.
 set eco_hold_margin 0.10
-# Percent of each slew limit that the ECO's repair keeps free
-set eco_slew_margin 15
-# Rounds of slew, hold and antenna repair on the ECO's routed wires, each routed again in the ECO's own
-# session. A detailed route in a new session on the routed database stayed at about 2,800 markers.
-set eco_final_rounds 1
+# Percent of each slew limit that the ECO's repair keeps free ahead of its reroute. At 15, the repair on the
+# rerouted wires of the closure build found 22 pins inside the margin, four of them over the limit.
+set eco_slew_margin 25
+# Rounds of antenna repair on the ECO's routed wires, in its own session, each with the router again, and
+# the margin that they keep under each ratio. The ECO's check on the closure build found the same 13 nets
+# as sign-off.
+set eco_antenna_rounds 3
+set eco_antenna_margin 10
 
 # FINISH
 # Cell layouts for streaming, in the order of cell_lefs, and the platform's layer map
