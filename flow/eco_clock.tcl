@@ -46,7 +46,7 @@ foreach pin [all_registers -clock_pins] {
 # does not overshoot by more than that, one a round. The nets that kept their wires take the extracted
 # parasitics again, and the estimate is left for the new cells' short nets.
 set groups [port_register_groups]
-set targets [dict create sdram [list u_pad_sd_clk $sdram_offset] line_output [list u_pad_lout_clk $line_output_offset]]
+set targets [dict create sdram [list u_pad_sd_clk $sdram_offset] line_output [list u_pad_lout_clk $eco_line_output_offset]]
 set delay_cells [lsort -real -decreasing -index 1 $offset_delay_cells]
 set report [open $result_dir/reports/eco_clock_offsets.txt w]
 puts $report "group        branch                     registers  before_ns  after_ns  cells"

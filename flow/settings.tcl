@@ -224,6 +224,13 @@ set route_iterations 64
 # Extraction rules of the platform, as sign-off uses
 set rcx_rules $platform_dir/rcx_patterns.rules
 
+# CLOCK ECO
+# Line output register offset that the clock ECO aims at on the routed database, at the slow corner (ns).
+# With the tree's 3.5, the routed branches came to 1.39 to 1.43 ns at the fast corner on the closure build
+# (1.5 needed): routed, the branches' fast delay is about 2.4 times shorter than the slow, not 2.2. The line
+# outputs had 1.44 ns of setup slack at slow there, so 3.85 stays clear of it.
+set eco_line_output_offset 3.85
+
 # ECO
 # The three eco_* settings under ROUTING stay there, with their old comment, until the route stage is next
 # built, since the route stage's record hashes that whole section; the ECO alone reads them, and takes
