@@ -89,7 +89,7 @@ route: cts
 	  --outputs $(RESULTS)/6_route.odb -- openroad -exit flow/route.tcl
 
 eco_clock: route
-	$(STAGE) eco_clock --settings DESIGN KIT PLACEMENT TREE ROUTING TIMING CLOCK ECO \
+	$(STAGE) eco_clock --settings DESIGN KIT PLACEMENT TREE ROUTING TIMING 'CLOCK ECO' \
 	  --inputs flow/eco_clock.tcl flow/port_registers.tcl flow/clock_arrival.tcl flow/kit.tcl $(CONSTRAINTS) \
 	  $(RESULTS)/6_route.odb \
 	  --outputs $(RESULTS)/6_0_eco_clock.odb -- openroad -exit flow/eco_clock.tcl
