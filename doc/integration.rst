@@ -494,11 +494,15 @@ the list that the stitching stage writes to ``reports/scan_chains.txt`` of every
   shifting. ``scan_en`` = 1 shifts, 0 captures.
 * Shift runs at 20 MHz on clk and lin_clk (50 ns), so one load of the longest chain
   takes 1,179 cycles, 59.0 us. The chains hold 9,180 scan flops in all.
-* The tester changes lin_data, lin_spe and lin_c1j1 5 ns after the shift edge at the
+* The tester changes lin_data, lin_spe and lin_c1j1 4.15 ns after the shift edge at the
   pad, sd_dq 8 ns after it, and strobes the outputs at the end of the period (the scan
-  constraints). With these edges sign-off's scan mode misses setup at the slow corner by
-  0.443 ns on 10 line inputs against the 10 ns bound between clk and lin_clk, and hold at
-  the fast corner by 0.009 ns on one register path (Known limits).
+  constraints). The line inputs' window is narrow at the slow corner: a scan input feeds a
+  chain head on clk, whose clock arrives about 4 ns after the pad, and a line input
+  register on lin_clk, held to the 10 ns bound between the clocks, behind the line inputs'
+  hold delay. On the closure build's database a change at 4.0 ns left 0.27 ns of hold and
+  0.56 ns of setup at slow, so the tester's edge must fall between 3.73 and 4.56 ns after
+  the clock edge at the pads (own timing with sign-off's parasitics; at 5 ns the bound was
+  missed by 0.443 ns).
 * The CONTROL soft resets are held off while test_mode is 1, so a shift through the
   register file never resets the other units.
 * ``make scan-shift`` shifts random bits through all eight chains of a netlist and

@@ -13,12 +13,14 @@ odb = "$build/toubkal/7_final.odb"
 gds = "$build/toubkal/7_final.gds"
 
 # SCAN PORTS
-# In shift the tester drives the inputs 5 ns after the clock edge at the pads, sd_dq 8 ns after it, and
-# strobes the outputs at the end of the 50 ns period.
+# In shift the tester drives the line inputs 4.15 ns after the clock edge at the pads (the middle of the
+# window between a chain head's hold and the 10 ns bound to the line input registers at the slow corner;
+# the scan constraints give the figures), sd_dq 8 ns after it, and strobes the outputs at the end of the
+# 50 ns period.
 [[timing.port]]
 name = ["lin_data", "lin_spe", "lin_c1j1"]
 modes = ["scan"]
-input_ns = [5.0, 5.0]
+input_ns = [4.15, 4.15]
 
 [[timing.port]]
 name = "sd_dq"
