@@ -32,10 +32,6 @@ proc read_corner_parasitics {name} {
   read_spef -corner fast $result_dir/${name}_min.spef
 }
 
-# The nets that the repair below makes or changes get the placement estimate, and every other net its
-# extraction: with the extraction alone, a new buffer's net had no parasitics (EST-0027), and one sg13g2_buf_1
-# placed so came out driving 760 um, four SRAM inputs over their slew limit at sign-off.
-estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 read_corner_parasitics 6_0_eco_clock
 report_stage eco_before
@@ -53,6 +49,18 @@ set_case_analysis 0 [get_ports test_mode]
 
 repair_timing -setup -repair_tns 100 -max_passes $cts_repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# NEW NETS
+# The repair above judges each net it makes with no wire (EST-0027): on the closure build one sg13g2_buf_1
+# so placed drove 760 um to two SRAM inputs, 0.976 ns against their 0.595 ns limit at sign-off. On the
+# placement estimate of every net, the SRAM data inputs behind that repair's buffers read up to 1.17 ns
+# (trial on this stage's input), and repair_design runs again on it. The estimate must not stand in while
+# repair_timing works: with it loaded beside the extraction, the hold repair stopped after two buffers
+# (RSZ-0064), against 121 without it.
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports test_mode]
 
 global_connect
 detailed_placement
