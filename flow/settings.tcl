@@ -245,12 +245,6 @@ set eco_slew_margin 25
 set eco_antenna_rounds 3
 set eco_antenna_margin 10
 
-# ECO FINAL
-# Hold margin of the last repair on the routed wires, and the setup slack that its hold buffers must leave
-# (ns). Its nets are short and few, and its setup repair comes first.
-set eco_final_hold_margin 0.05
-set eco_final_setup_margin 0.1
-
 # FINISH
 # Cell layouts for streaming, in the order of cell_lefs, and the platform's layer map
 set cell_gds [list \
