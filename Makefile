@@ -11,7 +11,7 @@ CONSTRAINTS := $(filter-out %_func.sdc %_scan.sdc %_mbist.sdc,$(wildcard flow/co
 
 RTL := $(DESIGN_JSON) $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-.PHONY: synth floorplan pdn global_place place image cts_tree cts_repair cts offsets route eco_clock eco eco_final finish views layout-picture scan-shift ci-flow check-floorplan
+.PHONY: synth floorplan pdn global_place place image cts_tree cts_repair cts offsets route eco_clock eco finish views layout-picture scan-shift ci-flow check-floorplan
 
 # FLOW
 synth:
@@ -99,16 +99,11 @@ eco: eco_clock
 	  --inputs flow/eco.tcl flow/kit.tcl flow/report.tcl $(CONSTRAINTS) $(RESULTS)/6_0_eco_clock.odb \
 	  --outputs $(RESULTS)/6_1_eco.odb -- openroad -exit flow/eco.tcl
 
-eco_final: eco
-	$(STAGE) eco_final --settings DESIGN KIT PLACEMENT TREE ROUTING TIMING ECO 'ECO FINAL' \
-	  --inputs flow/eco_final.tcl flow/kit.tcl flow/report.tcl $(CONSTRAINTS) $(RESULTS)/6_1_eco.odb \
-	  --outputs $(RESULTS)/6_2_eco_final.odb -- openroad -exit flow/eco_final.tcl
-
 # Final database, DEF and netlist; GDS with the cells' layouts, the seal ring and fill
 KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-finish: eco_final
+finish: eco
 	$(STAGE) finish --settings DESIGN KIT FINISH \
-	  --inputs flow/finish.tcl flow/stream.py flow/fill.py flow/kit.tcl $(RESULTS)/6_2_eco_final.odb \
+	  --inputs flow/finish.tcl flow/stream.py flow/fill.py flow/kit.tcl $(RESULTS)/6_1_eco.odb \
 	  --outputs $(RESULTS)/7_final.odb $(RESULTS)/7_final.gds -- sh -c ' \
 	    openroad -exit flow/finish.tcl && \
 	    $(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \

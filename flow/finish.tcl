@@ -1,6 +1,6 @@
 source flow/kit.tcl
 set_thread_count $threads
-read_db $result_dir/6_2_eco_final.odb
+read_db $result_dir/6_1_eco.odb
 
 # NET NAMES
 # insert_buffer numbers a net like its buffer, and a SPEF reader takes the net's node eco_clock25184:18 for

@@ -245,10 +245,6 @@ set eco_slew_margin 25
 set eco_antenna_rounds 3
 set eco_antenna_margin 10
 
-# ECO FINAL
-# Clock pin slew at the typical corner above which the last ECO splits a leaf (ns); sign-off's bound is 150 ps.
-set eco_final_clock_slew 0.140
-
 # FINISH
 # Cell layouts for streaming, in the order of cell_lefs, and the platform's layer map
 set cell_gds [list \
