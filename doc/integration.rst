@@ -8,16 +8,19 @@ pads), with one 64 Mbit x16 SDR SDRAM on its east and south pads. These notes ar
 chip integration and for the board. Ports and registers are specified in
 :doc:`interface`, and the pad order and bond pad centres are in :doc:`pinout`.
 
-Unless a figure says otherwise, it comes from the closure build (commit 7b4e6bf, every flow
-stage built from an empty build folder), either from our own timing of its final database or
-from its whole sign-off run. Our own timing is OpenSTA on the final database with the
-functional constraints of this repository and the extracted parasitics of the hand-off
-views, one corner a session (the slow corner with the max extraction, the fast corner
-with the min extraction), both with the 5% derates of the constraints. Figures marked *estimate* are
-derived here from the measured ones, and the way is given beside each.
+Unless a figure says otherwise, it comes from the closure rebuild (``make signoff`` at commit
+cb5f6eb on the closure build's databases through routing, with the clock ECO, the ECO and
+finishing built again; run record *Closure rebuild*), either from our own timing of its final
+database or from its whole sign-off run. Figures that still come from the closure build
+(commit 7b4e6bf, every flow stage built from an empty build folder) say so. Our own timing is
+OpenSTA on the final database with the functional constraints of this repository and the
+extracted parasitics of sign-off or of the hand-off views, one corner a session (the slow
+corner with the max extraction, the fast corner with the min extraction), both with the 5%
+derates of the constraints. Figures marked *estimate* are derived here from the measured ones,
+and the way is given beside each.
 
-The closure build is not signed off: its whole sign-off run ended SIGNOFF FAIL (see Known
-limits).
+The closure rebuild is not signed off: its whole sign-off run ended SIGNOFF FAIL on one clock
+pin's slew (see Known limits).
 
 Pads
 ----
@@ -117,8 +120,8 @@ Supplies
   ring and mesh. No other path feeds the core, so every pair must be bonded.
 * The static IR limit is shared with the package and the board. We take the whole 2%
   at 1.25 times the full-load power inside the chip, from the pad to the farthest cell.
-  Sign-off's static drop at the workload's 216.4 mW is 0.276% on VDD and 0.254% on VSS
-  (closure build, whole sign-off run); the drop at 1.25 times is given below. The package
+  Sign-off's static drop at the workload's 216.4 mW is 0.269% on VDD and 0.256% on VSS
+  (closure rebuild, whole sign-off run); the drop at 1.25 times is given below. The package
   and board must hold their own drop to the system budget.
 * Every supply pad has a 5 um filler on each side, because some of the kit's supply
   pads break its rules where they abut another pad.
@@ -173,7 +176,8 @@ Clocks
 * Setup uncertainty is 0.3 ns on clk and 0.4 ns on lin_clk, hold 0.05 ns on both.
 
 The delay from a clock pin to its forwarded copy, earliest and latest rising edge with the
-derates (our own timing of the closure build):
+derates (our own timing of the closure build; not taken again on the rebuild, whose clock
+ECO changed only the line output registers' branches):
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +226,8 @@ and fast corners into 10 pF:
      -
      - -0.8, 4.0 ns
 
-What the chip does inside these budgets comes from our own timing of the closure build,
+What the chip does inside these budgets comes from our own timing of the closure rebuild's
+final database with sign-off's parasitics (flow/timing_table.tcl's method, the flow's Liberty),
 worst port of each group. An output changes, after the rising edge of its forwarded clock
 at the pins, no earlier than the hold budget, the 0.05 ns hold uncertainty and the hold
 slack together, and no later than the period less the setup uncertainty, the output
@@ -241,33 +246,36 @@ little narrower.
      - Margin, setup (slow) and hold (fast)
    * - sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_addr
      - sd_clk
-     - 3.01 to 5.70 ns
-     - 1.04 to 2.39 ns
-     - 0.00 ns, 0.19 ns
+     - 3.04 to 5.74 ns
+     - 1.06 to 2.41 ns
+     - -0.04 ns, 0.21 ns
    * - sd_dq (write data)
      - sd_clk
-     - 3.15 to 5.41 ns
-     - 1.09 to 2.32 ns
-     - 0.29 ns, 0.24 ns
+     - 3.12 to 5.44 ns
+     - 1.11 to 2.40 ns
+     - 0.26 ns, 0.26 ns
    * - sd_dqm
      - sd_clk
-     - 3.09 to 5.11 ns
-     - 1.08 to 2.28 ns
-     - 0.59 ns, 0.23 ns
+     - 3.12 to 5.16 ns
+     - 1.11 to 2.31 ns
+     - 0.54 ns, 0.26 ns
    * - lout_data, lout_spe, lout_c1j1
      - lout_clk
-     - 3.17 to 6.58 ns
-     - 1.03 to 2.62 ns
-     - 1.38 ns, -0.02 ns
+     - 3.47 to 6.87 ns
+     - 1.16 to 2.74 ns
+     - 1.09 ns, 0.11 ns
 
-The command setup slack at the slow corner is +0.001 ns (sd_addr[0]; +0.042 ns in
-sign-off), and the line output hold slack at the fast corner is -0.020 ns (lout_c1j1;
-+0.009 ns in sign-off), so both margins are used up (Known limits).
+The command setup slack at the slow corner is -0.037 ns in our timing (sd_addr[0]) and
++0.004 ns in sign-off, whose Liberty is an older release of the kit's (Known limits), so
+the board has no setup margin on the commands. The earliest change of sd_dq at slow is
+taken over sd_dq and sd_dqm together. The line output hold margin at the fast corner is
++0.108 ns (lout_c1j1; -0.020 ns on the closure build), since the line output registers
+now sit 1.52 to 1.57 ns after the lout_clk pad input there.
 
 For the inputs, the chip's window at the pins is given against the edge that takes the
-data. The read data figures come from the sd_dq paths (setup +0.445 and +1.777 ns, hold
-+2.781 and +2.573 ns at slow and fast), the line input figures from the paths to the
-receiver's input registers (setup +4.386 and +5.276 ns, hold +0.629 and +0.820 ns).
+data. The read data figures come from the sd_dq paths (setup +0.474 and +1.800 ns, hold
++2.746 and +2.547 ns at slow and fast), the line input figures from the paths to the
+receiver's input registers (setup +4.393 and +5.279 ns, hold +0.506 and +0.754 ns).
 
 .. list-table::
    :header-rows: 1
@@ -279,27 +287,28 @@ receiver's input registers (setup +4.386 and +5.276 ns, hold +0.629 and +0.820 n
      - Margin, late and early
    * - sd_dq (read data)
      - sd_clk edge after the SDRAM's launch edge
-     - 4.06 ns, 2.72 ns
-     - -0.28 ns, -0.07 ns
-     - 0.45 ns, 2.57 ns
+     - 4.03 ns, 2.70 ns
+     - -0.25 ns, -0.05 ns
+     - 0.47 ns, 2.55 ns
    * - lin_data, lin_spe, lin_c1j1
      - lin_clk edge after the framer's launch edge
      - 3.37 ns, 2.48 ns
-     - 0.37 ns, 0.18 ns
-     - 4.39 ns, 0.63 ns
+     - 0.49 ns, 0.25 ns
+     - 4.39 ns, 0.51 ns
 
 lin_data[1] to lin_data[7] are also the scan inputs, and the functional constraints time
-their paths to the chain heads as well (setup +1.727 ns at slow). Those paths carry data
+their paths to the chain heads as well (setup +1.448 ns at slow). Those paths carry data
 only in scan mode, so they are left out of the line input window.
 
 * The read data is the tightest budget of the board. The SDRAM's own delay (5.5 ns at
   CAS latency 2) and the round trip on the board (sd_clk out to the SDRAM, the data
-  back) must together stay within 5.95 ns of the sd_clk edge at the chip's pin at the
-  slow corner. An SDRAM that uses its whole 5.5 ns leaves 0.45 ns for the round trip.
+  back) must together stay within 5.97 ns of the sd_clk edge at the chip's pin at the
+  slow corner. An SDRAM that uses its whole 5.5 ns leaves 0.47 ns for the round trip.
 * Write data and commands are launched against sd_clk at the pins. The commands have no
   setup margin left, so sd_clk must not reach the SDRAM before the command lines do, and
-  it may reach it at most 0.19 ns after them (the hold margin of the commands).
-* The chip's sd_dq drivers release the bus 1.60 to 4.39 ns (slow) and 0.66 to 1.74 ns
+  it may reach it at most 0.21 ns after them (the hold margin of the commands).
+* On the closure build's database (not taken again on the rebuild), the chip's sd_dq
+  drivers release the bus 1.60 to 4.39 ns (slow) and 0.66 to 1.74 ns
   (fast) after sd_clk edge 9 of a write, a cycle after the SDRAM took the last beat, and
   leave at least 5.6 ns before the SDRAM drives at edge 10 (:doc:`interface`, SDRAM data
   bus). The earliest release is taken against the latest sd_clk edge and the latest
@@ -526,49 +535,38 @@ specification's 15% (closure build, ``make power-idle`` at the typical corner). 
 Known limits
 ------------
 
-The closure build is not signed off. Its whole sign-off run ended SIGNOFF FAIL with 23 checks
-passing: slack failed, and antenna, electrical and routing stayed open on pending rows (drc
-failed only on a pending row left from an earlier build, with no marker of its own). Every miss
-stands in the sign-off pending list with its figure.
+The closure rebuild is not signed off. Its whole sign-off run ended SIGNOFF FAIL with 26 checks
+passing: the clocks check failed on one clock pin's slew, and electrical and routing stayed open
+on pending rows. Every miss stands in the sign-off pending list with its figure.
 
-* Sign-off's slack check of the closure build fails hold at the fast corner by
-  0.009 ns on one endpoint in every mode (a scheduler queue register to sd_addr_core[6]),
-  and setup in scan mode at the slow corner by 0.443 ns on 10 endpoints (2.066 ns in all,
-  worst lin_data[7] to the receiver's input register, against the 10 ns bound between
-  clk and lin_clk). Setup in the func and mbist modes passes there: +0.085 ns at slow,
-  +1.386 ns at typical and +1.798 ns at fast; scan setup is +1.058 ns at typical and
-  +1.919 ns at fast. Hold is +0.331 ns at slow and +0.119 ns at typical in every mode.
-* Our own timing reads the same database a little more pessimistically than sign-off:
-  in the functional mode setup -0.114 ns at the slow corner on two register paths into
-  the sd_dq output registers (sd_dq_out[13] and sd_dq_out[14], TNS -0.133 ns), and hold
-  -0.064 ns at the fast corner into sd_addr_core[6]. The board windows above are ours,
-  so they lean to the safe side.
-* The line output registers trail lout_clk at its pad input by 1.39 to 1.43 ns at the
-  fast corner, under the 1.5 ns that the specification plans. In our own timing
-  lout_c1j1 misses its output hold by 0.020 ns there (Board timing), while sign-off's
-  slack check passes it. The board must not delay lout_clk against the line output
-  data.
-* The commands meet setup at the slow corner with +0.001 ns, so the board has no setup
-  margin on them (Board timing).
+* One line output register's clock pin reads 159 ps of slew at the typical corner against
+  sign-off's 150 ps (u_core.output_data[0]), at the end of a 700 um clock leaf. Its timing
+  passes at every corner, and the register's own Liberty tables reach that slew; the bound
+  is the clock tree's, not a functional one.
+* Sign-off's slack check passes every mode and corner: setup +0.004 ns at slow on the
+  command output sd_addr[0] (register paths +0.258 ns), +1.411 ns at typical and +1.821 ns
+  at fast; hold +0.077 ns at fast, +0.174 ns at typical, +0.325 ns at slow; scan setup
+  +0.406 ns at slow with the tester's edge at 4.15 ns.
+* Our own timing reads the same database a little more pessimistically than sign-off,
+  since the flow reads the kit's newer standard-cell Liberty (about 1.5% slower a stage):
+  the command output sd_addr[0] at -0.037 ns of setup at slow, and hold +0.021 ns at fast.
+  The board windows above are ours, so they lean to the safe side, and the commands have no
+  setup margin on the board (Board timing).
 * sd_dq: the board load of 10 pF and the pad's own 0.37 pF input give 10.36 to 10.39 pF
   on the 16 pad pins in every mode and corner (sign-off's electrical check), past the
   10 pF where the kit's bidirectional pad tables end. Until this is settled we advise a
   board load below 9.6 pF on sd_dq.
-* Four SRAM data inputs are over their slew limit at the slow corner, worst
-  reorder 1 A_DIN[8] at 0.976 ns against 0.595 ns, and three at the typical corner
-  (sign-off's electrical check).
-* 13 nets break the antenna ratio, three of them at cumulative ratios of 234.9, 269.3
-  and 373.2 against 200 (sign-off's antenna check).
-* Sign-off's DRC of the final GDS finds no marker outside the kit's cells. The check
-  still fails, only because the pending row for the metal fill off the drawing grid
-  matches nothing any more. The kit's extra rules were not run (a design of over 10,000
-  cells), and 1,213 markers inside the kit's pad cells, where a bond pad meets its I/O
-  cell, are not counted.
-* The SDRAM port registers spread 182 ps at the slow corner and 77 ps at the fast one in
-  our own timing, inside the 300 ps of the specification.
+* Sign-off's DRC of the final GDS finds no marker outside the kit's cells. The kit's extra
+  rules were not run (a design of over 10,000 cells), and 1,213 markers inside the kit's pad
+  cells, where a bond pad meets its I/O cell, are not counted.
+* The SDRAM port registers spread 170 ps at the slow corner and 77 ps at the fast one in
+  our own timing, inside the 300 ps of the specification; the line output registers sit
+  1.52 to 1.57 ns after the lout_clk pad at fast, over the 1.5 ns planned.
+* The scan window on the line inputs is 3.73 to 4.56 ns after the shift edge at the slow
+  corner (Scan test above).
 * The Liberty views carry the 16 sd_dq ports, the forwarded clocks and the supplies, and
   ``make views`` finds each corner's model in agreement with the database on the closure
-  build. Each model holds late delays only, as the timer writes it, so hold at the board
+  rebuild. Each model holds late delays only, as the timer writes it, so hold at the board
   read from the fast model is optimistic, by an amount we have not measured. Board timing
   should be taken from these notes.
 * Capture with ``test_mode`` = 1 and ``scan_en`` = 0 is not timed as a mode of its own.

@@ -638,6 +638,14 @@ While test_mode is 1, every clock gate is open and every asynchronous reset come
 the ``rst_n`` pad, not from a register or from logic, so that shifting never resets a
 chain. The flow adds these reset multiplexers; functional mode is unchanged.
 
+Shift runs at 20 MHz. The tester changes the scan inputs (the line inputs) 4.15 ns after
+the shift clock's edge at the pads and strobes the outputs at the end of the period. Each
+line input is both a chain head's scan_in on clk and the data of a line input register
+on lin_clk, held to the 10 ns bound between the two clocks behind the line inputs' hold
+delay, so its window at the slow corner is 3.73 to 4.56 ns after the edge (run record
+*Scan: the tester's edge on the line inputs*). At 5 ns, the first choice, the bound was
+missed by 0.443 ns.
+
 The memory test runs in the functional setup at 100 MHz, so the mbist mode reads the
 functional constraints unchanged. Nothing in the func mode holds an engine idle, so the
 engines, the BIST port of every SRAM and the compare paths are already timed there at
@@ -675,9 +683,10 @@ utilization need.
   Metal5 straps over the SRAMs only.
 
 The built floorplan, read from the final database of the closure build (commit 7b4e6bf)
-with OpenDB, and the port register offsets from our own timing of that database with the
-functional constraints and the hand-off views' extracted parasitics (max at the slow
-corner, min at the fast one), against the first floorplan plan:
+with OpenDB, and the port register offsets from our own timing of the closure rebuild's
+final database (commit cb5f6eb, run record *Closure rebuild*) with the functional
+constraints and the hand-off views' extracted parasitics (max at the slow corner, min at
+the fast one), against the first floorplan plan:
 
 .. list-table::
    :header-rows: 1
@@ -711,8 +720,8 @@ corner, min at the fast one), against the first floorplan plan:
        both layers. Metal5 3 um on a 20 um pitch over the SRAMs
      - widths from an early power estimate
    * - Port register offsets, slow / fast
-     - SDRAM 3.424 to 3.606 / 1.501 to 1.578 ns (182 and 77 ps spread), line output
-       3.289 to 3.431 / 1.386 to 1.433 ns (142 and 47 ps spread)
+     - SDRAM 3.459 to 3.629 / 1.526 to 1.603 ns (170 and 77 ps spread), line output
+       3.590 to 3.733 / 1.516 to 1.571 ns (143 and 54 ps spread)
      - SDRAM 3.5 ns slow and about 1.6 ns fast, line output about 3 ns slow and at
        least 1.5 ns fast, each group within 300 ps
 
@@ -723,14 +732,16 @@ What changed from the first plan, and why:
   and the tree) need a 1,939 um core for 52%, so the utilization sets the die.
 * The start utilization is 53.1%, not 52%. The output pointer justification came after
   the outline was locked and adds its cells to the same core (Output pointer design).
-* The line output registers sit 0.07 to 0.21 ns under the 3.5 ns aim at the slow corner
-  and under the 1.5 ns minimum at the fast one. The flow's clock branch stage after
-  routing reported their branches at 3.48 to 3.58 ns. Our timing of that stage's database
-  with its own extraction reads the registers at 3.34 to 3.46 ns, and of the final
-  database with the flow's extraction at 3.22 to 3.35 ns, so part of the gap lies in how
-  the stage measures a branch and part came with the ECO. We have not traced it further.
-  lout_c1j1's output hold at the fast corner is thin as a result: +0.009 ns in sign-off,
-  -0.020 ns in our own timing (:doc:`integration`, Known limits).
+* The line output registers aim at 3.85 ns at the slow corner once routed, not 3.5 ns. At
+  3.5 ns the closure build put them 1.386 to 1.433 ns after the lout_clk pad at the fast
+  corner, under the 1.5 ns minimum, and lout_c1j1's output hold passed by 0.009 ns. Our
+  timing of that build's databases at fast traced the loss: 1.57 to 1.70 ns after the tree
+  (placement estimate), 1.31 to 1.42 once routed, 1.46 to 1.51 after the clock branch
+  stage balanced them at slow, 1.42 to 1.47 after the ECO's reroute. Routed, the branches'
+  fast delay is about 2.4 times shorter than their slow delay, not 2.2. The clock branch
+  stage after routing now aims the line output branches at 3.85 ns at slow, and the
+  rebuild reads 1.516 to 1.571 ns at fast and 3.59 to 3.73 ns at slow, where the line
+  outputs keep over 1 ns of setup slack.
 * The straps are 10 um wide. At 4 um, the grid analysis of the clock tree database,
   fed only at the five core pad pairs, read 2.1% and 2.2% drop, so they were widened
   (run record *Idle power, electromigration and IR at 1.25 times the workload*).
@@ -761,7 +772,7 @@ Clock tree and port registers
    * - line output registers
      - about 3 ns
      - at least 1.5 ns
-     - 3.5 ns slow
+     - 3.5 ns slow after the tree, 3.85 ns slow after routing
    * - line input registers
      - hold closed by delay on the data path
      -

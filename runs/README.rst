@@ -35,6 +35,8 @@ closure_build                      grt    -0.383   -4.814   -0.009  0         no
 closure_build (extracted)          route  +0.380   0        -0.316  0         0 (drt)  1.275
 closure_build (extracted)          eco    +0.208   0        -0.023  0         0 (drt)  1.278
 closure_build (sign-off)           final  +0.085   0        -0.009  0         0 (deck) 1.277
+closure_rebuild (extracted)        eco    +0.028   0        +0.021  0         0 (drt)  1.279
+closure_rebuild (sign-off)         final  +0.004   0        +0.077  0         0 (deck) 1.279
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -83,5 +85,13 @@ closure_build (sign-off)           final  +0.085   0        -0.009  0         0 
   both corners in one session on the nominal extraction; the last row is sign-off's worst setup over
   func and mbist and worst hold over every mode. Detailed routing took 72 minutes and the ECO's
   reroute 73, both with 0 markers.
+- closure_rebuild: the closure build's databases through routing, with the clock ECO, the ECO and
+  finishing built again at commit 1ff026b's flow (line output branches at 3.85 ns, a second slew repair
+  on the placement estimate, antenna rounds in the ECO's session) and judged by ``make signoff`` at
+  commit cb5f6eb (record closure_rebuild). The eco row is our own timing of the ECO's database in a new
+  session (both corners, each corner's extraction, the flow's Liberty); the ECO's own report in its
+  session read -0.425 ns and is not trusted. The last row is sign-off's worst setup (sd_addr[0], an
+  output) and hold over every mode. The ECO's reroute took 73 minutes and its two antenna rounds 14 and
+  13, each with 0 markers.
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; its figures are those of
-  the closure trial's whole run (record closure_trial).
+  the closure rebuild's whole run (record closure_rebuild).
