@@ -156,14 +156,14 @@ next to the east pair, so the pairs do not share evenly.
      - 28.2 mW, 8.5 mA
      - 2.1 mA
 
-These come from ``make power-idle`` in the closure build's ``make signoff`` at the typical
-corner: 36.878 mW of standard cells and 0.675 mW of SRAM on the workload run, 2.783 and
-0.003 mW in idle, and 48.888 and 4.829 mW with the activity propagated from the ports
+These come from ``make power-idle`` in the closure rebuild's ``make signoff`` at the typical
+corner: 36.898 mW of standard cells and 0.675 mW of SRAM on the workload run, 2.787 and
+0.003 mW in idle, and 48.896 and 4.829 mW with the activity propagated from the ports
 (1.33 times the workload's cells). Currents are power over the nominal supply; the SRAM
-figures rest on the kit's typical SRAM model. Sign-off's own power figure on the workload
-run is 216.4 mW with the pads. At 1.25 times the workload's power the static drop is
-0.344% (``make power-checks``), and the worst current density is 18.7% of the DC limit on a
-Metal1 rail.
+figures rest on the kit's typical SRAM model, so they are estimates. Sign-off's own power
+figure on the workload run is 216.4 mW with the pads. At 1.25 times the workload's power the
+static drop is 0.336% (``make power-checks``), and the worst current density is 18.7% of the
+DC limit on a Metal1 rail.
 
 Clocks
 ------
@@ -528,8 +528,8 @@ and the unit clock gates close. The SPI front end, the refresh sequencer, the SD
 registers, the two line-gate and reset synchronizers and the clock trunks stay clocked,
 and sd_clk and lout_clk keep running.
 
-In idle the standard cells take 2.783 mW, 7.5% of the workload's 36.878 mW, against the
-specification's 15% (closure build, ``make power-idle`` at the typical corner). The pads take
+In idle the standard cells take 2.787 mW, 7.6% of the workload's 36.898 mW, against the
+specification's 15% (closure rebuild, ``make power-idle`` at the typical corner). The pads take
 28.2 mW in idle.
 
 Known limits

@@ -126,6 +126,17 @@ power, ir    pass    216.4 mW; static drop 0.269% on VDD and 0.256% on VSS (at m
 Also passed: design, size, placement, structure, grid, macros, equiv, parasitics, crossings, corners,
 exceptions, constrained, sdc, rtl, goals (die 6,964,321 um2, burst pair 21.7 cycles).
 
+In the same ``make signoff``, which ended "make signoff: failed: signoff" (the command alone failed;
+2 h 57 min with the views and own checks): ``make views`` PASS (every view built and read back, 42 of
+42 held figures within 10 fs at three corners), the floorplan check PASS (53.1% at global placement,
+51,114 cells), ``make scan-shift`` SCAN SHIFT PASS (8 chains, 2,300 bits checked on the final
+netlist), ``make four-state`` PASS (26,000 checks; the run without reset fails, as it must), ``make
+power-checks`` PASS (idle 2.787 mW, 7.6% of the workload's 36.898 mW of standard-cell power; current
+density at most 18.7% of the DC limit at 1.25 times the workload's currents, a Metal1 rail; static
+drop 0.336% at 1.25 times the workload's power, 270.5 mW), ``make top-layer`` PASS (63,871 routed
+signal nets, none above Metal5 outside the 282 pad and bond pad cells) and ``make pinout`` (86 pads,
+68 ports on their planned sides).
+
 Worst slack in ns from sign-off's reports (timing/MODE/CORNER), all path groups:
 
 ======  =======================  =======================  =======================
@@ -184,3 +195,5 @@ rounds, and needs the ECO to run again (about two hours here).
 
 After this run the pending list gained a row for the miss, with its figure (not a tool row), so
 that a run of the same database reads OPEN on it; this record's verdict is the FAIL above.
+``signoff run signoff/toubkal.toml --only clocks -j 3`` at commit 8c9ae1c on the same database (own
+folder) read ``OPEN clocks 15 of 18 items passed`` with the three items on that row.
