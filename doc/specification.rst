@@ -702,8 +702,9 @@ the fast one), against the first floorplan plan:
      - about 1,810 um
    * - Utilization
      - 53.1% at global placement (1.012 mm2 of cells), 53.5% after placement (1.025 mm2),
-       60.2% in the final database with the tree's, the repairs' and the ECO's cells
-       (1.277 mm2 and 159 antenna diodes, fill cells not counted)
+       60.2% in the closure rebuild's final database with the tree's, the repairs' and the
+       ECO's cells (1.279 mm2 and 191 antenna diodes, fill cells not counted; 1.277 mm2 and 159
+       diodes on the closure build)
      - 52% with about 0.72 mm2 of cells after scan and the tree
    * - SRAMs
      - 416.64 x 336.46 um each. North row 50 um below the core's top edge, from its west to
