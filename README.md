@@ -158,8 +158,9 @@ in runs/signoff.csv); "closure" is the closure build of commit a7f33c0, judged a
   database restarts at about 3,000 markers and, on the final one, stops with DRT-1010.
 - The kit's extra DRC rules are left out of whole runs (signoff/toubkal.toml, decks): they
   marked nothing on the first pass and take over two hours on one core.
-- CI (`.ci/run`) with an empty HOME passed in 25 min 30 s at the last landing, over the 20
-  minutes aimed at, most of it the mutant check with the bench.
+- CI (`.ci/run`) with an empty HOME passed in 25 min 30 s at the last landing and in 27 min 12 s
+  on a clean clone of commit cc53e65, over the 20 minutes aimed at, most of it the mutant check
+  with the bench.
 
 ## Tools
 
