@@ -18,6 +18,118 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $result_dir/6_route.spef
 read_spef $result_dir/6_route.spef
 
+# LONG LEAVES
+# The tree's offset branches cluster the port registers by group, not by place: on the closure rebuild one
+# line output leaf drove four registers over a 711 by 487 um box, and after the ECO's new routes and three
+# antenna diodes its farthest clock pin read 159 ps at typical against sign-off's 150 ps limit (the slow
+# bound below had passed it). A leaf of an offset branch whose registers spread over more than
+# eco_clock_split_span (half-perimeter, um) is split in two along the box's longer side: the leaf keeps one
+# half, a copy of it on the same input takes the other, each stands at its half's centre, each is the root
+# buffer, each drives a net of its own, and every other load (the antenna diodes) goes with the nearer half.
+# The copy's name extends the leaf's, so the offsets below balance the halves as branches of their own.
+proc inst_pin_xy {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] status x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc centre_of {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc place_at {inst point} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  $inst setLocation [expr {round([lindex $point 0] * $dbu - [$master getWidth] / 2)}] \
+    [expr {round([lindex $point 1] * $dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc split_leaf {leaf master} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set old [[$leaf findITerm X] getNet]
+  set input [[$leaf findITerm A] getNet]
+  set registers {}
+  set others {}
+  foreach iterm [$old getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[is_register [$iterm getInst]]} {
+      lappend registers [list $iterm {*}[inst_pin_xy $iterm]]
+    } else {
+      lappend others $iterm
+    }
+  }
+  set xs [lmap r $registers {lindex $r 1}]
+  set ys [lmap r $registers {lindex $r 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $registers]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  set centres [lmap group $groups {centre_of [lmap r $group {lrange $r 1 2}]}]
+  set name [$leaf getName]
+  set copy [odb::dbInst_create $block [$db findMaster $master] ${name}_split]
+  $leaf swapMaster [$db findMaster $master]
+  set nets {}
+  foreach suffix {a b} {
+    set net [odb::dbNet_create $block ${name}_split_$suffix]
+    $net setSigType CLOCK
+    lappend nets $net
+  }
+  foreach group $groups net $nets {
+    foreach r $group {
+      set iterm [lindex $r 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  foreach iterm $others {
+    lassign [inst_pin_xy $iterm] x y
+    set distances [lmap c $centres {expr {hypot($x - [lindex $c 0], $y - [lindex $c 1])}}]
+    set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+    $iterm disconnect
+    $iterm connect [lindex $nets $side]
+  }
+  [$leaf findITerm X] disconnect
+  [$leaf findITerm X] connect [lindex $nets 0]
+  [$copy findITerm A] connect $input
+  [$copy findITerm X] connect [lindex $nets 1]
+  odb::dbNet_destroy $old
+  place_at $leaf [lindex $centres 0]
+  place_at $copy [lindex $centres 1]
+  puts [format "eco_clock: %s split, %d and %d registers, %d other loads, box %.0f x %.0f um, halves at %s" \
+    $name [llength [lindex $groups 0]] [llength [lindex $groups 1]] [llength $others] $width $height \
+    [join [lmap c $centres {format "(%.0f, %.0f)" {*}$c}] " and "]]
+}
+
+set split 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(sdram|line_output)_clock_\d+_leaf\d+$} [$inst getName]]} continue
+  set points {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
+      lappend points [inst_pin_xy $iterm]
+    }
+  }
+  if {[llength $points] < 2} continue
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+    [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $eco_clock_split_span} {
+    split_leaf $inst $cts_root_buffer
+    incr split
+  }
+}
 # CLOCK PIN SLEW
 # Some bank gates drive a far register over a long wire, and some leaf buffers a spread cluster. A buffer
 # goes after such a gate, and such a leaf buffer is sized up. The offset branches come after this, so a
@@ -40,13 +152,20 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# The split leaves' new nets take the placement estimate; the rest keep the routed parasitics. Sizing above
+# on a mixed estimate stopped with EST-0104, so this comes after it.
+if {$split} {
+  estimate_parasitics -placement
+  read_spef $result_dir/6_route.spef
+}
+
 # PORT REGISTER OFFSETS
 # Branches are found by their leaf buffers from the tree stage (GROUP_clock_N_leaf). A branch below its
 # group's target by more than offset_tolerance gets delay cells ahead of its leaf buffer, the largest that
 # does not overshoot by more than that, one a round. The nets that kept their wires take the extracted
 # parasitics again, and the estimate is left for the new cells' short nets.
 set groups [port_register_groups]
-set targets [dict create sdram [list u_pad_sd_clk $sdram_offset] line_output [list u_pad_lout_clk $eco_line_output_offset]]
+set targets [dict create sdram [list u_pad_sd_clk $eco_sdram_offset] line_output [list u_pad_lout_clk $eco_line_output_offset]]
 set delay_cells [lsort -real -decreasing -index 1 $offset_delay_cells]
 set report [open $result_dir/reports/eco_clock_offsets.txt w]
 puts $report "group        branch                     registers  before_ns  after_ns  cells"

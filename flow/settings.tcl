@@ -228,8 +228,22 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # Line output register offset that the clock ECO aims at on the routed database, at the slow corner (ns).
 # With the tree's 3.5, the routed branches came to 1.39 to 1.43 ns at the fast corner on the closure build
 # (1.5 needed): routed, the branches' fast delay is about 2.4 times shorter than the slow, not 2.2. The line
-# outputs had 1.44 ns of setup slack at slow there, so 3.85 stays clear of it.
-set eco_line_output_offset 3.85
+# outputs had 1.44 ns of setup slack at slow there, so 3.85 stays clear of it. At 3.85 the closure rebuild's
+# clock ECO left its branches at 3.792 to 3.895 ns at slow, and sign-off's parasitics put its registers
+# 1.516 ns after the pad at fast at the least. A branch lands up to offset_tolerance (0.06 ns) under the
+# aim, so it is 3.90.
+set eco_line_output_offset 3.90
+# Half-perimeter of an offset branch's register box (um) past which the clock ECO splits its leaf in two.
+# The closure rebuild's line output leaves spanned 742, 1,002 and 1,213 um; the last failed the clock pin
+# slew limit at typical. The SDRAM leaves span 708 and 749 um at most and are left alone.
+set eco_clock_split_span 900.0
+# SDRAM pad register offset that the clock ECO aims at (ns, slow corner); the tree aims at sdram_offset.
+# At 3.5 the closure rebuild's command outputs passed setup at sign-off by 0.004 ns (sd_addr[0], whose
+# register drives 114 fF to its pad) and failed it by 0.037 ns in our timing, while the pad registers'
+# other margins were at least 0.21 ns (command hold at fast, own timing), 0.26 ns (register paths into
+# the pad registers, sign-off) and 0.47 ns (read capture setup at slow, own timing). 0.1 ns earlier moves
+# those by about 0.1 ns at slow and 0.04 ns at fast the other way.
+set eco_sdram_offset 3.40
 
 # ECO
 # The three eco_* settings under ROUTING stay there, with their old comment, until the route stage is next
