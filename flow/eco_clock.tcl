@@ -24,9 +24,15 @@ read_spef $result_dir/6_route.spef
 # antenna diodes its farthest clock pin read 159 ps at typical against sign-off's 150 ps limit (the slow
 # bound below had passed it). A leaf of an offset branch whose registers spread over more than
 # eco_clock_split_span (half-perimeter, um) is split in two along the box's longer side: the leaf keeps one
-# half, a copy of it on the same input takes the other, each stands at its half's centre, each is the root
+# half, a copy of it takes the other, each stands at its half's centre, each is the root
 # buffer, each drives a net of its own, and every other load (the antenna diodes) goes with the nearer half.
 # The copy's name extends the leaf's, so the offsets below balance the halves as branches of their own.
+# Both leaves hang on a fork buffer (cts_gate_buffer) at the leaf's old place, on a net of its own. Hung on
+# the leaf's input net itself, the branch's last delay cell (sg13g2_dlygate4sd3_1) drove the copy 500 um
+# away: that net kept its extracted parasitics from before the split here, so the offsets below did not see
+# it, and once routed it took 1.20 ns at slow and put the line output registers 1.16 ns apart (the first
+# build of the split, commit 3d5610d, on the closure rebuild's route database; own timing of its final
+# database with the views' parasitics).
 proc inst_pin_xy {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] status x y
@@ -52,7 +58,7 @@ proc place_at {inst point} {
   $inst setPlacementStatus PLACED
 }
 
-proc split_leaf {leaf master} {
+proc split_leaf {leaf master fork_master} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set old [[$leaf findITerm X] getNet]
@@ -77,6 +83,15 @@ proc split_leaf {leaf master} {
   set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
   set centres [lmap group $groups {centre_of [lmap r $group {lrange $r 1 2}]}]
   set name [$leaf getName]
+  set old_place [inst_pin_xy [$leaf findITerm A]]
+  set fork [odb::dbInst_create $block [$db findMaster $fork_master] ${name}_fork]
+  set forked [odb::dbNet_create $block ${name}_fork]
+  $forked setSigType CLOCK
+  [$leaf findITerm A] disconnect
+  [$fork findITerm A] connect $input
+  [$fork findITerm X] connect $forked
+  [$leaf findITerm A] connect $forked
+  place_at $fork $old_place
   set copy [odb::dbInst_create $block [$db findMaster $master] ${name}_split]
   $leaf swapMaster [$db findMaster $master]
   set nets {}
@@ -101,13 +116,13 @@ proc split_leaf {leaf master} {
   }
   [$leaf findITerm X] disconnect
   [$leaf findITerm X] connect [lindex $nets 0]
-  [$copy findITerm A] connect $input
+  [$copy findITerm A] connect $forked
   [$copy findITerm X] connect [lindex $nets 1]
   odb::dbNet_destroy $old
   place_at $leaf [lindex $centres 0]
   place_at $copy [lindex $centres 1]
-  puts [format "eco_clock: %s split, %d and %d registers, %d other loads, box %.0f x %.0f um, halves at %s" \
-    $name [llength [lindex $groups 0]] [llength [lindex $groups 1]] [llength $others] $width $height \
+  puts [format "eco_clock: %s split behind %s, %d and %d registers, %d other loads, box %.0f x %.0f um, halves at %s" \
+    $name ${name}_fork [llength [lindex $groups 0]] [llength [lindex $groups 1]] [llength $others] $width $height \
     [join [lmap c $centres {format "(%.0f, %.0f)" {*}$c}] " and "]]
 }
 
@@ -126,7 +141,7 @@ foreach inst [$block getInsts] {
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
     [tcl::mathfunc::min {*}$ys]}]
   if {$span > $eco_clock_split_span} {
-    split_leaf $inst $cts_root_buffer
+    split_leaf $inst $cts_root_buffer $cts_gate_buffer
     incr split
   }
 }
