@@ -733,16 +733,25 @@ What changed from the first plan, and why:
   and the tree) need a 1,939 um core for 52%, so the utilization sets the die.
 * The start utilization is 53.1%, not 52%. The output pointer justification came after
   the outline was locked and adds its cells to the same core (Output pointer design).
-* The line output registers aim at 3.85 ns at the slow corner once routed, not 3.5 ns. At
+* The line output registers aim at 3.90 ns at the slow corner once routed, not 3.5 ns. At
   3.5 ns the closure build put them 1.386 to 1.433 ns after the lout_clk pad at the fast
   corner, under the 1.5 ns minimum, and lout_c1j1's output hold passed by 0.009 ns. Our
   timing of that build's databases at fast traced the loss: 1.57 to 1.70 ns after the tree
   (placement estimate), 1.31 to 1.42 once routed, 1.46 to 1.51 after the clock branch
   stage balanced them at slow, 1.42 to 1.47 after the ECO's reroute. Routed, the branches'
   fast delay is about 2.4 times shorter than their slow delay, not 2.2. The clock branch
-  stage after routing now aims the line output branches at 3.85 ns at slow, and the
-  rebuild reads 1.516 to 1.571 ns at fast and 3.59 to 3.73 ns at slow, where the line
-  outputs keep over 1 ns of setup slack.
+  stage after routing aimed the line output branches at 3.85 ns at slow, and the closure
+  rebuild read 1.516 to 1.571 ns at fast and 3.59 to 3.73 ns at slow, where the line
+  outputs keep over 1 ns of setup slack. A branch lands up to 0.06 ns under its aim, so
+  the aim is now 3.90 ns.
+* The clock branch stage splits a port register leaf whose registers spread over more
+  than 900 um (half-perimeter of their box) into two leaves behind a fork buffer. The
+  tree clusters port registers by group, not by place: on the closure rebuild one line
+  output leaf reached four registers over 711 by 488 um, and with three antenna diodes its
+  far pin read 159 ps of clock slew at typical against the 150 ps limit.
+* The SDRAM pad registers aim at 3.40 ns at the slow corner once routed, 3.5 ns after the
+  tree. At 3.5 ns the closure rebuild's commands passed setup by 0.004 ns (sd_addr[0])
+  while the group's other margins were 0.21 ns or more, so 0.1 ns moved to the commands.
 * The straps are 10 um wide. At 4 um, the grid analysis of the clock tree database,
   fed only at the five core pad pairs, read 2.1% and 2.2% drop, so they were widened
   (run record *Idle power, electromigration and IR at 1.25 times the workload*).
@@ -769,11 +778,11 @@ Clock tree and port registers
    * - SDRAM pad registers (command, address, data out and in)
      - read capture at least 3.0 ns, commands at most 4.5 ns
      - read capture at most 4.2 ns, commands at least 1.2 ns
-     - 3.5 ns slow, about 1.6 ns fast
+     - 3.5 ns slow after the tree, 3.40 ns slow after routing, about 1.5 ns fast
    * - line output registers
      - about 3 ns
      - at least 1.5 ns
-     - 3.5 ns slow after the tree, 3.85 ns slow after routing
+     - 3.5 ns slow after the tree, 3.90 ns slow after routing
    * - line input registers
      - hold closed by delay on the data path
      -

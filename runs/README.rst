@@ -37,6 +37,7 @@ closure_build (extracted)          eco    +0.208   0        -0.023  0         0 
 closure_build (sign-off)           final  +0.085   0        -0.009  0         0 (deck) 1.277
 closure_rebuild (extracted)        eco    +0.028   0        +0.021  0         0 (drt)  1.279
 closure_rebuild (sign-off)         final  +0.004   0        +0.077  0         0 (deck) 1.279
+leaf_split_build (sign-off, part)  final  +0.122   0        -0.171  0         not run  not read
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -93,5 +94,10 @@ closure_rebuild (sign-off)         final  +0.004   0        +0.077  0         0 
   session read -0.425 ns and is not trusted. The last row is sign-off's worst setup (sd_addr[0], an
   output) and hold over every mode. The ECO's reroute took 73 minutes and its two antenna rounds 14 and
   13, each with 0 markers.
+- leaf_split_build: the closure rebuild's databases through routing, with the clock ECO's leaf split and
+  new aims (commit 3d5610d), the ECO and finishing built again; sign-off was stopped after its slack,
+  electrical and clocks checks (record leaf_split_build). The row is sign-off's worst setup (sd_addr[0])
+  and hold (fast, the scan path into u_core.output_data[4], from the split's fault that commit a04bbf2
+  mends). The ECO's detailed route took 61 minutes and its two antenna rounds 12 each.
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; its figures are those of
   the closure rebuild's whole run (record closure_rebuild).
