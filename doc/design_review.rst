@@ -7,7 +7,7 @@ that the specification now carries, and the test or run that covers it. Bench ru
 named by their ``+test`` argument. A second review of the plan added rows S1 to S4, and a
 review of the output pointer justification before its RTL added rows S5 to S10. Every bench
 run named below passed on the final design, on the RTL and on the synthesised and final
-netlists (bench and gatesim in the closure rebuild's sign-off run, record closure_rebuild), and
+netlists (bench and gatesim in the clean build's sign-off run, record clean_build), and
 every sign-off check named passed there unless the row says otherwise.
 
 .. list-table::
@@ -40,11 +40,11 @@ every sign-off check named passed there unless the row says otherwise.
      - high
      - Windows per corner from the sd_clk pad input, falling-edge pad delays for hold,
        5% pad derates, input edges 0.5 to 2.0 ns; pad registers at about 3.5 ns
-     - signoff slack at every corner in the closure rebuild: the sd_* command and data outputs
-       meet setup and hold (output setup +0.004 ns at slow on sd_addr[0], the whole run's worst
-       setup); read capture at the read registers +0.474 / +1.800 ns setup and +2.746 /
-       +2.547 ns hold, slow / fast (own timing on the same database with sign-off's
-       parasitics); SDRAM pad registers 3.459 to 3.629 ns slow and 1.526 to 1.603 ns fast
+     - signoff slack at every corner in the clean build: the sd_* command and data outputs
+       meet setup and hold (output setup +0.124 ns at slow on sd_addr[0], the whole run's worst
+       setup); read capture at the read registers +0.374 / +1.752 ns setup and +2.776 /
+       +2.572 ns hold, slow / fast (own timing on the same database with sign-off's
+       parasitics); SDRAM pad registers 3.393 to 3.571 ns slow and 1.488 to 1.578 ns fast
        after the sd_clk pad input
    * - R4
      - Read timeline put beat 0 in the pad register one cycle late; a tag pipe built to
@@ -91,12 +91,12 @@ every sign-off check named passed there unless the row says otherwise.
      - medium
      - Line output registers at least 1.5 ns after the lout_clk pad input at the fast
        corner; command window restated
-     - signoff output hold at fast on lout_* and sd_* in the closure rebuild: both met; the
-       line output registers sit 1.516 to 1.571 ns after the lout_clk pad input at fast (own
+     - signoff output hold at fast on lout_* and sd_* in the clean build: both met; the
+       line output registers sit 1.564 to 1.634 ns after the lout_clk pad input at fast (own
        timing with the views' parasitics; 1.386 to 1.433 ns on the closure build, before the
-       clock ECO aimed them at 3.85 ns at slow), and lout_c1j1's output hold reads +0.108 ns
-       in our timing. The sd_dq output enable is held one cycle past the last write beat
-       under a multicycle hold exception, which matches its paths in the closure rebuild
+       clock ECO aimed them later at slow, now 3.90 ns), and lout_c1j1's output hold reads
+       +0.151 ns in our timing. The sd_dq output enable is held one cycle past the last write
+       beat under a multicycle hold exception, which matches its paths in the clean build
        (sign-off's exceptions check), and the bench checks that rule at the pads in every run
    * - R11
      - sd_clk on the south side gives 24 south pads, a 2,560 um die and 47.6%
@@ -126,7 +126,7 @@ every sign-off check named passed there unless the row says otherwise.
        least the model's count of positive justifications, 11 in each slot; a group whose
        slowest member leaves makes the full-rate negative ones; every payload byte and pointer rule checked by
        the line sink); ``make bench-justify`` outside signoff's runs (drift alone, 123
-       positive and 26 negative); ``pointer`` passed on the final netlist in the closure rebuild
+       positive and 26 negative); ``pointer`` passed on the final netlist in the clean build
    * - S2
      - A member that misses whole multiframes leaves no table entries, so a reader that
        waits for them stops its group.

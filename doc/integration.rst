@@ -8,19 +8,19 @@ pads), with one 64 Mbit x16 SDR SDRAM on its east and south pads. These notes ar
 chip integration and for the board. Ports and registers are specified in
 :doc:`interface`, and the pad order and bond pad centres are in :doc:`pinout`.
 
-Unless a figure says otherwise, it comes from the closure rebuild (``make signoff`` at commit
-cb5f6eb on the closure build's databases through routing, with the clock ECO, the ECO and
-finishing built again; run record *Closure rebuild*), either from our own timing of its final
-database or from its whole sign-off run. Figures that still come from the closure build
-(commit 7b4e6bf, every flow stage built from an empty build folder) say so. Our own timing is
+Unless a figure says otherwise, it comes from the clean build (``make signoff`` in a clean
+checkout with an empty build folder, every flow stage built from the committed files of
+commit a04bbf2 and judged at 6d714ac; run record *Clean build*), either from our own timing of
+its final database or from its whole sign-off run. Figures that still come from the closure
+rebuild (commit cb5f6eb) or the closure build (commit 7b4e6bf) say so. Our own timing is
 OpenSTA on the final database with the functional constraints of this repository and the
 extracted parasitics of sign-off or of the hand-off views, one corner a session (the slow
 corner with the max extraction, the fast corner with the min extraction), both with the 5%
 derates of the constraints. Figures marked *estimate* are derived here from the measured ones,
 and the way is given beside each.
 
-The closure rebuild is not signed off: its whole sign-off run ended SIGNOFF FAIL on one clock
-pin's slew (see Known limits).
+The clean build is not signed off: its whole sign-off run ended SIGNOFF OPEN on two pending
+items, the sd_dq pad pins' capacitance and sign-off's top signal layer item (see Known limits).
 
 Pads
 ----
@@ -120,8 +120,8 @@ Supplies
   ring and mesh. No other path feeds the core, so every pair must be bonded.
 * The static IR limit is shared with the package and the board. We take the whole 2%
   at 1.25 times the full-load power inside the chip, from the pad to the farthest cell.
-  Sign-off's static drop at the workload's 216.4 mW is 0.269% on VDD and 0.256% on VSS
-  (closure rebuild, whole sign-off run); the drop at 1.25 times is given below. The package
+  Sign-off's static drop at the workload's 216.4 mW is 0.312% on VDD and 0.256% on VSS
+  (clean build, whole sign-off run); the drop at 1.25 times is given below. The package
   and board must hold their own drop to the system budget.
 * Every supply pad has a 5 um filler on each side, because some of the kit's supply
   pads break its rules where they abut another pad.
@@ -146,7 +146,7 @@ next to the east pair, so the pairs do not share evenly.
      - 173.3 mW, 52.5 mA
      - 13.1 mA
    * - Full load, propagated activity (estimate)
-     - 53.7 mW, 44.8 mA
+     - 53.8 mW, 44.8 mA
      - 9.0 mA
      - 28.2 mW, 8.5 mA
      - 2.1 mA
@@ -156,13 +156,13 @@ next to the east pair, so the pairs do not share evenly.
      - 28.2 mW, 8.5 mA
      - 2.1 mA
 
-These come from ``make power-idle`` in the closure rebuild's ``make signoff`` at the typical
-corner: 36.898 mW of standard cells and 0.675 mW of SRAM on the workload run, 2.787 and
-0.003 mW in idle, and 48.896 and 4.829 mW with the activity propagated from the ports
-(1.33 times the workload's cells). Currents are power over the nominal supply; the SRAM
+These come from ``make power-idle`` in the clean build's ``make signoff`` at the typical
+corner: 36.938 mW of standard cells and 0.675 mW of SRAM on the workload run, 2.779 and
+0.003 mW in idle, and 48.940 and 4.829 mW with the activity propagated from the ports
+(1.32 times the workload's cells). Currents are power over the nominal supply; the SRAM
 figures rest on the kit's typical SRAM model, so they are estimates. Sign-off's own power
 figure on the workload run is 216.4 mW with the pads. At 1.25 times the workload's power the
-static drop is 0.336% (``make power-checks``), and the worst current density is 18.7% of the
+static drop is 0.390% (``make power-checks``), and the worst current density is 18.7% of the
 DC limit on a Metal1 rail.
 
 Clocks
@@ -176,8 +176,8 @@ Clocks
 * Setup uncertainty is 0.3 ns on clk and 0.4 ns on lin_clk, hold 0.05 ns on both.
 
 The delay from a clock pin to its forwarded copy, earliest and latest rising edge with the
-derates (our own timing of the closure build; not taken again on the rebuild, whose clock
-ECO changed only the line output registers' branches):
+derates (our own timing of the closure build; not taken again since, as the later clock ECOs
+changed only the port registers' branches):
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ and fast corners into 10 pF:
      -
      - -0.8, 4.0 ns
 
-What the chip does inside these budgets comes from our own timing of the closure rebuild's
+What the chip does inside these budgets comes from our own timing of the clean build's
 final database with sign-off's parasitics (flow/timing_table.tcl's method, the flow's Liberty),
 worst port of each group. An output changes, after the rising edge of its forwarded clock
 at the pins, no earlier than the hold budget, the 0.05 ns hold uncertainty and the hold
@@ -246,36 +246,36 @@ little narrower.
      - Margin, setup (slow) and hold (fast)
    * - sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_addr
      - sd_clk
-     - 3.04 to 5.74 ns
-     - 1.06 to 2.41 ns
-     - -0.04 ns, 0.21 ns
+     - 2.92 to 5.62 ns
+     - 1.05 to 2.35 ns
+     - 0.09 ns, 0.20 ns
    * - sd_dq (write data)
      - sd_clk
-     - 3.12 to 5.44 ns
-     - 1.11 to 2.40 ns
-     - 0.26 ns, 0.26 ns
+     - 3.07 to 5.30 ns
+     - 1.06 to 2.33 ns
+     - 0.40 ns, 0.21 ns
    * - sd_dqm
      - sd_clk
-     - 3.12 to 5.16 ns
-     - 1.11 to 2.31 ns
-     - 0.54 ns, 0.26 ns
+     - 3.07 to 5.13 ns
+     - 1.06 to 2.29 ns
+     - 0.57 ns, 0.24 ns
    * - lout_data, lout_spe, lout_c1j1
      - lout_clk
-     - 3.47 to 6.87 ns
-     - 1.16 to 2.74 ns
-     - 1.09 ns, 0.11 ns
+     - 3.57 to 6.92 ns
+     - 1.20 to 2.77 ns
+     - 1.04 ns, 0.15 ns
 
-The command setup slack at the slow corner is -0.037 ns in our timing (sd_addr[0]) and
-+0.004 ns in sign-off, whose Liberty is an older release of the kit's (Known limits), so
-the board has no setup margin on the commands. The earliest change of sd_dq at slow is
-taken over sd_dq and sd_dqm together. The line output hold margin at the fast corner is
-+0.108 ns (lout_c1j1; -0.020 ns on the closure build), since the line output registers
-now sit 1.52 to 1.57 ns after the lout_clk pad input there.
+The command setup slack at the slow corner is +0.085 ns in our timing (sd_addr[0]) and
++0.124 ns in sign-off, whose Liberty is an older release of the kit's (Known limits); on the
+closure rebuild, with the SDRAM pad registers 0.1 ns later, it was -0.037 and +0.004 ns. The
+earliest change of sd_dq at slow is taken over sd_dq and sd_dqm together. The line output
+hold margin at the fast corner is +0.151 ns (lout_c1j1), with the line output registers 1.56
+to 1.63 ns after the lout_clk pad input there.
 
 For the inputs, the chip's window at the pins is given against the edge that takes the
-data. The read data figures come from the sd_dq paths (setup +0.474 and +1.800 ns, hold
-+2.746 and +2.547 ns at slow and fast), the line input figures from the paths to the
-receiver's input registers (setup +4.393 and +5.279 ns, hold +0.506 and +0.754 ns).
+data. The read data figures come from the sd_dq paths (setup +0.374 and +1.752 ns, hold
++2.776 and +2.572 ns at slow and fast), the line input figures from the paths to the
+receiver's input registers (setup +4.405 and +5.288 ns, hold +0.475 and +0.739 ns).
 
 .. list-table::
    :header-rows: 1
@@ -287,27 +287,27 @@ receiver's input registers (setup +4.393 and +5.279 ns, hold +0.506 and +0.754 n
      - Margin, late and early
    * - sd_dq (read data)
      - sd_clk edge after the SDRAM's launch edge
-     - 4.03 ns, 2.70 ns
-     - -0.25 ns, -0.05 ns
-     - 0.47 ns, 2.55 ns
+     - 4.13 ns, 2.75 ns
+     - -0.28 ns, -0.07 ns
+     - 0.37 ns, 2.57 ns
    * - lin_data, lin_spe, lin_c1j1
      - lin_clk edge after the framer's launch edge
-     - 3.37 ns, 2.48 ns
-     - 0.49 ns, 0.25 ns
-     - 4.39 ns, 0.51 ns
+     - 3.36 ns, 2.47 ns
+     - 0.53 ns, 0.26 ns
+     - 4.41 ns, 0.48 ns
 
 lin_data[1] to lin_data[7] are also the scan inputs, and the functional constraints time
-their paths to the chain heads as well (setup +1.448 ns at slow). Those paths carry data
+their paths to the chain heads as well (setup +1.453 ns at slow). Those paths carry data
 only in scan mode, so they are left out of the line input window.
 
 * The read data is the tightest budget of the board. The SDRAM's own delay (5.5 ns at
   CAS latency 2) and the round trip on the board (sd_clk out to the SDRAM, the data
-  back) must together stay within 5.97 ns of the sd_clk edge at the chip's pin at the
-  slow corner. An SDRAM that uses its whole 5.5 ns leaves 0.47 ns for the round trip.
-* Write data and commands are launched against sd_clk at the pins. The commands have no
-  setup margin left, so sd_clk must not reach the SDRAM before the command lines do, and
-  it may reach it at most 0.21 ns after them (the hold margin of the commands).
-* On the closure build's database (not taken again on the rebuild), the chip's sd_dq
+  back) must together stay within 5.87 ns of the sd_clk edge at the chip's pin at the
+  slow corner. An SDRAM that uses its whole 5.5 ns leaves 0.37 ns for the round trip.
+* Write data and commands are launched against sd_clk at the pins. The commands have
+  0.09 ns of setup margin left, so sd_clk may reach the SDRAM at most 0.09 ns before the
+  command lines do, and at most 0.20 ns after them (the hold margin of the commands).
+* On the closure build's database (not taken again since), the chip's sd_dq
   drivers release the bus 1.60 to 4.39 ns (slow) and 0.66 to 1.74 ns
   (fast) after sd_clk edge 9 of a write, a cycle after the SDRAM took the last beat, and
   leave at least 5.6 ns before the SDRAM drives at edge 10 (:doc:`interface`, SDRAM data
@@ -528,30 +528,27 @@ and the unit clock gates close. The SPI front end, the refresh sequencer, the SD
 registers, the two line-gate and reset synchronizers and the clock trunks stay clocked,
 and sd_clk and lout_clk keep running.
 
-In idle the standard cells take 2.787 mW, 7.6% of the workload's 36.898 mW, against the
-specification's 15% (closure rebuild, ``make power-idle`` at the typical corner). The pads take
+In idle the standard cells take 2.779 mW, 7.5% of the workload's 36.938 mW, against the
+specification's 15% (clean build, ``make power-idle`` at the typical corner). The pads take
 28.2 mW in idle.
 
 Known limits
 ------------
 
-The closure rebuild is not signed off. Its whole sign-off run ended SIGNOFF FAIL with 26 checks
-passing: the clocks check failed on one clock pin's slew, and electrical and routing stayed open
-on pending rows. Every miss stands in the sign-off pending list with its figure.
+The clean build is not signed off. Its whole sign-off run ended SIGNOFF OPEN: every check
+passed except electrical and routing, which stayed open on their pending rows (the sd_dq pad
+capacitance below, and sign-off's top signal layer item, which counts the ports on their bond
+pads). Each stands in the sign-off pending list with its figure.
 
-* One line output register's clock pin reads 159 ps of slew at the typical corner against
-  sign-off's 150 ps (u_core.output_data[0]), at the end of a 700 um clock leaf. Its timing
-  passes at every corner, and the register's own Liberty tables reach that slew; the bound
-  is the clock tree's, not a functional one.
-* Sign-off's slack check passes every mode and corner: setup +0.004 ns at slow on the
-  command output sd_addr[0] (register paths +0.258 ns), +1.411 ns at typical and +1.821 ns
-  at fast; hold +0.077 ns at fast, +0.174 ns at typical, +0.325 ns at slow; scan setup
-  +0.406 ns at slow with the tester's edge at 4.15 ns.
+* Sign-off's slack check passes every mode and corner: setup +0.124 ns at slow on the
+  command output sd_addr[0] (register paths +0.396 ns), +1.346 ns at typical and +1.773 ns
+  at fast; hold +0.055 ns at fast, +0.192 ns at typical, +0.371 ns at slow; scan setup
+  +0.406 ns at slow with the tester's edge at 4.15 ns. Clock pin slew passes at typical.
 * Our own timing reads the same database a little more pessimistically than sign-off,
   since the flow reads the kit's newer standard-cell Liberty (about 1.5% slower a stage):
-  the command output sd_addr[0] at -0.037 ns of setup at slow, and hold +0.021 ns at fast.
-  The board windows above are ours, so they lean to the safe side, and the commands have no
-  setup margin on the board (Board timing).
+  the command output sd_addr[0] at +0.085 ns of setup at slow, and hold +0.013 ns at fast.
+  The board windows above are ours, so they lean to the safe side, and the commands have
+  0.09 ns of setup margin on the board (Board timing).
 * sd_dq: the board load of 10 pF and the pad's own 0.37 pF input give 10.36 to 10.39 pF
   on the 16 pad pins in every mode and corner (sign-off's electrical check), past the
   10 pF where the kit's bidirectional pad tables end. Until this is settled we advise a
@@ -559,14 +556,14 @@ on pending rows. Every miss stands in the sign-off pending list with its figure.
 * Sign-off's DRC of the final GDS finds no marker outside the kit's cells. The kit's extra
   rules were not run (a design of over 10,000 cells), and 1,213 markers inside the kit's pad
   cells, where a bond pad meets its I/O cell, are not counted.
-* The SDRAM port registers spread 170 ps at the slow corner and 77 ps at the fast one in
+* The SDRAM port registers spread 178 ps at the slow corner and 90 ps at the fast one in
   our own timing, inside the 300 ps of the specification; the line output registers sit
-  1.52 to 1.57 ns after the lout_clk pad at fast, over the 1.5 ns planned.
+  1.56 to 1.63 ns after the lout_clk pad at fast, over the 1.5 ns planned.
 * The scan window on the line inputs is 3.73 to 4.56 ns after the shift edge at the slow
   corner (Scan test above).
 * The Liberty views carry the 16 sd_dq ports, the forwarded clocks and the supplies, and
-  ``make views`` finds each corner's model in agreement with the database on the closure
-  rebuild. Each model holds late delays only, as the timer writes it, so hold at the board
+  ``make views`` finds each corner's model in agreement with the database on the clean
+  build. Each model holds late delays only, as the timer writes it, so hold at the board
   read from the fast model is optimistic, by an amount we have not measured. Board timing
   should be taken from these notes.
 * Capture with ``test_mode`` = 1 and ``scan_en`` = 0 is not timed as a mode of its own.

@@ -683,10 +683,10 @@ utilization need.
   Metal5 straps over the SRAMs only.
 
 The built floorplan, read from the final database of the closure build (commit 7b4e6bf)
-with OpenDB, and the port register offsets from our own timing of the closure rebuild's
-final database (commit cb5f6eb, run record *Closure rebuild*) with the functional
-constraints and the hand-off views' extracted parasitics (max at the slow corner, min at
-the fast one), against the first floorplan plan:
+with OpenDB, and the port register offsets from our own timing of the clean build's final
+database (every stage from an empty build folder on the flow of commit a04bbf2, run record
+*Clean build*) with the functional constraints and the hand-off views' extracted parasitics
+(max at the slow corner, min at the fast one), against the first floorplan plan:
 
 .. list-table::
    :header-rows: 1
@@ -702,9 +702,9 @@ the fast one), against the first floorplan plan:
      - about 1,810 um
    * - Utilization
      - 53.1% at global placement (1.012 mm2 of cells), 53.5% after placement (1.025 mm2),
-       60.2% in the closure rebuild's final database with the tree's, the repairs' and the
-       ECO's cells (1.279 mm2 and 191 antenna diodes, fill cells not counted; 1.277 mm2 and 159
-       diodes on the closure build)
+       60.2% in the clean build's final database with the tree's, the repairs' and the ECO's
+       cells (1.279 mm2 and 189 antenna diodes, fill cells not counted; 191 diodes on the
+       closure rebuild, 159 on the closure build)
      - 52% with about 0.72 mm2 of cells after scan and the tree
    * - SRAMs
      - 416.64 x 336.46 um each. North row 50 um below the core's top edge, from its west to
@@ -721,8 +721,8 @@ the fast one), against the first floorplan plan:
        both layers. Metal5 3 um on a 20 um pitch over the SRAMs
      - widths from an early power estimate
    * - Port register offsets, slow / fast
-     - SDRAM 3.459 to 3.629 / 1.526 to 1.603 ns (170 and 77 ps spread), line output
-       3.590 to 3.733 / 1.516 to 1.571 ns (143 and 54 ps spread)
+     - SDRAM 3.393 to 3.571 / 1.488 to 1.578 ns (178 and 90 ps spread), line output
+       3.698 to 3.932 / 1.564 to 1.634 ns (234 and 70 ps spread)
      - SDRAM 3.5 ns slow and about 1.6 ns fast, line output about 3 ns slow and at
        least 1.5 ns fast, each group within 300 ps
 
@@ -743,7 +743,7 @@ What changed from the first plan, and why:
   stage after routing aimed the line output branches at 3.85 ns at slow, and the closure
   rebuild read 1.516 to 1.571 ns at fast and 3.59 to 3.73 ns at slow, where the line
   outputs keep over 1 ns of setup slack. A branch lands up to 0.06 ns under its aim, so
-  the aim is now 3.90 ns.
+  the aim is now 3.90 ns; the clean build reads 1.564 to 1.634 ns at fast.
 * The clock branch stage splits a port register leaf whose registers spread over more
   than 900 um (half-perimeter of their box) into two leaves behind a fork buffer. The
   tree clusters port registers by group, not by place: on the closure rebuild one line
@@ -752,6 +752,7 @@ What changed from the first plan, and why:
 * The SDRAM pad registers aim at 3.40 ns at the slow corner once routed, 3.5 ns after the
   tree. At 3.5 ns the closure rebuild's commands passed setup by 0.004 ns (sd_addr[0])
   while the group's other margins were 0.21 ns or more, so 0.1 ns moved to the commands.
+  The clean build's sign-off reads +0.124 ns there, and its worst hold +0.055 ns at fast.
 * The straps are 10 um wide. At 4 um, the grid analysis of the clock tree database,
   fed only at the five core pad pairs, read 2.1% and 2.2% drop, so they were widened
   (run record *Idle power, electromigration and IR at 1.25 times the workload*).

@@ -38,6 +38,10 @@ closure_build (sign-off)           final  +0.085   0        -0.009  0         0 
 closure_rebuild (extracted)        eco    +0.028   0        +0.021  0         0 (drt)  1.279
 closure_rebuild (sign-off)         final  +0.004   0        +0.077  0         0 (deck) 1.279
 leaf_split_build (sign-off, part)  final  +0.122   0        -0.171  0         not run  not read
+clean_build                        place  +0.020   0        -0.475  not run   not run  1.025
+clean_build                        cts    +0.281   0        +0.147  not run   not run  1.274
+clean_build                        grt    -0.383   -4.814   -0.009  0         not run  1.274
+clean_build (sign-off)             final  +0.124   0        +0.055  0         0 (deck) 1.279
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -99,5 +103,11 @@ leaf_split_build (sign-off, part)  final  +0.122   0        -0.171  0         no
   electrical and clocks checks (record leaf_split_build). The row is sign-off's worst setup (sd_addr[0])
   and hold (fast, the scan path into u_core.output_data[4], from the split's fault that commit a04bbf2
   mends). The ECO's detailed route took 61 minutes and its two antenna rounds 12 each.
+- clean_build: the whole chip from an empty build folder in a clean checkout, every database from the
+  committed flow of commit a04bbf2, judged by ``make signoff`` at 6d714ac (record clean_build). Its
+  place, cts and grt rows repeat the closure build's (the placement and global-route reports byte for
+  byte). The last row is sign-off's worst setup (sd_addr[0], an output) and hold (sd_dq_out[15] at
+  fast) over every mode. The route stage's detailed route took 60 minutes and the ECO's 51, its one
+  antenna round 11, each with 0 markers; area is the final cells' without fill.
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; its figures are those of
-  the closure rebuild's whole run (record closure_rebuild).
+  the clean build's whole run (record clean_build).

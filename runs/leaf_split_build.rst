@@ -60,7 +60,15 @@ Commit a04bbf2 puts a sg13g2_buf_8 (fork) at the leaf's old place in front of bo
 net that the balancing estimates.
 
 The SRAM address slew miss came with the ECO's reroute. The same driver at the same place read 0.432
-ns at that pin before it (own timing at slow, the route stage's wires with 1.12 times their
-capacitance, the flow's Liberty), inside the repair's 25% margin (0.446 ns), and 0.714 ns after it on
-the same terms; we did not look at the two routes. No repair follows the reroute except the antenna
+ns at that pin before it (own timing at slow on the ECO's first extraction, 1.12 times the nominal
+capacitance, the flow's Liberty), inside the repair's 25% margin (0.446 ns), and sign-off read 0.6353
+ns after it; we did not look at the two routes. No repair follows the reroute except the antenna
 rounds, which is listed as a weakness of the ECO (README, Open items).
+
+While reading that pin we found why the ECO's closing report in its own session is not to be
+trusted. Its second extraction, on the rerouted wires, comes out 1/0.88 times the nominal one (the
+adjustment for the fast corner stays in force), so the closing report timed the slow corner on 1.27
+times the nominal capacitance and the fast corner on the nominal: the first net of this build's files
+reads 0.632 fF in 6_1_eco_max.spef, 0.496 fF in 6_1_eco_min.spef and 0.496 fF in a nominal
+extraction of the same database in a new session. The first extraction of the session, which the
+repair uses, is right (1.12 and 0.88 times the route stage's nominal file).

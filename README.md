@@ -16,20 +16,16 @@ registers are in [doc/interface.rst](doc/interface.rst), the pad order in
 
 ## Status
 
-**Not signed off.** The closure rebuild is the whole chip with the final RTL, the closure
-build's databases through routing (built from an empty build folder at commit a7f33c0) and the
-clock ECO, ECO and finishing built again on the changed scripts, judged by `make signoff` at
-commit cb5f6eb in a clean checkout (record runs/closure_rebuild.rst, runs/signoff.csv). Its
-verdict is SIGNOFF FAIL on one item: sign-off's clocks check finds one line output register's
-clock pin at 159 ps of slew at the typical corner against 150 (u_core.output_data[0], at the end
-of a 700 um leaf that the ECO routed again). Every other check passes or is open on a pending
-row: slack (setup +0.004 ns, hold +0.077 ns over every mode and corner, scan included), antenna,
-LVS, DRC's decks, gatesim, crossings, power and IR drop among them. Open on rows: the sd_dq pad
-pins' capacitance (10.36 to 10.39 pF against the 10 pF where the kit's tables end, a limit item)
-and sign-off's top_layer item (a tool row). A split of the long leaf on the routed database was
-tried in a new session and stopped, since the router could not read the ECO's wires back
-(DRT-1010); it is not in the flow. The miss has a pending row since the run (not a tool row), and
-`signoff run --only clocks` on the same database then reads OPEN.
+**Not signed off.** The clean build is the whole chip built from an empty build folder in a
+clean checkout by `make signoff THREADS=8 SIGNOFF_JOBS=12`, every database made by the committed
+flow of commit a04bbf2 and judged at commit 6d714ac (record runs/clean_build.rst, runs/signoff.csv).
+Its verdict is SIGNOFF OPEN: every check passes except two items that stay open on their pending
+rows, the sd_dq pad pins' capacitance (10.36 to 10.39 pF against the 10 pF where the kit's
+bidirectional pad tables end, with the locked 10 pF board load; a limit item, not a tool row) and
+sign-off's top_layer item (a tool row, with our own check standing in). Slack passes every mode and
+corner (setup +0.124 ns, hold +0.055 ns), as do the clocks (clock pin slew at typical included),
+antenna, LVS, DRC's decks, gatesim, crossings, power and IR drop. Since the capacitance row is not
+a tool row, the chip is not signed off and release 1.0 is not made (Open items).
 
 ### RTL freeze
 
@@ -73,62 +69,68 @@ more. `make place` of commit 17c5ae0 (build folder of its own, THREADS=4) and
 
 ## Targets and results
 
-Figures name the run that made them; runs/README.rst has the table of flow runs. "Rebuild" is the
-closure rebuild, `make signoff` at commit cb5f6eb on the closure build's databases through routing
-with the clock ECO, ECO and finishing built again (record runs/closure_rebuild.rst, sign-off figures
-in runs/signoff.csv); "closure" is the closure build of commit a7f33c0, judged at 7b4e6bf
-(runs/closure_build.rst). Slow corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
+Figures name the run that made them; runs/README.rst has the table of flow runs. "Clean" is the
+clean build, `make signoff` in a clean checkout from an empty build folder, every database from the
+committed flow of commit a04bbf2, judged at 6d714ac (record runs/clean_build.rst, sign-off figures
+in runs/signoff.csv); "rebuild" is the closure rebuild of commit cb5f6eb
+(runs/closure_rebuild.rst) and "closure" the closure build of commit a7f33c0 (runs/closure_build.rst).
+Slow corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Write and read burst pair, capacity run | at most 22 cycles | 21.70 cycles | rebuild (bench, goals) | closed |
-| Bench on RTL, twelve runs | all pass | 16 of 16 items; the runs take 154 s against signoff's 40 s guideline | rebuild | closed, slow |
-| Coverage | 90% lines and branches | 98.7% lines, 97.5% branches | rebuild | closed |
-| Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors argued in tests/cases/bench_plan.rst | rebuild | closed |
-| Bench on the synthesised and final netlists | all pass | 24 of 24 items | rebuild | closed |
-| Output pointer justification (design review S1) | as specified | pointer run: 11 positive justifications in each slot of the slow group, 9 negative at the full rate, every byte checked; `make bench-justify` (drift alone): 123 and 26 | rebuild (bench, gatesim); `bench-justify` at 509785c | closed |
-| Start utilization | 52% | 53.1% at global placement, 53.5% after placement; 60% after the tree and repair | closure (same databases in the rebuild) | closed |
-| Die | at most 6,964,321 um2 | 2,639 um square | rebuild (goals) | closed |
-| Setup, every mode | 0 ns | +0.004 ns slow (sd_addr[0], an output; register paths +0.258), +1.411 typical, +1.821 fast; scan +0.406 slow | rebuild | closed |
-| Hold, every mode and corner | 0 ns | +0.077 ns fast (sd_addr_core[6]), +0.174 typical, +0.325 slow | rebuild | closed |
-| sd_dq read capture (design review R3) | 0 ns | setup +0.474 / +1.800 ns, hold +2.746 / +2.547 ns (slow / fast) | rebuild database, own timing with sign-off's parasitics | closed |
-| SDRAM pad register offsets | 3.0 to 4.5 ns slow, 1.2 to 4.2 ns fast, within 300 ps | 3.459 to 3.629 ns slow (170 ps), 1.526 to 1.603 ns fast (77 ps) | rebuild database, own timing | closed |
-| Line output register offset | at least 1.5 ns fast | 1.516 to 1.571 ns fast (3.590 to 3.733 slow); lout_c1j1 output hold +0.108 ns in our timing | rebuild database, own timing | closed |
-| Clock pin slew at typical | 150 ps | 159.33 ps at u_core.output_data[0], 1 of 9,180 pins | rebuild (clocks) | open |
-| Global route overflow, detailed route markers | none | 0 and 0 at routing, after the ECO's reroute and after each antenna round | rebuild | closed |
-| Antenna ratio | none over | none (13 nets on the closure build) | rebuild | closed |
-| Slew, capacitance | within limits | no slew miss; sd_dq pad pins 10.36 to 10.39 pF against their tables' 10 pF (limit item) | rebuild | open (limit item) |
-| Static IR drop at the workload's power | 1.6% per rail | 0.269% VDD, 0.256% VSS at 216.4 mW | rebuild (ir) | closed |
-| Static IR drop at 1.25 x workload power | 2% per rail | 0.336% at 270.5 mW | rebuild, `make power-checks` | closed |
-| Idle standard-cell power | 15% of full load | 7.6% (2.787 of 36.898 mW) | rebuild, `make power-checks` | closed |
-| Current density at 1.25 x workload current | 70% of the DC limit | 18.7% at worst (a Metal1 rail) | rebuild, `make power-checks` | closed |
-| LVS | pass | 23 of 23 items | rebuild | closed |
-| DRC | pass | no marker in the kit's main and density decks (extra rules not run) | rebuild | closed |
-| Crossings | pass | 10 of 10 items | rebuild | closed |
-| Scan shift through every chain (own check) | pass | 8 chains, 2,300 bits checked on the final netlist | rebuild, `make scan-shift` | closed |
-| Scan-mode setup of the line inputs | 0 ns | +0.406 ns at slow with the tester's edge at 4.15 ns (-0.443 ns at 5 ns on the closure build) | rebuild; runs/scan_tester_window.rst | closed |
-| Top signal layer (own check for sign-off's top_layer) | Metal5 | 63,871 routed signal nets, none above Metal5 outside the pad cells | rebuild, `make top-layer` | closed; sign-off's item is a tool row |
-| Hand-off views (own check) | every view built and read back | 42 of 42 compared figures within 10 fs at three corners | rebuild, `make views` | closed |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; clocks fails on the one pin above; electrical (capacitance) and routing (top_layer) open on pending rows | rebuild, runs/signoff.csv | open |
+| Write and read burst pair, capacity run | at most 22 cycles | 21.7 cycles | clean (bench, goals) | closed |
+| Bench on RTL, twelve runs | all pass | 16 of 16 items; the runs take 149 s against signoff's 40 s guideline | clean | closed, slow |
+| Coverage | 90% lines and branches | 98.7% lines, 97.5% branches | clean | closed |
+| Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors argued in tests/cases/bench_plan.rst | clean | closed |
+| Bench on the synthesised and final netlists | all pass | 24 of 24 items | clean | closed |
+| Output pointer justification (design review S1) | as specified | pointer run: 11 positive justifications in each slot of the slow group, 9 negative at the full rate, every byte checked; `make bench-justify` (drift alone): 123 and 26 | clean (bench, gatesim); `bench-justify` at 509785c | closed |
+| Start utilization | 52% | 53.1% at global placement, 53.5% after placement; 60% after the tree and repair | clean (the same placement as the closure build's, byte for byte) | closed |
+| Die | at most 6,964,321 um2 | 2,639 um square | clean (goals) | closed |
+| Setup, every mode | 0 ns | +0.124 ns slow (sd_addr[0], an output; register paths +0.396), +1.346 typical, +1.773 fast; scan +0.406 slow | clean | closed |
+| Hold, every mode and corner | 0 ns | +0.055 ns fast (sd_dq_out[15]), +0.192 typical, +0.371 slow | clean | closed |
+| sd_dq read capture (design review R3) | 0 ns | setup +0.374 / +1.752 ns, hold +2.776 / +2.572 ns (slow / fast) | clean database, own timing with sign-off's parasitics | closed |
+| SDRAM pad register offsets | 3.0 to 4.5 ns slow, 1.2 to 4.2 ns fast, within 300 ps | 3.393 to 3.571 ns slow (178 ps), 1.488 to 1.578 ns fast (90 ps) | clean database, own timing | closed |
+| Line output register offset | at least 1.5 ns fast | 1.564 to 1.634 ns fast (3.698 to 3.932 slow); lout_c1j1 output hold +0.151 ns in our timing | clean database, own timing | closed |
+| Clock pin slew at typical | 150 ps | no pin over (159.33 ps at one pin in the rebuild, before the leaf split) | clean (clocks) | closed |
+| Global route overflow, detailed route markers | none | 0 and 0 at routing, after the ECO's reroute and after its antenna round | clean | closed |
+| Antenna ratio | none over | none | clean | closed |
+| Slew, capacitance | within limits | no slew miss; sd_dq pad pins 10.36 to 10.39 pF against their tables' 10 pF (limit item) | clean | open (limit item) |
+| Static IR drop at the workload's power | 1.6% per rail | 0.312% VDD, 0.256% VSS at 216.4 mW | clean (ir) | closed |
+| Static IR drop at 1.25 x workload power | 2% per rail | 0.390% at 270.5 mW | clean, `make power-checks` | closed |
+| Idle standard-cell power | 15% of full load | 7.5% (2.779 of 36.938 mW) | clean, `make power-checks` | closed |
+| Current density at 1.25 x workload current | 70% of the DC limit | 18.7% at worst (a Metal1 rail) | clean, `make power-checks` | closed |
+| LVS | pass | 23 of 23 items | clean | closed |
+| DRC | pass | no marker in the kit's main and density decks (extra rules not run) | clean | closed |
+| Crossings | pass | 10 of 10 items | clean | closed |
+| Scan shift through every chain (own check) | pass | 8 chains, 2,300 bits checked on the final netlist | clean, `make scan-shift` | closed |
+| Scan-mode setup of the line inputs | 0 ns | +0.406 ns at slow with the tester's edge at 4.15 ns | clean; runs/scan_tester_window.rst | closed |
+| Top signal layer (own check for sign-off's top_layer) | Metal5 | 63,865 routed signal nets, none above Metal5 outside the pad cells | clean, `make top-layer` | closed; sign-off's item is a tool row |
+| Hand-off views (own check) | every view built and read back | 42 of 42 compared figures within 10 fs at three corners | clean, `make views` | closed |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; electrical (sd_dq pad capacitance, a limit item) and routing (top_layer, a tool row) open on their pending rows | clean, runs/signoff.csv | open |
 
 ## Open items
 
-- Clock pin slew: the ECO routes the clock nets again, and one leaf of the line output
-  registers (a sg13g2_buf_16 reaching four registers up to 700 um apart, with three antenna
-  diodes) gives 159 ps at u_core.output_data[0] at typical, against sign-off's 150. Splitting
-  that leaf on the routed database in a new session stopped with DRT-1010 on the wires of 25
-  untouched nets, which the ECO's antenna rounds wrote back; the split belongs in the ECO's
-  session and is not built. The flow's clock ECO bounds clock pin slew at the slow corner
-  (0.2 ns), which does not stand in for the typical bound. A pending row holds the figure.
-- The SDRAM commands meet setup with +0.004 ns at slow in sign-off (sd_addr[0]); our own timing
-  reads -0.037 ns there, so the board has no setup margin on the commands
-  (doc/integration.rst).
+- The sd_dq pad capacitance below keeps the chip from SIGNOFF PASS. Everything else that
+  sign-off judges passes or is the top_layer tool row.
+- The SDRAM commands meet setup with +0.124 ns at slow in sign-off (sd_addr[0]) and +0.085 ns in
+  our own timing, which leaves the board 0.09 ns of setup margin on the commands
+  (doc/integration.rst). Their register, sd_addr_core[0], drives its pad over a long wire (114 fF,
+  0.73 ns of slew at slow on the closure rebuild) and sits 0.28 ns behind its neighbours; no
+  stage moves it closer.
+- The clock pin slew miss of the closure rebuild (159 ps at typical on one line output register)
+  is mended in the clock ECO, which splits a port register leaf spread over more than 900 um;
+  its bound on clock pin slew stays at the slow corner (0.2 ns) and does not stand in for the
+  typical bound.
+- Nothing repairs slew or hold after the ECO's reroute except its antenna rounds. In the leaf
+  split build (runs/leaf_split_build.rst) one SRAM address input came out at 0.6353 ns against
+  its 0.595 ns limit at slow after the reroute (0.432 ns before it); the clean build had no such
+  pin.
 - The sd_dq pad pins read 10.36 to 10.39 pF: the locked 10 pF board load plus the
   bidirectional pad's own 0.37 pF passes the 10 pF where the kit's InOut pad tables end, and
   the SDC may not set less than 10 pF. This is a limit item in signoff/pending.
 - Sign-off's routing item top_layer counts the 68 chip ports, which the kit draws on their
   bond pads on TopMetal2, against the Metal5 top signal layer: a 'tool:' row in
-  signoff/pending, seen again with signoff 1.6d on the closure rebuild. Our own check
+  signoff/pending, seen again with signoff 1.6d on the clean build. Our own check
   `make top-layer` (tests/top_layer/) stands in and runs in `make signoff`: no routed or
   special wire of a signal net above Metal5 outside the pads, and a database without routed
   signal nets fails; `make top-layer-bad` shows it failing on a copy with one TopMetal1
@@ -137,24 +139,27 @@ in runs/signoff.csv); "closure" is the closure build of commit a7f33c0, judged a
   the flow reads the kit's standard-cell Liberty (libs.ref, revision 0.1.4) and sign-off the
   platform's copy (revision 0.1.3), with 2 to 8% more pin capacitance in the kit's file. The
   flow's repairs and our board windows therefore lean to the safe side for setup.
-- The ECO's closing report in its own session read clk setup -0.425 ns on 87 endpoints; a new
-  session on the same database read +0.028 ns and sign-off +0.004 ns. We did not find why (the
-  placement estimate loaded in that session for the second slew repair is the likely cause), so
-  the ECO's in-session figures are not used.
-- Runs repeat exactly up to placement at a fixed thread count (a second build from an empty
-  folder matched the closure build byte for byte through 4_place.odb), but not from the tree
-  stage on: the same port register branches came out in another order and under other names,
-  with inputs that hashed the same. Not traced.
+- The ECO's closing report in its own session is wrong, and its figures are not used (-0.425 ns
+  on the closure rebuild and -0.217 ns on the clean build, where sign-off read +0.004 and
+  +0.124 ns). Found in the leaf split build: the session's second extraction, on the rerouted
+  wires, comes out 1/0.88 times the nominal one, so that report timed the slow corner on 1.27
+  times the nominal capacitance and the fast corner on the nominal. The repair itself uses the
+  first extraction, which is right. Not mended: the flow change would rebuild the ECO.
+- Runs repeat exactly up to placement at a fixed thread count (two builds from an empty
+  folder matched the closure build byte for byte through 4_place.odb, and the clean build's
+  global-route report matched it too), but not from the tree stage on: the same port register
+  branches came out in another order and under other names, with inputs that hashed the same.
+  Not traced.
 - Two mutants in the new output logic survive and are argued unobservable, not proved (the
   generator's resume flag after a line reset, the sequencer's ready flag on a flush), and a
   third in the receiver's frame count cannot change any output (tests/cases/bench_plan.rst). The line-reset justification hold (design
   review S7) cannot be reached from the ports, and the output MFI across a group restart (S9)
   is not covered.
-- The bench runs take 154 s in sign-off against its 40 s guideline: every run that carries
+- The bench runs take 149 s in sign-off against its 40 s guideline: every run that carries
   data needs about 18 frames before its groups start. The pointer run brings its slow
   group to the threshold with one frame of silence; drift alone is in `make bench-justify`.
-- The ECO routes every signal net again (about 73 minutes), then runs its antenna rounds in
-  its own session (13 to 14 minutes each). A detailed route in a new session on the ECO's
+- The ECO routes every signal net again (51 to 73 minutes), then runs its antenna rounds in
+  its own session (11 to 14 minutes each). A detailed route in a new session on the ECO's
   database restarts at about 3,000 markers and, on the final one, stops with DRT-1010.
 - The kit's extra DRC rules are left out of whole runs (signoff/toubkal.toml, decks): they
   marked nothing on the first pass and take over two hours on one core.
@@ -227,20 +232,20 @@ back as one file.
 | toubkal_chip_max.spef, _nom.spef, _min.spef | parasitics, nominal extraction with capacitance at 1.12, 1 and 0.88 |
 | toubkal_chip_func.sdc, _scan.sdc, _mbist.sdc | constraints of each mode |
 
-On the closure rebuild's final database, all 42 held figures agreed within 10 fs at the three
+On the clean build's final database, all 42 held figures agreed within 10 fs at the three
 corners and every view read back (`make views` inside `make signoff`). The early arrivals, listed and
-not held, are 0.06 to 0.17 ns later in the models than in the database, so hold at the board is
-that much optimistic in the models, except at sd_dq[0], whose model reads 0.35 to 1.48 ns earlier
+not held, are 0.05 to 0.19 ns later in the models than in the database, so hold at the board is
+that much optimistic in the models, except at sd_dq[0], whose model reads 0.35 to 1.47 ns earlier
 (fast to slow) than the database. We did not trace that one further; board hold on sd_dq should be
 taken from doc/integration.rst.
 
 ## Release
 
 Release 1.0 is not made. It needs a `make signoff` from a clean checkout with the verdict
-SIGNOFF PASS, and then `signoff run signoff/toubkal.toml --release`; the closure rebuild's verdict
-is SIGNOFF FAIL (the clock pin slew above), so the release run was not started. The hand-off
-views of the closure rebuild were built by its `make signoff` (`make views` puts them in
-build/toubkal/views, table above).
+SIGNOFF PASS, and then `signoff run signoff/toubkal.toml --release`; the clean build's verdict
+is SIGNOFF OPEN on the sd_dq pad capacitance (a limit item, Open items) and the top_layer tool
+row, so the release run was not started. The hand-off views of the clean build were built by its
+`make signoff` (`make views` puts them in build/toubkal/views, table above).
 
 ## Layout of the repository
 
