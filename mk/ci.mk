@@ -78,19 +78,23 @@ SPARE_CHECK := openroad -python -exit tests/spare_cells/spare_cells.py
 spare-cells:
 	$(SPARE_CHECK) $(SPARE_ODB) $(RESULTS)/reports/scan_chains.txt
 
-# The check must fail on a copy with one spare input taken off its tie cell.
+# The check must fail on a copy with one spare input taken off its tie cell, and on one with a spare's ground
+# pin taken off its supply net.
 spare-cells-bad:
 	mkdir -p $(SPARE_WORK)
-	openroad -python -exit tests/spare_cells/float_input.py $(SPARE_ODB) $(SPARE_WORK)/float.odb \
-	  > $(SPARE_WORK)/float.log 2>&1 || { tail -5 $(SPARE_WORK)/float.log; exit 1; }
-	@pin=$$(sed -n 's/^float_input: \(.*\) left floating$$/\1/p' $(SPARE_WORK)/float.log); \
-	if $(SPARE_CHECK) $(SPARE_WORK)/float.odb $(RESULTS)/reports/scan_chains.txt >> $(SPARE_WORK)/float.log 2>&1; then \
-	  echo "spare-cells-bad: the check passed the copy with $$pin floating"; exit 1; \
-	fi; \
-	grep "^spare_cells: " $(SPARE_WORK)/float.log; \
-	grep -qxF "spare_cells: $$pin is floating" $(SPARE_WORK)/float.log \
-	  || { echo "spare-cells-bad: the copy failed for another reason"; exit 1; }; \
-	echo "spare-cells-bad: the check failed on the copy with $$pin floating, as it must"
+	@for kind in input supply; do \
+	  case $$kind in input) why="is floating";; supply) why="is unconnected";; esac; \
+	  openroad -python -exit tests/spare_cells/float_input.py $(SPARE_ODB) $(SPARE_WORK)/$$kind.odb $$kind \
+	    > $(SPARE_WORK)/$$kind.log 2>&1 || { tail -5 $(SPARE_WORK)/$$kind.log; exit 1; }; \
+	  pin=$$(sed -n 's/^float_input: \(.*\) left floating$$/\1/p' $(SPARE_WORK)/$$kind.log); \
+	  if $(SPARE_CHECK) $(SPARE_WORK)/$$kind.odb $(RESULTS)/reports/scan_chains.txt >> $(SPARE_WORK)/$$kind.log 2>&1; then \
+	    echo "spare-cells-bad: the check passed the copy with $$pin off its net"; exit 1; \
+	  fi; \
+	  grep "^spare_cells: " $(SPARE_WORK)/$$kind.log; \
+	  grep -qxF "spare_cells: $$pin $$why" $(SPARE_WORK)/$$kind.log \
+	    || { echo "spare-cells-bad: the $$kind copy failed for another reason"; exit 1; }; \
+	  echo "spare-cells-bad: the check failed on the copy with $$pin off its net, as it must"; \
+	done
 
 # LIBERTY VIEW CHECK
 # The views check must fail on copies of one corner's Liberty view with one pin's arcs 0.1 ns late:

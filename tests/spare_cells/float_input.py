@@ -2,8 +2,9 @@ import sys
 
 from openroad import Design, Tech
 
-# A copy of a placed database with one spare gate's first input taken off its tie net
-source, target = sys.argv[1:3]
+# A copy of a placed database with one spare gate's first input (KIND input) or its ground pin (KIND supply)
+# taken off its net
+source, target, kind = sys.argv[1:4]
 tech = Tech()
 design = Design(tech)
 design.readDb(source)
@@ -13,12 +14,18 @@ gates = sorted((inst for inst in block.getInsts() if inst.getName().startswith("
 if not gates:
     sys.exit("float_input: no spare gate in the database")
 inst = gates[0]
-iterm = next(i for i in inst.getITerms() if i.isInputSignal() and i.getNet() is not None)
+if kind == "input":
+    iterm = next(i for i in inst.getITerms() if i.isInputSignal() and i.getNet() is not None)
+elif kind == "supply":
+    iterm = next(i for i in inst.getITerms() if i.getMTerm().getSigType() == "GROUND" and i.getNet() is not None)
+else:
+    sys.exit(f"float_input: unknown kind {kind}")
 net = iterm.getNet()
+held = (inst.isDoNotTouch(), net.isDoNotTouch())
 inst.setDoNotTouch(False)
 net.setDoNotTouch(False)
 iterm.disconnect()
-inst.setDoNotTouch(True)
-net.setDoNotTouch(True)
+inst.setDoNotTouch(held[0])
+net.setDoNotTouch(held[1])
 print(f"float_input: {inst.getName()}/{iterm.getMTerm().getName()} left floating")
 design.writeDb(target)

@@ -83,7 +83,8 @@ for name, insts in sorted(groups.items()):
     check(found == expected, f"{name} holds {dict(found)}, planned {dict(expected)}")
 
 # CONNECTIONS
-# Every input on a tie net of its own group, at most the fanout limit a tie; every output open
+# Every supply pin on a supply net of its kind, every input on a tie net of its own group, at most the fanout
+# limit a tie; every output open
 for inst in spares:
     name = inst.getName()
     group = name.rsplit("_", 2)[0]
@@ -91,6 +92,12 @@ for inst in spares:
     for iterm in inst.getITerms():
         mterm = iterm.getMTerm()
         if mterm.getSigType() in ("POWER", "GROUND"):
+            net = iterm.getNet()
+            if net is None:
+                failures.append(f"{name}/{mterm.getName()} is unconnected")
+            else:
+                check(net.getSigType() == mterm.getSigType() and net.isSpecial(),
+                      f"{name}/{mterm.getName()} is on {net.getName()}, not on a {mterm.getSigType()} supply net")
             continue
         net = iterm.getNet()
         if mterm.getIoType() == "OUTPUT" and is_tie:
