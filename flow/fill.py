@@ -327,14 +327,33 @@ for name, layer, width, height in [("TopMetal1", 126, 5.0, 10.0), ("TopMetal2", 
 # Outside every cell outline, 1.5 um from it (AFil.d, GFil.e), and 1.1 um from drawn Activ, GatPoly, Cont,
 # NWell and TRANS: dummy devices on a 5.8 um grid, each a 5 um GatPoly square (GFil.a) over a 4.64 um Activ
 # square, which it passes by 0.18 um on every side (GFil.j), 0.8 um from the next (GFil.c). The cells give
-# little GatPoly, so the fill carries most of the 15% that GFil.g asks.
+# little GatPoly, so the fill carries most of the 15% that GFil.g asks. Each device sits in the middle of
+# its 5.8 um step box, 0.4 um inside it, so that the box clearances add to the same 1.5 and 1.1 um, and
+# devices in two separate free areas stand 0.8 um apart at least. The grid's origin is set for each free
+# area on its own: with one origin for the die, the 1.1 build's layout took 13,395 devices and read a
+# global Activ density of 34.95% against the 35% of AFil.g; with an origin for each area, 15,901.
 if "Activ" in selected:
     start = time.time()
-    ground = frame - outlines.sized(um(1.5))
-    region = free_of([(1, 0), (5, 0), (6, 0), (31, 0), (26, 0), (1, 23), (5, 23)], 1.1, ground)
-    shapes = [(5, db.Box(0, 0, um(5.0), um(5.0))),
-              (1, db.Box(um(0.18), um(0.18), um(4.82), um(4.82)))]
-    count = place(region, shapes, 5.8, 5.8)
+    ground = frame - outlines.sized(um(1.1))
+    region = free_of([(1, 0), (5, 0), (6, 0), (31, 0), (26, 0), (1, 23), (5, 23)], 0.7, ground)
+    pattern = layout.create_cell("fill_pattern")
+    pattern.shapes(layout.layer(5, 22)).insert(db.Box(um(0.4), um(0.4), um(5.4), um(5.4)))
+    pattern.shapes(layout.layer(1, 22)).insert(db.Box(um(0.58), um(0.58), um(5.22), um(5.22)))
+    holder = layout.create_cell("fill_holder")
+    holder.fill_region(region, pattern.cell_index(), db.Box(0, 0, um(5.8), um(5.8)), db.Vector(um(5.8), 0),
+                       db.Vector(0, um(5.8)), None, None, db.Vector(0, 0), None)
+    holder.flatten(True)
+    count = 0
+    for layer in (1, 5):
+        target = layout.layer(layer, 22)
+        for shape in holder.shapes(target).each():
+            box = shape.bbox()
+            # An origin set for an area comes from its corners; a device off the drawing grid stops the fill
+            if any(value % grid for value in (box.left, box.bottom, box.right, box.top)):
+                raise SystemExit(f"fill: a dummy device at {box} is off the {grid * layout.dbu} um grid")
+            count += layer == 5
+        top.shapes(target).insert(holder.shapes(target))
+    layout.delete_cell(holder.cell_index())
     print(f"fill: Activ and GatPoly {count} dummy devices, {time.time() - start:.0f} s", flush=True)
 
 layout.write(options.out)
