@@ -839,9 +839,10 @@ Clock tree and port registers
 * One sg13g2_buf_16 beside each clock pad drives its tree, and the forwarded clocks are
   tapped from the pad's net ahead of it. The tree builder then buffers each root buffer's
   net to the unit gates and to the registers and bank gates of the ungated trunk, and each
-  unit gate's net to its registers and bank gates: leaf clusters of 8 sinks within 60 um,
-  sg13g2_buf_8 at the leaves and at the start of each net, a buffer every 100 um, and no
-  dummy loads. The kit's fanout limit of 8 binds the clock nets too.
+  unit gate's net to its registers and bank gates: leaf clusters of 8 sinks within 60 um
+  driven by sg13g2_buf_2, sg13g2_buf_4 at the start of each net and along its trunk, a
+  buffer every 200 um, and no dummy loads. The kit's fanout limit of 8 binds the clock
+  nets too.
 * The builder balances each net alone. The flow then reads every register's clock
   arrival at the slow corner, and each clock gate or register tree whose registers come
   more than 0.1 ns before the clock's target gets delay cells ahead of it, from the root

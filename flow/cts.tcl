@@ -78,7 +78,7 @@ foreach gate [$block getInsts] {
 }
 # The builder reads the names as one string, escapes kept
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
-  -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_sink_buffer \
+  -root_buf $cts_root_buffer -tree_buf $cts_tree_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_sink_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -dont_use_dummy_load -repair_clock_nets

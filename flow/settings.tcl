@@ -190,14 +190,18 @@ set spare_tie_fanout 8            ;# the kit's fanout limit
 # TREE
 # Leaf clusters of 8 at most, for the kit's fanout limit. The builder's trees start with a buffer for their
 # own load, and a root buffer of sg13g2_buf_16 on every gated net gave the first tree twice the flip-flops'
-# clock load in its buffers' inputs (runs/clock_tree_from_sinks.rst).
+# clock load in its buffers' inputs (runs/clock_tree_from_sinks.rst). With sg13g2_buf_8 at its roots,
+# trunk and leaves and a buffer every 100 um, the builder's 1,222 buffers took 15.2 of the 18.6 mW of the
+# clock network in the 1.1 build's power check; a leaf of up to 8 registers within 60 um needs no more than
+# sg13g2_buf_2 (45 fF), and a trunk buffer drives two branches of up to 200 um (runs/clock_power.rst).
 set cts_pad_buffer sg13g2_buf_16
-set cts_root_buffer sg13g2_buf_8
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
-set cts_sink_buffer sg13g2_buf_8
+set cts_root_buffer sg13g2_buf_4
+set cts_tree_buffer sg13g2_buf_4
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_sink_buffer sg13g2_buf_2
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 200
 # Bank gate branches, sized by load: a cell drives a cluster whose pins and wires from its centre stay
 # within the load at which its output slew at typical reaches about 110 ps (the clock pin limit is 150),
 # and a gate (sg13g2_slgcp_1, 150 ps at 34 fF) drives at most 25 fF itself. Every bank gets one leaf
