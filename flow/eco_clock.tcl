@@ -141,7 +141,7 @@ foreach inst [$block getInsts] {
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
     [tcl::mathfunc::min {*}$ys]}]
   if {$span > $eco_clock_split_span} {
-    split_leaf $inst $cts_root_buffer $cts_gate_buffer
+    split_leaf $inst $eco_clock_buffer $cts_gate_buffer
     incr split
   }
 }
@@ -161,9 +161,9 @@ foreach pin [all_registers -clock_pins] {
     set buffer [insert_buffer -load_pins $loads -buffer_cell $cts_gate_buffer -buffer_name eco_clock \
       -net_name eco_clock -location $location]
     puts "eco_clock: [get_full_name $buffer] after [get_full_name $cell] for [llength $loads] clock pins"
-  } elseif {[string match sg13g2_buf_* $master] && $master ne $cts_root_buffer} {
-    replace_cell $cell $cts_root_buffer
-    puts "eco_clock: [get_full_name $cell] sized up to $cts_root_buffer"
+  } elseif {[string match sg13g2_buf_* $master] && $master ne $eco_clock_buffer} {
+    replace_cell $cell $eco_clock_buffer
+    puts "eco_clock: [get_full_name $cell] sized up to $eco_clock_buffer"
   }
 }
 

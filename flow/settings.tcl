@@ -238,8 +238,10 @@ set offset_delay_cells {
   {sg13g2_dlygate4sd3_1 0.70} {sg13g2_dlygate4sd2_1 0.42} {sg13g2_dlygate4sd1_1 0.30} {sg13g2_buf_1 0.12}
 }
 
-# A bank gate's net whose clock-pin slew at the slow corner passes this (ns) gets a buffer in the ECO
+# A bank gate's net whose clock-pin slew at the slow corner passes this (ns) gets a buffer in the ECO, and
+# a leaf buffer's net is sized up to eco_clock_buffer, the cell of which a far offset leaf also takes two
 set eco_clock_slew 0.2
+set eco_clock_buffer sg13g2_buf_8
 set cts_gate_buffer sg13g2_buf_8
 
 # Repair after the tree, at the slow and fast corners. With 0.05 ns the first routed database missed hold by
