@@ -46,3 +46,17 @@ power-em-currents:
 	  openroad -exit tests/power/em_grid.tcl > $(POWER_WORK)/em/em_grid.log 2>&1 \
 	  || (tail -5 $(POWER_WORK)/em/em_grid.log; exit 1)
 	grep -A8 "IR report" $(POWER_WORK)/em/em_grid.log
+
+# CLOCK NETWORK POWER
+# power-groups sums a sign-off run's power table by group, the clock network walked from the clock pads of
+# the final database. clock-power estimates the clock network of any stage's database with that run's
+# workload activity (CLOCK_POWER_ODB, default the tree stage's), for trials before sign-off.
+CLOCK_POWER_ODB ?= $(RESULTS)/5_cts.odb
+.PHONY: power-groups clock-power
+power-groups:
+	mkdir -p $(POWER_WORK)
+	ODB=$(POWER_ODB) OUT=$(POWER_WORK)/clock_cells.txt openroad -exit flow/clock_cells.tcl
+	$(PYTHON_EXE) flow/power_groups.py $(POWER_SIGNOFF)/power/instances.tsv $(POWER_WORK)/clock_cells.txt
+
+clock-power:
+	ODB=$(CLOCK_POWER_ODB) ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl openroad -exit flow/clock_power.tcl
