@@ -21,24 +21,16 @@ set block [ord::get_db_block]
 
 # Extracted parasitics at each corner's RC, as sign-off reads them: capacitance at 1.12 times nominal at
 # slow and 0.88 at fast. With the nominal file at both, the ECO left one hold path at -0.009 ns at fast and
-# SRAM input slews over their limit at slow on the closure build.
-# The extractor scales a new extraction by the inverse of the factor left in force: without the reset,
-# the second extraction of one session came out 1/0.88 times the nominal one (the leaf split build).
-proc read_corner_parasitics {name} {
-  global result_dir rcx_rules
-  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
-  extract_parasitics -ext_model_file $rcx_rules
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $result_dir/${name}_max.spef
-  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-  write_spef $result_dir/${name}_min.spef
-  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
+# SRAM input slews over their limit at slow on the closure build. The extraction runs on a saved database
+# in a session of its own (flow/eco_extract.tcl), and this session reads its files.
+proc read_corner_parasitics {name odb} {
+  global result_dir
+  exec env ODB=$odb NAME=$name openroad -exit flow/eco_extract.tcl >& $result_dir/reports/${name}_extract.log
   read_spef -corner slow $result_dir/${name}_max.spef
   read_spef -corner fast $result_dir/${name}_min.spef
 }
 
-define_process_corner -ext_model_index 0 X
-read_corner_parasitics 6_0_eco_clock
+read_corner_parasitics 6_0_eco_clock $result_dir/6_0_eco_clock.odb
 report_stage eco_before
 
 remove_fillers

@@ -27,14 +27,15 @@ proc antenna_rounds {held tag} {
 # limits lie below the board load; sign-off judges them against their tables instead. Fanout is left to
 # the repair before the reroute: the reroute changes it only by antenna diodes, which OpenSTA counts as
 # loads and sign-off does not (the 1.0 database had 10 nets over 8 loads with their diodes alone, and
-# passed sign-off's fanout items).
+# passed sign-off's fanout items). Sets ::routed_electrical to the pins over their limit and
+# ::routed_hold to each hold miss as {endpoint slack setup-slack}; returns their count.
 proc routed_misses {} {
-  global result_dir
+  global result_dir routed_electrical routed_hold
   set report $result_dir/reports/eco_routed_electrical.rpt
   unset_case_analysis [get_ports test_mode]
   report_check_types -max_slew -max_capacitance -violators > $report
   set_case_analysis 0 [get_ports test_mode]
-  set electrical 0
+  set routed_electrical {}
   set channel [open $report]
   foreach line [split [read $channel] \n] {
     if {[regexp {^\s*$|^max (slew|capacitance)$|^Pin\s+Limit|^-+$} $line]} continue
@@ -42,15 +43,28 @@ proc routed_misses {} {
       close $channel
       error "eco: unread line in $report: $line"
     }
-    if {![string match u_pad_* $pin] && [string first / $pin] >= 0} {
-      incr electrical
+    if {![string match u_pad_* $pin] && [string first / $pin] >= 0 && $pin ni $routed_electrical} {
+      lappend routed_electrical $pin
     }
   }
   close $channel
-  set hold [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max 0]]
-  puts "eco: routed wires: $electrical slew or capacitance misses off the pads, $hold hold misses"
-  return [expr {$electrical + $hold}]
+  # The path ends first: a later timing query frees them
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  set routed_hold {}
+  foreach end $ends {
+    lassign $end pin slack
+    lappend routed_hold [list $pin $slack [get_property $pin slack_max]]
+  }
+  puts "eco: routed wires: [llength $routed_electrical] slew or capacitance misses off the pads,\
+    [llength $routed_hold] hold misses"
+  foreach miss $routed_hold {
+    lassign $miss pin slack setup
+    puts [format "eco: routed hold miss at %s, %.3f ns, setup slack %.3f ns" [get_full_name $pin] $slack $setup]
+  }
+  return [expr {[llength $routed_electrical] + [llength $routed_hold]}]
 }
 
 # The routed database with every cell's own status back and the fill in place, saved ahead of any
@@ -75,39 +89,113 @@ proc save_routed {held} {
   return [dict create]
 }
 
-# Misses on the routed wires are repaired with every other cell held, and the nets of new and resized
+# Misses on the routed wires are mended by hand with every other cell held, and the nets of new and resized
 # cells are routed again from an incremental global route; each round saves the database again ahead of
-# its check. Misses left after the last round stay for sign-off to judge. A round that repairs has not run
-# in a whole build, and whether the router restores the patches of nets it does not touch is not known.
+# its check. The resizer is not used here: after the reroute and the extraction in this session it stopped
+# with EST-0104 (inconsistent parasitics state) in both forms tried, with and without a global-route
+# estimate under the extraction (1.1 clean build; the build after its fixes, on one hold miss). No timing
+# is read between the first edit and the next extraction. A slew or capacitance miss sizes its net's
+# driver up to the next size of its cell; a hold miss gets the smallest delay cell of eco_routed_delay_cells
+# whose delay at fast (its slow delay over eco_routed_fast_ratio) covers the miss and the margin, ahead of
+# its endpoint, where the endpoint's setup slack at slow keeps the cell's slow delay and the margin. Misses
+# left after the last round, or with no cell that fits, stay for sign-off to judge.
+proc size_up {master} {
+  set db [ord::get_db]
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} { return "" }
+  foreach bigger {2 4 8 16} {
+    if {$bigger > $size && [$db findMaster $stem$bigger] ne "NULL"} { return $stem$bigger }
+  }
+  return ""
+}
+
+proc mend_routed_misses {round} {
+  global routed_electrical routed_hold eco_routed_delay_cells eco_routed_fast_ratio eco_routed_hold_margin
+  set block [ord::get_db_block]
+  # Everything is read before the first edit
+  set sizes {}
+  foreach pin $routed_electrical {
+    set object [get_pins -quiet $pin]
+    set driver {}
+    if {[llength $object] == 1} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $object] -filter "direction == output"]
+    }
+    if {[llength $driver] != 1} {
+      puts "eco: routed miss at $pin has no single driver found, left"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set bigger [size_up $master]
+    if {$bigger eq ""} {
+      puts "eco: routed miss at $pin, driver $name ($master) has no larger size, left"
+    } elseif {![dict exists $sizes $name]} {
+      dict set sizes $name [list $cell $master $bigger $pin]
+    }
+  }
+  set delays {}
+  set cells [lsort -real -increasing -index 1 $eco_routed_delay_cells]
+  foreach miss $routed_hold {
+    lassign $miss pin slack setup
+    set chosen ""
+    foreach entry $cells {
+      lassign $entry master slow
+      if {$slow / $eco_routed_fast_ratio >= -$slack + $eco_routed_hold_margin} {
+        set chosen $entry
+        break
+      }
+    }
+    if {$chosen eq "" || $setup < [lindex $chosen 1] + $eco_routed_hold_margin} {
+      puts [format "eco: routed hold miss at %s (%.3f ns, setup slack %.3f ns): no delay cell fits, left" \
+        [get_full_name $pin] $slack $setup]
+      continue
+    }
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    lappend delays [list $pin [lindex $chosen 0] [lindex $location 0] [lindex $location 1]]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set changed [dict create]
+  dict for {name entry} $sizes {
+    lassign $entry cell master bigger pin
+    replace_cell $cell $bigger
+    dict set changed $name [sta::sta_to_db_inst $cell]
+    puts "eco: routed round $round: $name sized from $master to $bigger for $pin"
+  }
+  foreach delay $delays {
+    lassign $delay pin master x y
+    set buffer [insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell $master \
+      -buffer_name eco_routed_hold -net_name eco_routed_hold \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    dict set changed [get_full_name $buffer] [sta::sta_to_db_inst $buffer]
+    puts "eco: routed round $round: [get_full_name $buffer] ($master) ahead of [get_full_name $pin]"
+  }
+  return $changed
+}
+
 proc repair_routed_wires {held} {
-  global eco_routed_rounds eco_routed_hold_margin result_dir route_iterations
+  global eco_routed_rounds result_dir route_iterations
   set block [ord::get_db_block]
   set held [save_routed $held]
-  read_corner_parasitics 6_1_eco_routed
+  read_corner_parasitics 6_1_eco_routed $result_dir/6_1_eco.odb
   for {set round 0} {$round < $eco_routed_rounds && [routed_misses] > 0} {incr round} {
     remove_fillers
     set held [hold_cells $held]
-    set before [dict create]
-    foreach inst [$block getInsts] {
-      dict set before [$inst getName] [[$inst getMaster] getName]
-    }
-    # The reroute and the antenna diodes left the estimator with nets marked invalid, and repair then stops
-    # with EST-0104 (inconsistent parasitics state), as the first form of this round did. The global
-    # route's estimate clears them, and the extraction is read over it again.
-    estimate_parasitics -global_routing
-    read_spef -corner slow $result_dir/6_1_eco_routed_max.spef
-    read_spef -corner fast $result_dir/6_1_eco_routed_min.spef
     global_route -start_incremental
-    unset_case_analysis [get_ports test_mode]
-    repair_design
-    set_case_analysis 0 [get_ports test_mode]
-    repair_timing -hold -hold_margin $eco_routed_hold_margin -setup_margin $eco_routed_hold_margin
+    set changed [mend_routed_misses $round]
+    if {[dict size $changed] == 0} {
+      global_route -end_incremental
+      puts "eco: routed round $round mended nothing"
+      set held [save_routed $held]
+      read_corner_parasitics 6_1_eco_routed $result_dir/6_1_eco.odb
+      break
+    }
+    # The new and resized cells move to legal sites; the rest stay held
+    dict for {name inst} $changed {
+      $inst setPlacementStatus PLACED
+    }
     detailed_placement
-    # New cells, and cells that repair gave another size, whose pins moved under their wires
     set touched [dict create]
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    dict for {name inst} $changed {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -126,6 +214,6 @@ proc repair_routed_wires {held} {
       -verbose 1
     set held [antenna_rounds $held routed_antenna_$round]
     set held [save_routed $held]
-    read_corner_parasitics 6_1_eco_routed
+    read_corner_parasitics 6_1_eco_routed $result_dir/6_1_eco.odb
   }
 }

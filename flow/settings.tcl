@@ -298,9 +298,13 @@ set eco_slew_margin 25
 # as sign-off.
 set eco_antenna_rounds 3
 set eco_antenna_margin 10
-# Rounds of slew, capacitance and hold repair on the rerouted wires' extraction, and its hold margin (ns)
+# Rounds of slew, capacitance and hold mending on the rerouted wires' extraction, and its hold margin (ns).
+# A hold miss takes one of these delay cells (delay at slow, ns), whose delay at fast is taken as the slow
+# one over the ratio (the kit's cells are about 2.2 times faster at fast; 2.5 here for margin).
 set eco_routed_rounds 2
 set eco_routed_hold_margin 0.02
+set eco_routed_delay_cells {{sg13g2_dlygate4sd1_1 0.30} {sg13g2_dlygate4sd2_1 0.42} {sg13g2_dlygate4sd3_1 0.70}}
+set eco_routed_fast_ratio 2.5
 
 # FINISH
 # Cell layouts for streaming, in the order of cell_lefs, and the platform's layer map
