@@ -551,7 +551,10 @@ the cells can be found in the final database by name (``get_cells spare_r3_c5_*`
    added, moved or removed, and a tie cell left without loads stays in place.
 #. Reroute the touched nets, the tie nets that lost a load included: ``global_route
    -start_incremental``, ``odb::dbWire_destroy`` on each of them, ``global_route
-   -end_incremental``, then ``detailed_route``, as the ECO stage of the flow does.
+   -end_incremental``, then ``detailed_route``, as the ECO stage of the flow does. Extract
+   for timing in a session of its own (``flow/eco_extract.tcl``): the extractor rewrites
+   the wires it reads, and a detailed route after it in the same session stopped with
+   DRT-1010 (non-orthogonal wire) on a net that no one had touched.
    Sign-off's [frozen] check with base_layers can then confirm that the base layers are
    unchanged.
 

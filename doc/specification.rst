@@ -857,7 +857,9 @@ Clock tree and port registers
   fast, on the placement estimate).
 * Hold repair after the tree keeps 0.05 ns at the fast corner on the placement estimate,
   and the ECO repairs hold at 0.05 ns on extracted wires, then checks the rerouted wires
-  again. In the first tree, whose units came up to 0.8 ns apart at fast, a margin of 0.15
+  again: a slew or capacitance miss sizes its driver up, and a hold miss gets a delay cell
+  ahead of its endpoint where its setup slack allows, with the nets of those cells routed
+  again, for up to two rounds. Each extraction runs in a session of its own. In the first tree, whose units came up to 0.8 ns apart at fast, a margin of 0.15
   ns put a delay cell on almost every scan shift path (runs/hold_delay.rst).
 * The port registers stand beside their pads: each SDRAM, line output and line input
   register of one pad is placed inside the core edge at the core-side pin of that pad at
