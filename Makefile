@@ -96,7 +96,8 @@ eco_clock: route
 
 eco: eco_clock
 	$(STAGE) eco --settings DESIGN KIT PLACEMENT TREE ROUTING TIMING ECO \
-	  --inputs flow/eco.tcl flow/eco_routed.tcl flow/eco_extract.tcl flow/kit.tcl flow/report.tcl $(CONSTRAINTS) $(RESULTS)/6_0_eco_clock.odb \
+	  --inputs flow/eco.tcl flow/eco_routed.tcl flow/eco_extract.tcl flow/kit.tcl flow/report.tcl $(CONSTRAINTS) \
+	  flow/constraints/toubkal_eco_scan.sdc flow/constraints/toubkal_tester_scan.sdc $(RESULTS)/6_0_eco_clock.odb \
 	  --outputs $(RESULTS)/6_1_eco.odb -- openroad -exit flow/eco.tcl
 
 # Final database, DEF and netlist; GDS with the cells' layouts, the seal ring and fill

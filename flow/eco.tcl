@@ -9,6 +9,8 @@ source flow/eco_routed.tcl
 set ::clock_tree_built 1
 load_stage $result_dir/6_0_eco_clock.odb {slow fast}
 set_propagated_clock [all_clocks]
+# The scan tester's input change against clk, so that hold repair reaches the scan chain heads
+source flow/constraints/toubkal_eco_scan.sdc
 
 # Ports timed against the forwarded clocks are left out here: with two corners loaded, a generated clock's
 # latency mixes them (slow data against a fast strobe). Setup read -2.8 ns at sd_* and hold asked for

@@ -13,16 +13,9 @@ source flow/constraints/toubkal_board.sdc
 source flow/constraints/toubkal_asynchronous.sdc
 
 # SCAN PORTS
-# The tester changes its inputs 4.15 ns after the shift clock's edge at the pad. Each scan_in feeds a chain
-# head on clk, whose clock arrives up to about 4 ns after the pad at the slow corner, and a line input
-# register on lin_clk, held to the 10 ns bound between the two clocks, whose data path carries the line
-# inputs' hold delay. On the closure build's database with sign-off's parasitics, a change at 4.0 ns left
-# 0.27 ns of hold at a chain head and 0.56 ns under the bound at the slow corner (2.36 and 2.92 ns at
-# fast), so the window at slow is 3.73 to 4.56 ns and 4.15 sits in its middle. At 5 ns the bound was
-# missed by 0.44 ns. It strobes the outputs at the end of the period.
-set scan_inputs [get_ports {lin_data[*] lin_spe lin_c1j1}]
+# The tester's input change (toubkal_tester_scan.sdc). It strobes the outputs at the end of the period.
+source flow/constraints/toubkal_tester_scan.sdc
 set scan_outputs [get_ports {lout_data[*] lout_spe lout_c1j1 lout_clk sd_dq[*] sd_dqm[*] sd_addr[*] sd_ba[*] sd_cs_n sd_ras_n sd_cas_n sd_we_n sd_cke sd_clk}]
-set tester_change 4.15
 set_input_delay $tester_change -clock clk $scan_inputs
 set_input_delay $tester_change -clock lin_clk -add_delay $scan_inputs
 # The SDRAM read registers are clocked 3.5 ns after the clock pad (slow corner) for the read window, so
