@@ -7,7 +7,8 @@ that the specification now carries, and the test or run that covers it. Bench ru
 named by their ``+test`` argument. A second review of the plan added rows S1 to S4, and a
 review of the output pointer justification before its RTL added rows S5 to S10, and a review
 of the release 1.1 clock tree, port register placement and ECO, on the first trials of the
-tree stage and before the rebuild, added rows C1 to C12. Every bench
+tree stage and before the rebuild, added rows C1 to C12, and the faults that the later 1.1
+builds found added rows C13 to C18. Every bench
 run named below passed on the final design, on the RTL and on the synthesised and final
 netlists (bench and gatesim in the clean build's sign-off run, record clean_build), and
 every sign-off check named passed there unless the row says otherwise.
@@ -264,11 +265,12 @@ every sign-off check named passed there unless the row says otherwise.
      - Misses on pad cells are not counted; the nets of every new or resized cell lose
        their wires and are routed again; hold repair keeps 0.02 ns of setup. Misses left
        after the last round stay for sign-off to judge
-     - Open. The 1.1 clean build's first ECO stopped in the round with EST-0104 on 11
-       fanout misses that were antenna diodes; the check now leaves fanout out and found
-       no miss, so no round has run in a whole build. Sign-off's routing check then found
-       19,246 Min_Area markers: the check's extraction dropped the router's patches before
-       the save, which commit ea21c25 moves ahead of it (not yet built)
+     - The 1.1 clean build's first ECO stopped in the round with EST-0104 on 11 fanout
+       misses that were antenna diodes, and the fix build's on one hold miss (C13); the
+       round now mends by hand, and its trial on the fix build's routed database mended
+       that miss and found none after (runs/second_build_1_1.rst). The save ahead of the
+       extraction left no Min_Area marker in the second 1.1 build's routing check. No
+       round has run inside a whole build: the later builds' checks found no miss
    * - C3
      - The sd_dq enable register, which synthesis merged for all 16 pads, was moved to the
        south end of the sd_dq pads in the first trial and reached sd_dq[15] 0.10 ns late at
@@ -342,7 +344,11 @@ every sign-off check named passed there unless the row says otherwise.
        between runs.
      - low
      - Registers and gates are sorted by name wherever the flow builds a list of them
-     - Not run: no two tree stages from one placed database were compared
+     - Trial E5 of runs/clock_power.rst (3 threads) and the second 1.1 build (8 threads)
+       ran the tree stage from byte-equal placements: the same figures, but 204 lines of
+       their DEFs differ, the offset branches' delay cells under other names and in another
+       order. Whether the thread count or an order that is still unsorted causes it is not
+       settled
    * - C11
      - Port registers were moved to their pads after the scan chains had been stitched by
        place, so the scan wires into and out of them grew from 19.6 to 30.4 mm.
@@ -355,3 +361,64 @@ every sign-off check named passed there unless the row says otherwise.
      - low
      - The specification states the offset and the slack that the SRAM paths keep
      - Sign-off slack of the 1.1 clean build: no SRAM path among its misses
+   * - C13
+     - The ECO's repair round on the rerouted wires cannot use the resizer: in the fix
+       build it stopped with EST-0104 on one hold miss, after the global-route estimate
+       meant to prevent it; and the extraction in the same session rewrites wires, so
+       that the round's detailed route stopped with DRT-1010 on nets nothing had touched.
+     - high
+     - Each extraction runs on a saved database in a session of its own
+       (flow/eco_extract.tcl); a slew or capacitance miss sizes its driver up and a hold
+       miss gets the smallest delay cell that covers it at fast where setup allows, and
+       only those cells' nets are routed again
+     - Trial on the fix build's routed database: one hold miss (sd_addr_core[0], -0.005
+       ns) mended by one delay cell, 0 markers, no miss after (runs/second_build_1_1.rst)
+   * - C14
+     - The tree builder put sg13g2_buf_8 at every leaf, root and trunk buffer of the
+       unit gates' nets, a buffer every 100 um: 1,222 cells and 15.2 mW of the 1.1 build's
+       18.6 mW clock network, where a leaf of 8 registers within 60 um is about 17 fF.
+     - high
+     - Leaves sg13g2_buf_2, roots and trunk sg13g2_buf_4, a buffer every 200 um; the
+       clock ECO sizes a leaf up where clock pin slew at slow passes 0.2 ns
+     - Six tree-stage trials (runs/clock_power.rst); the second 1.1 build's sign-off: clock
+       network 11.84 mW, clocks passed
+   * - C15
+     - The scan tester's input change is timed against the chain heads only in sign-off's
+       scan mode: the flow times the line inputs against lin_clk and holds no hold
+       relation between lin_clk and clk. With the lighter tree the chain heads are clocked
+       later at slow, and the second 1.1 build missed scan hold at three of them (-0.335 ns
+       at worst).
+     - high
+     - The ECO reads the tester's change against clk (toubkal_eco_scan.sdc, the figures
+       shared with the scan mode), so its hold repair reaches the chain heads
+     - Release build's sign-off: scan hold at slow at the chain heads +0.838 ns at worst,
+       slack passed in every mode and corner
+   * - C16
+     - Global Activ density 34.95% against AFil.g's 35% in the 1.1 build: the new tree
+       does without 2,245 sg13g2_buf_16, and the fill put its dummy devices on one grid for
+       the whole die.
+     - medium
+     - Each free area takes its own grid origin, with every device in the middle of its
+       step box so that the clearances stay as before: 15,901 devices for 13,395 on the
+       1.1 build's layout
+     - Sign-off drc passed on the second 1.1 build and the release build
+   * - C17
+     - The spares' supply pins were on no net in the 1.1 build (1,980 pins; grid and ir
+       failed), and ``make spare-cells`` did not look at them.
+     - medium
+     - global_connect runs before the spares are made dont_touch; ``make spare-cells``
+       checks every spare's supply pins, and ``make spare-cells-bad`` takes one ground
+       pin off its net
+     - ``make spare-cells`` failed on the 1.1 build's final database (1,980 pins) and
+       passed on the second build's; ``make spare-cells-bad`` failed on both copies, as it
+       must; sign-off grid and ir passed on the second build
+   * - C18
+     - The pad of sd_dq[14] faces the SRAM u_core.u_reorder.u_reorder_3, which fills the
+       core's east edge from y = 1,900 to 2,237 um, so its register cannot stand at the
+       pad: detailed placement moved it 183 um to the row above the SRAM, and its output
+       setup at slow came out +0.157 ns in the release build, under the +0.35 ns aimed at.
+     - medium
+     - Open: no change. The SRAM placement stays, as the work required; a place for such
+       registers below or above the SRAM at the shorter way round is not built
+     - Release build's sign-off: sd_dq[14] +0.157 ns, sd_addr[8] +0.282 ns, every other
+       SDRAM output +0.368 ns or more at slow

@@ -48,6 +48,16 @@ clean_build_1_1                    cts    +0.496   0        +0.041  not run   no
 clean_build_1_1                    grt    -0.395   -0.447   -0.294  0         not run  not read
 clean_build_1_1 (extracted)        eco    +0.511   0        +0.013  0         0 (drt)  1.107
 clean_build_1_1 (sign-off)         final  -0.112   -0.112   +0.040  0         fail     1.107
+clock_power E1                     cts    +0.478   0        +0.025  not run   not run  not read
+clock_power E2                     cts    +0.518   0        +0.045  not run   not run  not read
+clock_power E3                     cts    +0.404   0        +0.048  not run   not run  not read
+clock_power E5                     cts    +0.315   0        +0.048  not run   not run  not read
+clock_power E6                     cts    +0.275   0        +0.042  not run   not run  not read
+second_build_1_1                   cts    +0.315   0        +0.048  not run   not run  not read
+second_build_1_1                   grt    -0.164   -0.164   -0.256  0         not run  not read
+second_build_1_1 (extracted)       eco    +0.230   0        +0.029  0         0 (drt)  1.093
+second_build_1_1 (sign-off)        final  +0.010   0        -0.335  0         pass     1.093
+release_build_1_1 (extracted)      eco    +0.227   0        +0.027  0         0 (drt)  1.093
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -123,5 +133,15 @@ clean_build_1_1 (sign-off)         final  -0.112   -0.112   +0.040  0         fa
   extraction, clk and lin_clk; the sign-off row's WNS is lout_data[6] at slow, and its DRC column is
   sign-off's routing (19,246 Min_Area markers) and drc checks, both failed. Area leaves out the 0.013 mm2
   of spare cells.
+- clock_power E1 to E6: the tree stage alone at THREADS=3, from the placement of the ea21c25 fixes, with
+  the builder's cells changed (record clock_power; E4 equalled E3). Rows are the tree stage's clk setup
+  and hold on the placement estimate.
+- second_build_1_1: commit 29b9c09 from an empty build folder, THREADS=8 (record second_build_1_1). The
+  eco row is the ECO's closing report (clk); the sign-off row's WNS is sd_dq[14] output setup at slow
+  and its hold the scan chain head at slow (lin_data[4]), the one failed check; DRC is sign-off's drc and
+  routing checks (routing open on its tool row only). Area leaves out the spares.
+- release_build_1_1: the second build's databases through the clock ECO, with the ECO, finish, views and
+  sign-off run again at commit 83abbad (record second_build_1_1).
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; its figures are those of
-  the clean build's whole run (record clean_build).
+  the clean build's whole run (record clean_build). runs/signoff_1_1_build.csv and
+  runs/signoff_1_1_second_build.csv are the same file from the 1.1 clean build and the second 1.1 build.
