@@ -802,8 +802,8 @@ moves other cells round it.
      - 3
      - drives 8 inputs each, the kit's fanout limit
 
-The 1,056 spare cells take 13,053 um2, 1.17% of the 1.120 mm2 of standard cells in the
-final database of the 1.1 clean build, and 0.35 points of core utilization. In the place stage of
+The 1,056 spare cells take 13,053 um2, 1.17% of the 1.113 mm2 of standard cells in the
+final database of the 1.1 release build (1.120 mm2 in the 1.1 clean build), and 0.35 points of core utilization. In the place stage of
 the run that first built them (run record *Spare cells*) they were 1.26% of the 1.038 mm2
 placed.
 
@@ -815,7 +815,9 @@ placed.
 * The gates, the tie cells and the tie nets are dont_touch. The flops are not, because
   the tree builder stops on a dont_touch flop. No repair or tree step reaches them, since
   their clock pins are on a tie net and their outputs drive nothing. The tree stage left
-  every spare as placed in that run; routing and the ECO have not yet run with them.
+  every spare as placed in that run, and so did routing and the ECO of the 1.1 builds;
+  ``make spare-cells`` on their final databases checks their places, ties, open outputs
+  and supply pins.
 * The place stage makes them, after the scan chains were stitched at global placement,
   so no spare flop is in a chain.
 * They are counted apart from the design's logic cells. Sign-off's cell count reads the

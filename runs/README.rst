@@ -58,6 +58,7 @@ second_build_1_1                   grt    -0.164   -0.164   -0.256  0         no
 second_build_1_1 (extracted)       eco    +0.230   0        +0.029  0         0 (drt)  1.093
 second_build_1_1 (sign-off)        final  +0.010   0        -0.335  0         pass     1.093
 release_build_1_1 (extracted)      eco    +0.227   0        +0.027  0         0 (drt)  1.093
+release_build_1_1 (sign-off)       final  +0.157   0        +0.041  0         pass     1.093
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -141,7 +142,10 @@ release_build_1_1 (extracted)      eco    +0.227   0        +0.027  0         0 
   and its hold the scan chain head at slow (lin_data[4]), the one failed check; DRC is sign-off's drc and
   routing checks (routing open on its tool row only). Area leaves out the spares.
 - release_build_1_1: the second build's databases through the clock ECO, with the ECO, finish, views and
-  sign-off run again at commit 83abbad (record second_build_1_1).
+  sign-off run again at commit 83abbad (record second_build_1_1). The sign-off row's WNS is sd_dq[14]
+  output setup at slow and its hold a scan shift path at fast; DRC is sign-off's drc and routing checks
+  (routing open on its tool row only).
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; its figures are those of
-  the clean build's whole run (record clean_build). runs/signoff_1_1_build.csv and
-  runs/signoff_1_1_second_build.csv are the same file from the 1.1 clean build and the second 1.1 build.
+  the clean build's whole run (record clean_build). runs/signoff_1_1_build.csv,
+  runs/signoff_1_1_second_build.csv and runs/signoff_1_1_release_build.csv are the same file from the
+  1.1 clean build, the second 1.1 build and the release build.

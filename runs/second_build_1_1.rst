@@ -88,3 +88,31 @@ ECO: 357 buffers on 38 nets, 188 hold buffers (six more than the second build, a
 27 buffers on 28 nets; ``eco: routed wires: 0 slew or capacitance misses off the pads, 0 hold misses``,
 so no routed repair round ran; closing report clk +0.227 / +0.027 ns. Final database: 58,426 cells,
 1.093 mm2 of standard cells, 1,936 delay cells.
+
+Sign-off (signoff 1.6d, ``-j 12``): ``SIGNOFF OPEN toubkal (not signed off): 27 passed; open: routing,
+electrical``, the two rows of the pending list: the top_layer tool row (tried again, the same 68 port
+nets on their bond pads) and the sd_dq pad capacitance (16 pins at 10.36 to 10.39 pF). Slack passed in
+every mode and corner. Its figures are in runs/signoff_1_1_release_build.csv.
+
+- Setup at slow: +0.157 ns at sd_dq[14] (an output), +0.282 ns at sd_addr[8], register paths +0.410 ns
+  (a bank gate's enable), scan +0.251 ns (lin_data[0] into the framer at the tester's change).
+- Hold: +0.041 ns at fast (a scan shift path into u_core.output_data[7]), +0.086 ns at typical, +0.133
+  ns at slow; the scan chain heads at slow +0.838 ns at worst (lin_data[4]).
+- Clock network power 11.86 mW of 207.88 mW (``make power-groups``); IR drop 0.282% VDD, 0.186% VSS.
+- Port register offsets on the final database (``flow/clock_offsets.tcl`` with sign-off's parasitics of
+  each corner): SDRAM 3.396 to 3.617 ns at slow (221 ps) and 1.363 to 1.492 ns at fast (129 ps); line
+  output 4.008 to 4.036 and 1.628 to 1.638 ns; line input 2.459 to 2.557 and 0.984 to 1.019 ns.
+- Passed besides: lock, design, size, structure, placement, antenna, bench (16 of 16), equiv, crossings,
+  parasitics, corners, grid, clocks (clock pin slew at typical in every mode), constrained, exceptions,
+  sdc, coverage, macros, power, drc, lvs (23 of 23), ir, mutants, rtl, gatesim (24 of 24) and goals.
+
+Own checks in the same ``make signoff``, which ended ``make signoff: every step passed``: ``make views``
+(every view built and read back), the floorplan check, ``make scan-shift`` (``SCAN SHIFT PASS: 8 chains,
+2300 bits checked``), ``make four-state`` (and its run without reset failed, as it must), ``make
+power-checks`` (idle 2.416 mW, 8.5% of the workload's 28.485 mW of standard-cell power; no segment or via
+over 70% of its current limit, the highest 14.4%; static drop 0.353% at 1.25 times the workload's power),
+``make top-layer`` (59,030 routed signal nets, none above Metal5 outside the pads), ``make spare-cells``
+(66 groups, 1,056 cells, 1.17% of 1.113 mm2, supply pins included) and ``make pinout`` (doc/pinout.rst
+unchanged). The second 1.1 build's own checks gave the same results (idle 8.5%, highest current 14.4%,
+drop 0.358%) but for sign-off's verdict.
+

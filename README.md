@@ -30,55 +30,22 @@ open on their pending rows:
 Slack passes every mode and corner (setup +0.124 ns, hold +0.055 ns), as do the clocks (clock pin
 slew at typical included), antenna, LVS, DRC's decks, gatesim, crossings, power and IR drop.
 
-**Release 1.1 is not made.** Its flow (clock tree built from the registers up, lower hold margins,
-port registers beside their pads, spare cells, a check and repair on the ECO's rerouted wires) was
-built whole from an empty folder (runs/clean_build_1_1.rst) and judged SIGNOFF FAIL on four checks:
-slack (lout_data[6] output setup -0.112 ns at slow), grid and ir (the spare cells' supply pins on no
-net), routing (Min_Area markers after the ECO's extraction dropped the router's patches) and drc
-(global Activ density, and 10 Metal2 width and space markers). Commit ea21c25 addresses the first three
-and has been through a place stage only. The table below sets 1.0 against that build.
-
-### RTL freeze
-
-The RTL is frozen as it stands since commit 3d4eae4 (REQ_DEPTH 4). Later RTL changes need a
-reason from a report, a review or a failing test. The figures at freeze, from `make place`
-on the current scripts and `tests/check_floorplan.py` on build/toubkal/4_place.odb:
-
-| Figure | Value |
-|---|---|
-| Logic cells after synthesis | 40,088 (0.763 mm2), ABC buffers and ties left out |
-| Cells after placement, scan flops, buffers and taps included | 50,640 |
-| Standard-cell area after placement | 0.987 mm2 |
-| Macro area (seven RM_IHPSG13_1P_1024x32_c2_bm_bist) | 0.981 mm2 |
-| Core area at 52% utilization | 3.785 mm2 (1,945 um square); the floorplan's 1,937 um core gives 52.5% |
-| Die that the pad ring needs | 2,510 um; the die is 2,639 um, set by the utilization |
-
-The first RTL change after the freeze is the sd_dq output enable. The first whole sign-off
-pass missed output hold at the fast corner by -0.164 ns on 16 of 47 sd_dq outputs: the pad's
-enable arc (0.93 ns) is much quicker than the sd_clk pad (1.90 ns), so releasing the bus at
-the edge that takes the last write beat cut that beat's hold at the SDRAM. The scheduler now
-keeps the enable high one cycle past the last beat, which still releases the bus a whole
-cycle before the earliest read data, and the enable's hold is timed against the edge that
-takes the beat (a multicycle exception in the interface constraints, backed by a bench
-assertion in every run that fails on the old RTL). The specification derives the margins (Clock tree and port
-registers).
-
-The second RTL change after the freeze is output pointer justification (design review S1).
-With the fixed pointer of the freeze, a group whose members run a few ppm off lin_clk either
-empties its reorder slices and sends zero bytes, or leaves its surplus in the SDRAM until it
-overruns the read guard and loses payload. Each group now carries its own AU-3 pointer on
-its member slots and justifies it from its fill, which the alignment monitor's status scan
-gives (positive at 7 bursts or less, negative at 64 or more), with NDF at a stop, a join, a
-leave and a resume after filler, and an output MFI counter per group. The output sequencer
-takes every decision, the egress entry grows from 14 to 17 bits, and the change adds 273
-flip-flops. `make synth` on the working tree with the change counts 42,060 logic cells
-(0.795 mm2), ABC buffers and ties left out as above, against 40,017 (0.762 mm2) for the same
-tree with the six changed RTL files at their committed version: 2,043 cells and 0.033 mm2
-more. `make place` of commit 17c5ae0 (build folder of its own, THREADS=4) and
-`tests/check_floorplan.py` on its 4_place.odb: 52,849 cells, 1.025 mm2 of standard cells and
-53.5% of the unchanged core (0.987 mm2 and 52.5% at the freeze). The die stays at 2,639 um.
+**Release 1.1 is not made yet; its candidate is SIGNOFF OPEN on the same two rows.** The 1.1 flow
+(clock tree from the registers up with light leaves and trunk, port registers beside their pads, spare
+cells, mending on the ECO's rerouted wires, hold repair at the scan chain heads) was judged SIGNOFF OPEN
+in the release build (runs/second_build_1_1.rst, sign-off figures in runs/signoff_1_1_release_build.csv):
+every check passed but electrical and routing, open on the two pending rows above (the top_layer row
+tried again with signoff 1.6d, the same 68 port nets). Its databases through the clock ECO come from
+the second 1.1 build, made from an empty build folder at commit 29b9c09; the commits up to 83abbad change
+only the ECO stage's inputs, so those stages were up to date by their content hashes, and the ECO,
+finish, views and sign-off ran at 83abbad. The release asks for `make signoff` from an empty build
+folder at the release's own flow; that run of 83abbad was started but had not finished when this was
+written, so 1.1 is not released. The table under Release sets 1.0 against the release build.
 
 ## Targets and results
+
+This table is release 1.0's. The 1.1 release build's figures for the same targets are in its sign-off
+record (runs/second_build_1_1.rst) and, against 1.0, in Release (1.0 against 1.1).
 
 Figures name the run that made them; runs/README.rst has the table of flow runs. "Clean" is the
 clean build, `make signoff` in a clean checkout from an empty build folder, every database from the
@@ -123,19 +90,19 @@ Slow corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
 
 - The sd_dq pad capacitance below keeps the chip from SIGNOFF PASS. Everything else that
   sign-off judges passes or is the top_layer tool row.
-- In 1.0 the SDRAM commands met setup with +0.124 ns at slow in sign-off (sd_addr[0]), whose
-  register drove its pad over a long wire (114 fF). The 1.1 flow places every port register of one
-  pad beside it; the 1.1 build read sd_addr[8] +0.299 ns and sd_dq[14] +0.346 ns, under the +0.35 ns
-  aimed at, and every other SDRAM output +0.48 ns or more.
+- SDRAM output setup at slow misses the +0.35 ns aimed at on two pins in the release build:
+  sd_dq[14] +0.157 ns and sd_addr[8] +0.282 ns (sd_addr[0] +0.368, every other +0.43 or more). The
+  pad of sd_dq[14] faces an SRAM that fills the core's east edge, so its register stands 183 um away
+  above the SRAM (design review C18). In 1.0, sd_addr[0] read +0.124 ns.
 - The clock pin slew miss of the closure rebuild (159 ps at typical on one line output register)
   is mended in the clock ECO, which splits a port register leaf spread over more than 900 um;
   its bound on clock pin slew stays at the slow corner (0.2 ns) and does not stand in for the
   typical bound.
-- The 1.1 ECO checks slew, capacitance and hold on the extraction of its rerouted wires and repairs
-  misses in up to two rounds. In the 1.1 build the check found none (after fanout was left out: OpenSTA
-  counts antenna diodes as loads, sign-off does not), so no repair round has run in a whole build. Its
-  first form stopped with EST-0104 before repairing; the re-estimate that now precedes the repair and
-  the save ahead of each extraction (commit ea21c25) are untested in a whole build.
+- The 1.1 ECO checks slew, capacitance and hold on the extraction of its rerouted wires and mends
+  misses in up to two rounds, by sizing a driver up or putting a delay cell ahead of a hold endpoint,
+  with every extraction in a session of its own (design review C13). The round ran in a trial on the
+  fix build's routed database (one hold miss mended, none after); in the second and release builds the
+  check found no miss, so no round has run inside a whole build.
 - The sd_dq pad pins read 10.36 to 10.39 pF: the specification's 10 pF board load plus the
   bidirectional pad's own input of about 0.37 pF passes the 10 pF where the delay tables of the
   kit's bidirectional pads end, at each of their drive strengths (4, 16 and 30 mA). Two pads a bit
@@ -157,14 +124,15 @@ Slow corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
   out 1/0.88 times nominal). The 1.1 flow resets the extraction factor before each extraction; the 1.1
   build's closing report (clk setup +0.511 ns, hold +0.013 ns) times the extraction of its routed-wire
   check.
-- 1.1 build: clock network power 18.58 mW against 19.90 mW in 1.0, not the 11.5 mW aimed at. The
-  power is in the tree builder's sg13g2_buf_8 on the unit gates' nets (15.6 mW), which run nearly every
-  cycle; the 1.0 tree's sg13g2_buf_16 on the bank gates' nets took only 3.0 mW
-  (runs/clean_build_1_1.rst). Late clock branches are not pulled in by the balancing (design review C6).
-- `make spare-cells` does not look at supply pins: it passed on the 1.1 build, whose 1,980 spare
-  supply pins sign-off's grid check found on no net.
-- 1.1 build: sign-off's drc found the global Activ density under 35% (AFil.g) and 10 Metal2 width and
-  space markers near the SRAM rows' edges; neither is traced.
+- Clock network power: 11.86 mW in the 1.1 release build (11.84 in the second 1.1 build) against
+  19.90 mW in 1.0, both read as the cells reached from the clock pads (59.6%); the 11.5 mW aimed at,
+  60% of 1.0's 19.10 mW for the cells named clkbuf and clkload alone, is missed by 0.36 mW
+  (runs/clock_power.rst). Late clock branches are
+  not pulled in by the balancing (design review C6).
+- At global route the second 1.1 build's worst clk path (-0.164 ns, into the SDRAM register
+  sd_dq_out[1]) still carries a chain of three hold delay cells: the SDRAM registers are clocked about
+  3.5 ns after the core's, and paths into them take hold delay. Sign-off setup on register paths is
+  +0.37 ns or more.
 - Runs repeat exactly up to placement at a fixed thread count (two builds from an empty
   folder matched the closure build byte for byte through 4_place.odb, and the clean build's
   global-route report matched it too), but not from the tree stage on: the same port register
@@ -284,28 +252,35 @@ the clean build's global-route report (clk -0.383 ns, TNS -4.814 ns) and the ECO
 buffers on 43 nets, 113 hold buffers), and `make pinout` on its final database wrote the pad table of
 doc/pinout.rst unchanged.
 
-### 1.0 against the 1.1 build
+### 1.0 against 1.1
 
 1.0 is the clean build (runs/clean_build.rst); its power figures come from sign-off's power check on
-a rebuild of the 1.0 flow, which read the same 216.4 mW. 1.1 is the 1.1 clean build of commit eb5e71d
-(runs/clean_build_1_1.rst). Clock network power sums sign-off's per-instance table over the cells that a
-walk from the two clock pads reaches, at typical on the workload run.
+a rebuild of the 1.0 flow, which read the same 216.4 mW. 1.1 is the release build of commit 83abbad
+(runs/second_build_1_1.rst; its stages through routing are the second 1.1 build's). Clock network
+power sums sign-off's per-instance table over the cells that a walk from the two clock pads reaches,
+at typical on the workload run (`make power-groups`).
 
-| Figure | 1.0 | 1.1 build | Aim for 1.1 | Run of the 1.1 figure |
+| Figure | 1.0 | 1.1 release build | Aim for 1.1 | Run of the 1.1 figure |
 |---|---|---|---|---|
-| Clock network power | 19.90 mW (4,525 cells; 19.10 mW for the cells named clkbuf and clkload) | 18.58 mW (3,754 cells) | at most 11.5 mW | sign-off power, runs/clean_build_1_1.rst |
-| Delay cells in the final netlist | 6,507 | 1,742 (279 of them in the clock network) | at most half | final netlist |
-| Delay cells on the worst clk path at global route | 7 (clk -0.383 ns) | 1 (clk +0.188 ns) | none in a chain | route stage report |
-| Standard-cell area, spares apart | 1.279 mm2 | 1.107 mm2, spares 0.013 mm2 | | final database |
-| Setup, worst at slow | +0.124 ns (sd_addr[0]) | -0.112 ns (lout_data[6]); register and input paths +0.532 ns | 0 | sign-off slack |
-| Hold, worst at fast | +0.055 ns | +0.040 ns | 0 | sign-off slack |
-| SDRAM outputs, setup at slow | sd_addr[0] +0.124 ns, sd_cke +0.361, others +0.40 to +0.96 | sd_addr[8] +0.299 ns, sd_dq[14] +0.346, others +0.48 or more | every one +0.35 | sign-off slack |
-| SDRAM register offsets at slow, spread | 3.393 to 3.571 ns, 178 ps | 3.356 to 3.647 ns, 291 ps | 3.0 to 4.5, within 300 ps | own timing, views' parasitics |
+| Clock network power | 19.90 mW (4,525 cells; 19.10 mW for the cells named clkbuf and clkload) | 11.86 mW (3,566 cells), 59.6% of 1.0's read the same way | at most 11.5 mW (60% of 19.10) | sign-off power; runs/clock_power.rst |
+| Delay cells in the final netlist | 6,507 | 1,936 (301 of them in the clock network) | at most half | final netlist |
+| Delay cells on the worst clk path at global route | 7 (clk -0.383 ns) | 3 (clk -0.164 ns, into the SDRAM register sd_dq_out[1]) | none in a chain | route stage report of the second 1.1 build |
+| Standard-cell area, spares apart | 1.279 mm2 | 1.093 mm2, spares 0.013 mm2 | | final database |
+| Setup, worst at slow | +0.124 ns (sd_addr[0]) | +0.157 ns (sd_dq[14], an output); register paths +0.410 ns | 0 | sign-off slack |
+| Hold, worst at fast | +0.055 ns | +0.041 ns (a scan shift path) | 0 | sign-off slack |
+| Scan hold at the chain heads, slow | not read | +0.838 ns at worst | 0 | sign-off slack, scan mode |
+| SDRAM outputs, setup at slow | sd_addr[0] +0.124 ns, sd_cke +0.361, others +0.40 to +0.96 | sd_dq[14] +0.157 ns, sd_addr[8] +0.282, sd_addr[0] +0.368, others +0.43 or more | every one +0.35 | sign-off slack |
+| SDRAM register offsets, spread | 3.393 to 3.571 ns slow (178 ps), 1.488 to 1.578 fast | 3.396 to 3.617 ns slow (221 ps), 1.363 to 1.492 fast (129 ps) | 3.0 to 4.5 slow, 1.2 to 4.2 fast, within 300 ps | own timing (flow/clock_offsets.tcl) with sign-off's parasitics of each corner |
+| Line output register offsets, fast | 1.564 to 1.634 ns | 1.628 to 1.638 ns | at least 1.5 ns | the same |
 | Clock pin slew at typical | passes | passes | 150 ps | sign-off clocks |
-| Idle share of standard-cell power | 7.5% | 8.8% (3.090 of 35.251 mW) | at most 15% | make power-idle in make signoff |
-| IR drop, EM | 0.312% / 0.256%, EM 18.7% | not measured: sign-off's ir check stopped on the spares' unconnected supplies, so our EM and IR checks failed for want of its current files | | sign-off ir, make power-checks |
-| Spare cells | none | 66 groups, 1,056 cells, 13,053 um2 (1.0% of the cells) | about 1% | place stage |
-| Verdict | SIGNOFF OPEN (two pending rows) | SIGNOFF FAIL (slack, grid, ir, routing, drc) | SIGNOFF PASS | sign-off |
+| Idle share of standard-cell power | 7.5% | 8.5% (2.416 of 28.485 mW) | at most 15% | make power-idle in make signoff |
+| IR drop at the workload (VDD / VSS), at 1.25 x, EM at 1.25 x | 0.312% / 0.256%, 0.390%, EM 18.7% | 0.282% / 0.186%, 0.353%, EM 14.4% | 1.6%, 2%, 70% | sign-off ir, make power-checks |
+| Spare cells | none | 66 groups, 1,056 cells, 13,053 um2 (1.17% of the cells) | about 1% | final database, make spare-cells |
+| Verdict | SIGNOFF OPEN (two pending rows) | SIGNOFF OPEN (the same two pending rows; 27 checks passed) | SIGNOFF PASS | sign-off |
+
+Missed aims: the clock network by 0.36 mW against the absolute 11.5 mW, though within 60% of 1.0 read
+the same way; SDRAM output setup at sd_dq[14] and sd_addr[8] (design review C18); a chain of three delay
+cells on the worst clk path at global route, into an SDRAM register clocked 3.5 ns after the core.
 
 ## Layout of the repository
 
