@@ -111,7 +111,7 @@ Slow corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
 - Sign-off's routing item top_layer counts the 68 chip ports, which the kit draws on their
   bond pads on TopMetal2, against the Metal5 top signal layer: a 'tool:' row in
   signoff/pending, seen again with signoff 1.6d on the clean build, on the final database of a
-  rebuild of the 1.0 flow and on the 1.1 build. Our own check
+  rebuild of the 1.0 flow and on every 1.1 build (the release build's included). Our own check
   `make top-layer` (tests/top_layer/) stands in and runs in `make signoff`: no routed or
   special wire of a signal net above Metal5 outside the pads, and a database without routed
   signal nets fails; `make top-layer-bad` shows it failing on a copy with one TopMetal1
