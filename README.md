@@ -151,9 +151,8 @@ Slow corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
   database restarts at about 3,000 markers and, on the final one, stops with DRT-1010.
 - The kit's extra DRC rules are left out of whole runs (signoff/toubkal.toml, decks): they
   marked nothing on the first pass and take over two hours on one core.
-- CI (`.ci/run`) with an empty HOME passed in 20 min 40 s on a clean clone of commit f33f2cb
-  (27 min 12 s on cc53e65), just over the 20 minutes aimed at, most of it the mutant check with
-  the bench.
+- CI (`.ci/run`) with an empty HOME passed in 12 min 41 s on a clean clone of commit c8fe99a
+  (20 min 40 s on f33f2cb for release 1.0), on a machine that was also running a build.
 
 ## Tools
 
