@@ -416,9 +416,10 @@ every sign-off check named passed there unless the row says otherwise.
      - The pad of sd_dq[14] faces the SRAM u_core.u_reorder.u_reorder_3, which fills the
        core's east edge from y = 1,900 to 2,237 um, so its register cannot stand at the
        pad: detailed placement moved it 183 um to the row above the SRAM, and its output
-       setup at slow came out +0.157 ns in the release build, under the +0.35 ns aimed at.
-     - medium
+       setup at slow came out between -0.002 and +0.157 ns in three builds of one flow.
+     - high
      - Open: no change. The SRAM placement stays, as the work required; a place for such
        registers below or above the SRAM at the shorter way round is not built
-     - Release build's sign-off: sd_dq[14] +0.157 ns, sd_addr[8] +0.282 ns, every other
-       SDRAM output +0.368 ns or more at slow
+     - Sign-off at slow: sd_dq[14] +0.010 ns in the second 1.1 build, +0.157 ns in the
+       release build and -0.002 ns (failed) in the clean build of the same commit;
+       sd_addr[8] +0.28 ns in all three, every other SDRAM output +0.366 ns or more

@@ -1,7 +1,7 @@
 Second 1.1 build and the release build
 ======================================
 
-Three whole runs after the 1.1 clean build (runs/clean_build_1_1.rst), each ``make signoff THREADS=8`` in a
+Four whole runs after the 1.1 clean build (runs/clean_build_1_1.rst), each ``make signoff THREADS=8`` in a
 clean checkout under the project's usual place:
 
 - the fix build: commit 9456e47 (the 1.1 flow with the fixes of ea21c25) from an empty build folder. Its
@@ -12,6 +12,8 @@ clean checkout under the project's usual place:
   The commits between change only the ECO stage's inputs (the routed-wire repair, the extraction in a
   session of its own, the scan tester's constraint), the power scripts and the documents, so synthesis to
   the clock ECO were up to date by their content hashes, and the ECO, finish, views and sign-off ran again.
+- the clean build of 83abbad: the release build's commit from an empty build folder, ``SIGNOFF_JOBS=12``,
+  as the release asks.
 
 Fix build
 ---------
@@ -115,4 +117,22 @@ over 70% of its current limit, the highest 14.4%; static drop 0.353% at 1.25 tim
 (66 groups, 1,056 cells, 1.17% of 1.113 mm2, supply pins included) and ``make pinout`` (doc/pinout.rst
 unchanged). The second 1.1 build's own checks gave the same results (idle 8.5%, highest current 14.4%,
 drop 0.358%) but for sign-off's verdict.
+
+Clean build of 83abbad
+----------------------
+
+Placement came out byte for byte equal to the second build's, and the tree stage and global route
+repeated its figures (clk +0.315 ns at the tree stage, 1,447 hold buffers; clk -0.164 ns at global route).
+The databases from the tree stage on differ in their bytes, as between earlier builds (design review
+C10), and the ECO then came out a little otherwise: 354 buffers on 35 nets, 182 hold buffers, 25 buffers
+on 26 nets, no miss on the rerouted wires, closing report clk +0.354 / +0.030 ns; 58,415 cells, 1.093 mm2,
+1,930 delay cells.
+
+Sign-off's slack check failed: output setup at slow, func and mbist, sd_dq[14] -0.0019 ns (sd_addr[8]
++0.280 ns, sd_addr[0] +0.366 ns). Every other slack item passed: register paths +0.555 ns at slow, hold
++0.047 ns at fast, the scan chain heads +0.138 ns at slow at worst (u_core.u_scheduler.g_bank[2] from
+lin_data[3]). So the same flow gave sd_dq[14] +0.010 ns, +0.157 ns and -0.002 ns in three builds: its
+register stands 183 um from its pad behind the SRAM (design review C18), and its output path moves with
+each ECO's result. The check is a miss of the release's own build, and 1.1 is not released. The rest of
+this run's sign-off had not ended when this record was written.
 

@@ -30,17 +30,22 @@ open on their pending rows:
 Slack passes every mode and corner (setup +0.124 ns, hold +0.055 ns), as do the clocks (clock pin
 slew at typical included), antenna, LVS, DRC's decks, gatesim, crossings, power and IR drop.
 
-**Release 1.1 is not made yet; its candidate is SIGNOFF OPEN on the same two rows.** The 1.1 flow
-(clock tree from the registers up with light leaves and trunk, port registers beside their pads, spare
-cells, mending on the ECO's rerouted wires, hold repair at the scan chain heads) was judged SIGNOFF OPEN
-in the release build (runs/second_build_1_1.rst, sign-off figures in runs/signoff_1_1_release_build.csv):
-every check passed but electrical and routing, open on the two pending rows above (the top_layer row
-tried again with signoff 1.6d, the same 68 port nets). Its databases through the clock ECO come from
-the second 1.1 build, made from an empty build folder at commit 29b9c09; the commits up to 83abbad change
-only the ECO stage's inputs, so those stages were up to date by their content hashes, and the ECO,
-finish, views and sign-off ran at 83abbad. The release asks for `make signoff` from an empty build
-folder at the release's own flow; that run of 83abbad was started but had not finished when this was
-written, so 1.1 is not released. The table under Release sets 1.0 against the release build.
+**Release 1.1 is not made: the clean build of its flow missed sd_dq[14] output setup by 2 ps.** The
+1.1 flow of commit 83abbad (clock tree from the registers up with light leaves and trunk, port registers
+beside their pads, spare cells, mending on the ECO's rerouted wires, hold repair at the scan chain heads)
+was built three times (runs/second_build_1_1.rst):
+
+| Build | How | Verdict |
+|---|---|---|
+| release build | the second 1.1 build's databases through the clock ECO (made from an empty folder at 29b9c09, whose later commits change only the ECO's inputs), ECO to sign-off at 83abbad | SIGNOFF OPEN: 27 passed, open only on the two pending rows above (runs/signoff_1_1_release_build.csv) |
+| clean build of 83abbad | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder, as the release asks | slack failed: sd_dq[14] output setup -0.0019 ns at slow (func, mbist); every other slack item passed |
+| second 1.1 build | commit 29b9c09 from an empty folder, before the scan chain head repair | slack failed: scan hold at three chain heads at slow (-0.335 ns), sd_dq[14] +0.010 ns |
+
+sd_dq[14]'s register cannot stand at its pad, which faces an SRAM on the core's east edge, so it sits
+183 um away and its setup moves with each ECO's result (design review C18): +0.010, +0.157 and -0.002 ns
+in the three builds. That register's place is the next step before a release. The table under Release
+sets 1.0 against the release build; the top_layer tool row was tried again with signoff 1.6d on every
+1.1 build, with the same 68 port nets.
 
 ## Targets and results
 
@@ -90,10 +95,11 @@ Slow corner is 1.08 V, 125 C with 5% OCV; fast is 1.32 V, -40 C.
 
 - The sd_dq pad capacitance below keeps the chip from SIGNOFF PASS. Everything else that
   sign-off judges passes or is the top_layer tool row.
-- SDRAM output setup at slow misses the +0.35 ns aimed at on two pins in the release build:
-  sd_dq[14] +0.157 ns and sd_addr[8] +0.282 ns (sd_addr[0] +0.368, every other +0.43 or more). The
-  pad of sd_dq[14] faces an SRAM that fills the core's east edge, so its register stands 183 um away
-  above the SRAM (design review C18). In 1.0, sd_addr[0] read +0.124 ns.
+- SDRAM output setup at slow misses the +0.35 ns aimed at on two pins: sd_dq[14] +0.157 ns in the
+  release build and -0.002 ns (a sign-off failure) in the clean build of the same commit, sd_addr[8]
+  +0.28 ns in both (sd_addr[0] +0.366, every other +0.43 or more). The pad of sd_dq[14] faces an SRAM
+  that fills the core's east edge, so its register stands 183 um away above the SRAM (design review
+  C18). In 1.0, sd_addr[0] read +0.124 ns.
 - The clock pin slew miss of the closure rebuild (159 ps at typical on one line output register)
   is mended in the clock ECO, which splits a port register leaf spread over more than 900 um;
   its bound on clock pin slew stays at the slow corner (0.2 ns) and does not stand in for the
@@ -278,8 +284,9 @@ at typical on the workload run (`make power-groups`).
 | Verdict | SIGNOFF OPEN (two pending rows) | SIGNOFF OPEN (the same two pending rows; 27 checks passed) | SIGNOFF PASS | sign-off |
 
 Missed aims: the clock network by 0.36 mW against the absolute 11.5 mW, though within 60% of 1.0 read
-the same way; SDRAM output setup at sd_dq[14] and sd_addr[8] (design review C18); a chain of three delay
-cells on the worst clk path at global route, into an SDRAM register clocked 3.5 ns after the core.
+the same way; SDRAM output setup at sd_dq[14] and sd_addr[8] (design review C18), and sd_dq[14] failed
+sign-off by 2 ps in the clean build of the same flow; a chain of three delay cells on the worst clk path
+at global route, into an SDRAM register clocked 3.5 ns after the core.
 
 ## Layout of the repository
 
