@@ -60,7 +60,7 @@ second_build_1_1 (sign-off)        final  +0.010   0        -0.335  0         pa
 release_build_1_1 (extracted)      eco    +0.227   0        +0.027  0         0 (drt)  1.093
 release_build_1_1 (sign-off)       final  +0.157   0        +0.041  0         pass     1.093
 clean_build_83abbad (extracted)    eco    +0.354   0        +0.030  0         0 (drt)  1.093
-clean_build_83abbad (sign-off)     final  -0.002   -0.002   +0.047  0         not read 1.093
+clean_build_83abbad (sign-off)     final  -0.002   -0.002   +0.047  0         pass     1.093
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -149,7 +149,7 @@ clean_build_83abbad (sign-off)     final  -0.002   -0.002   +0.047  0         no
   (routing open on its tool row only).
 - clean_build_83abbad: commit 83abbad from an empty build folder, THREADS=8 (record second_build_1_1).
   The sign-off row is its slack check (sd_dq[14] output setup at slow, the one failed item; hold at fast);
-  its other checks had not ended when the row was written.
+  drc and routing passed but for the top_layer tool row. Verdict SIGNOFF FAIL (slack).
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; its figures are those of
   the clean build's whole run (record clean_build). runs/signoff_1_1_build.csv,
   runs/signoff_1_1_second_build.csv and runs/signoff_1_1_release_build.csv are the same file from the

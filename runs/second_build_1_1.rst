@@ -133,6 +133,7 @@ Sign-off's slack check failed: output setup at slow, func and mbist, sd_dq[14] -
 +0.047 ns at fast, the scan chain heads +0.138 ns at slow at worst (u_core.u_scheduler.g_bank[2] from
 lin_data[3]). So the same flow gave sd_dq[14] +0.010 ns, +0.157 ns and -0.002 ns in three builds: its
 register stands 183 um from its pad behind the SRAM (design review C18), and its output path moves with
-each ECO's result. The check is a miss of the release's own build, and 1.1 is not released. The rest of
-this run's sign-off had not ended when this record was written.
+each ECO's result. The check is a miss of the release's own build, and 1.1 is not released. Its verdict:
+``SIGNOFF FAIL toubkal (not signed off): 26 passed; failed: slack; open: routing, electrical``, the
+open items the two pending rows; figures in runs/signoff_1_1_clean_83abbad.csv.
 
