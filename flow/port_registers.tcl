@@ -174,6 +174,7 @@ proc place_port_registers {inset} {
       east {set x [expr {[$core xMax] - $inset - ($index + 1) * ($width + $gap)}]; set y [expr {$y - $height / 2}]}
       west {set x [expr {[$core xMin] + $inset + $index * ($width + $gap)}]; set y [expr {$y - $height / 2}]}
     }
+    lassign [clear_of_macros $x $y $width $height $side] x y
     $register setLocation $x $y
     $register setPlacementStatus PLACED
     lappend placed $register
@@ -190,6 +191,40 @@ proc place_port_registers {inset} {
     }
   }
   return $placed
+}
+
+# A spot that falls on an SRAM or its halo moves along the pad's side to the nearer end of the macro, ties to
+# the south or west end. The SRAMs on the east and west sides stand flush with the core's edge, so a pad that
+# faces one has no rows beside it; left on the macro, the register of pad sd_dq_14 (whose core-side pin faces
+# the middle of an SRAM) was legalised to the far end while the resizer's buffer for its net went to the
+# other, 560 um of wire through the pad's channel (design review C18).
+proc clear_of_macros {x y width height side} {
+  set block [ord::get_db_block]
+  if {![info exists ::port_register_macros]} {
+    set ::port_register_macros [lsort -command by_name \
+                                  [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+  }
+  foreach inst $::port_register_macros {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set grow [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+    set x0 [expr {[$box xMin] - $grow}]
+    set x1 [expr {[$box xMax] + $grow}]
+    set y0 [expr {[$box yMin] - $grow}]
+    set y1 [expr {[$box yMax] + $grow}]
+    if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} continue
+    if {$side in {east west}} {
+      set centre [expr {$y + $height / 2}]
+      set y [expr {$centre - $y0 <= $y1 - $centre ? $y0 - $height : $y1}]
+    } else {
+      set centre [expr {$x + $width / 2}]
+      set x [expr {$centre - $x0 <= $x1 - $centre ? $x0 - $width : $x1}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "place: spot on %s moved to %.1f %.1f" [$inst getName] [expr {$x / double($dbu)}] \
+            [expr {$y / double($dbu)}]]
+  }
+  return [list $x $y]
 }
 
 # Logic cells that drive a pad's net alone, back to the registers, up to three levels. A scan-out mux

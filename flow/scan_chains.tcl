@@ -196,6 +196,21 @@ if {[llength $chains] != $scan_chains} {
 set scan_enable [pad_net u_pad_scan_en p2c]
 set test_mode [pad_net u_pad_test_mode p2c]
 set mux_master [$db findMaster $test_mux]
+
+# An output port register's Q drives its pad. The next flop of its chain can stand 250 to 330 um along the
+# pad ring, and that wire on Q took sd_addr[8]'s register to 102 fF and 0.82 ns clock to output at slow,
+# 0.28 ns of setup against the aim of 0.35 (clean build of the 1.1 flow). The chain goes on from such a Q
+# through a buffer of its own beside the register.
+set link_master [$db findMaster $scan_link_buffer]
+set output_registers [dict create]
+dict for {register pins} [port_register_pads] {
+  foreach pin $pins {
+    if {[[$pin getMTerm] getName] ne "p2c"} {
+      dict set output_registers [$register getName] 1
+    }
+  }
+}
+set links 0
 set report [open $result_dir/reports/scan_chains.txt w]
 puts $report "chain clock length scan_in scan_out"
 set index 0
@@ -210,6 +225,16 @@ foreach entry $chains {
       $q connect [odb::dbNet_create $block "scan_q_[$inst getId]"]
     }
     set previous [$q getNet]
+    if {[dict exists $output_registers [$inst getName]] && [llength [$previous getITerms]] > 1} {
+      set link [odb::dbInst_create $block $link_master "scan_link_${index}_$links"]
+      [$link findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "scan_link_${index}_$links"]
+      [$link findITerm X] connect $previous
+      lassign [$inst getLocation] x y
+      $link setLocation $x $y
+      $link setPlacementStatus PLACED
+      incr links
+    }
   }
 
   # Chain end onto the line output pad in test mode. The mux is added ahead of the pad; the function's own
@@ -229,7 +254,7 @@ foreach entry $chains {
   $mux setPlacementStatus PLACED
 
   puts $report "$index $clock [llength $chain] lin_data\[$index\] lout_data\[$index\]"
-  puts "scan: chain $index on $clock, [llength $chain] flops"
+  puts "scan: chain $index on $clock, [llength $chain] flops, $links link buffers so far"
   incr index
 }
 set index 0

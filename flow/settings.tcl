@@ -166,6 +166,8 @@ set clock_layers Metal2-Metal5
 # Scan chains, stitched after global placement in bands of this height
 set scan_chains 8
 set scan_band_height 40.0
+# Drives the chain on from an output port register, so that the register's Q carries its pad's net alone
+set scan_link_buffer sg13g2_buf_2
 
 # SPARE CELLS
 # Groups of spare gates and a flop for metal-only changes, on a grid of points over the core. A point on an
