@@ -870,6 +870,14 @@ Clock tree and port registers
   pads, and the sd_dqm pair, whose pads stand at both ends of the east side) stay where
   global placement balanced them between their pads. The offset branches split the port
   registers of one of the builder's leaves into clusters within 95 fF.
+* A pad whose core-side pin faces an SRAM or its halo (sd_dq[12] to sd_dq[15] face
+  u_core.u_reorder.u_reorder_3, flush with the core's east edge) has its registers at
+  the nearer end of the macro along the pad's side, ties to the south or west end, 4 um
+  inside the core edge as the others.
+* The scan chain goes on from an output port register's Q through a buffer of its own
+  (scan_link_*, sg13g2_buf_2) beside the register, so that Q carries the pad's net and
+  that buffer alone. Without it the next flop of the chain, up to 330 um along the pad
+  ring, loaded the Q of sd_addr_core[8] to 102 fF.
 * Port registers are timed against the forwarded clock at its output pad input. Their
   offset is their clock arrival minus that of the forwarded clock's pad input. The flow
   places delay on their clock branch after the tree.

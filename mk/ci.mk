@@ -143,3 +143,11 @@ timing-table:
 	    OUT=runs/timing_$(TIMING_MODE)_$${corner%%:*}.txt openroad -exit flow/timing_table.tcl \
 	    > $(RESULTS)/logs/timing_table_$${corner%%:*}.log 2>&1 || { tail -20 $(RESULTS)/logs/timing_table_$${corner%%:*}.log; exit 1; }; \
 	done
+
+# PORT SLACK
+# Worst slack to each SDRAM and line output port on a stage's database: PORT_ODB, CORNER (slow or fast),
+# DELAY (max or min), and SPEF (empty: the placement estimate).
+PORT_ODB ?= $(RESULTS)/5_cts.odb
+.PHONY: port-slack
+port-slack:
+	ODB=$(PORT_ODB) CORNER=$(CORNER) DELAY=$(DELAY) SPEF=$(SPEF) openroad -exit flow/port_slack.tcl
