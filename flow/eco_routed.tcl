@@ -153,6 +153,13 @@ proc mend_routed_misses {round} {
     set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
     lappend delays [list $pin [lindex $chosen 0] [lindex $location 0] [lindex $location 1]]
   }
+  # The resizer's edits below open an incremental parasitics guard, which stops with EST-0104 while nets
+  # edited since the session's last estimate stay marked: the reroute, the fill and the antenna rounds after
+  # the ECO's repairs, and the held cells (clean build of a855611, three hold misses). A placement estimate
+  # of every net clears the marks. No timing is read from here to the next extraction, which replaces it.
+  if {[dict size $sizes] || [llength $delays]} {
+    estimate_parasitics -placement
+  }
   set dbu [$block getDbUnitsPerMicron]
   set changed [dict create]
   dict for {name entry} $sizes {
