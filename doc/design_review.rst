@@ -8,7 +8,7 @@ named by their ``+test`` argument. A second review of the plan added rows S1 to 
 review of the output pointer justification before its RTL added rows S5 to S10, and a review
 of the release 1.1 clock tree, port register placement and ECO, on the first trials of the
 tree stage and before the rebuild, added rows C1 to C12, and the faults that the later 1.1
-builds found added rows C13 to C18. Every bench
+builds found added rows C13 to C19. Every bench
 run named below passed on the final design, on the RTL and on the synthesised and final
 netlists (bench and gatesim in the clean build's sign-off run, record clean_build), and
 every sign-off check named passed there unless the row says otherwise.
@@ -269,8 +269,10 @@ every sign-off check named passed there unless the row says otherwise.
        misses that were antenna diodes, and the fix build's on one hold miss (C13); the
        round now mends by hand, and its trial on the fix build's routed database mended
        that miss and found none after (runs/second_build_1_1.rst). The save ahead of the
-       extraction left no Min_Area marker in the second 1.1 build's routing check. No
-       round has run inside a whole build: the later builds' checks found no miss
+       extraction left no Min_Area marker in the second 1.1 build's routing check. The
+       round first ran inside a whole build in the release 1.1 build: five hold misses
+       mended in one round, none after, and sign-off's routing check passed but for the
+       top_layer tool row (record release_1_1)
    * - C3
      - The sd_dq enable register, which synthesis merged for all 16 pads, was moved to the
        south end of the sd_dq pads in the first trial and reached sd_dq[15] 0.10 ns late at
@@ -372,7 +374,11 @@ every sign-off check named passed there unless the row says otherwise.
        miss gets the smallest delay cell that covers it at fast where setup allows, and
        only those cells' nets are routed again
      - Trial on the fix build's routed database: one hold miss (sd_addr_core[0], -0.005
-       ns) mended by one delay cell, 0 markers, no miss after (runs/second_build_1_1.rst)
+       ns) mended by one delay cell, 0 markers, no miss after (runs/second_build_1_1.rst); in a whole ECO stage the
+       round stopped again with EST-0104, since nets edited since the session's last
+       estimate stayed marked; a placement estimate of every net now goes ahead of its
+       edits, and the release 1.1 build's round mended five hold misses with five delay
+       cells and found none after (record release_1_1)
    * - C14
      - The tree builder put sg13g2_buf_8 at every leaf, root and trunk buffer of the
        unit gates' nets, a buffer every 100 um: 1,222 cells and 15.2 mW of the 1.1 build's
@@ -415,11 +421,26 @@ every sign-off check named passed there unless the row says otherwise.
    * - C18
      - The pad of sd_dq[14] faces the SRAM u_core.u_reorder.u_reorder_3, which fills the
        core's east edge from y = 1,900 to 2,237 um, so its register cannot stand at the
-       pad: detailed placement moved it 183 um to the row above the SRAM, and its output
-       setup at slow came out between -0.002 and +0.157 ns in three builds of one flow.
+       pad: detailed placement moved it 183 um to the row above the SRAM while the
+       resizer's buffer for its net went below, and its output setup at slow came out
+       between -0.002 and +0.157 ns in three builds of one flow. The scan chain's next
+       flop, up to 333 um along the pad ring, loaded the Q of sd_addr_core[8] to 102 fF
+       (+0.28 ns).
      - high
-     - Open: no change. The SRAM placement stays, as the work required; a place for such
-       registers below or above the SRAM at the shorter way round is not built
-     - Sign-off at slow: sd_dq[14] +0.010 ns in the second 1.1 build, +0.157 ns in the
-       release build and -0.002 ns (failed) in the clean build of the same commit;
-       sd_addr[8] +0.28 ns in all three, every other SDRAM output +0.366 ns or more
+     - A register spot on an SRAM or its halo moves to the macro's nearer end along the
+       pad's side; the chain goes on from an output port register's Q through a buffer of
+       its own (scan_link_*). The SRAM placement stays
+     - Sign-off of the release 1.1 build (record release_1_1): every SDRAM output +0.497
+       ns or more at slow (sd_dq[14]); own timing with sign-off's parasitics: sd_addr[8]
+       +0.607, sd_addr[0] +0.671, sd_cke +0.781 ns; output hold at fast +0.080 ns at worst
+   * - C19
+     - The ECO routes every signal net again, and its check on the rerouted wires looks
+       at slew, capacitance and hold only. A setup miss that the reroute makes stays: in
+       the ECO test of record release_1_1 the clock gating check from
+       u_core.restart_group[1] to the reorder unit's gate _96818_ read -0.169 ns in the
+       closing report, where the same path had +0.40 ns in the clean build of 83abbad.
+     - medium
+     - Open: no change. The round mends no setup
+     - Release 1.1 build: the same check read -0.025 ns in the ECO's closing report and
+       +0.154 ns in sign-off, its worst setup. A mend by sizing up the drivers on such a
+       path is not built

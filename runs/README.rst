@@ -20,7 +20,7 @@ whole_design                       cts    -0.024   -0.05    0.048   not run   no
 whole_design                       grt    -17.872  -299.03  -0.136  0         not run  1.169
 whole_design (extracted, slow)     route  -16.635  -266.16  -0.601  0         0 (drt)  1.169
 whole_design (10 um grid)          grt    -17.833  -299.44  -0.118  0         not run  1.169
-whole_design (10 um grid, signoff)  route  -17.893  -284.3   -0.211  0         0 (drt)  1.169
+whole_design (10 um, sign-off)     route  -17.893  -284.3   -0.211  0         0 (drt)  1.169
 closure_trial                      place  +0.060   0        -0.469  not run   not run  0.985
 closure_trial                      cts    -0.065   -0.137   +0.144  not run   not run  1.229
 closure_trial                      grt    -0.768   -35.715  +0.108  0         not run  1.235
@@ -34,14 +34,14 @@ closure_build                      cts    +0.281   0        +0.147  not run   no
 closure_build                      grt    -0.383   -4.814   -0.009  0         not run  1.274
 closure_build (extracted)          route  +0.380   0        -0.316  0         0 (drt)  1.275
 closure_build (extracted)          eco    +0.208   0        -0.023  0         0 (drt)  1.278
-closure_build (sign-off)           final  +0.085   0        -0.009  0         0 (deck) 1.277
+closure_build (sign-off)           final  +0.085   0        -0.009  0         0 decks  1.277
 closure_rebuild (extracted)        eco    +0.028   0        +0.021  0         0 (drt)  1.279
-closure_rebuild (sign-off)         final  +0.004   0        +0.077  0         0 (deck) 1.279
+closure_rebuild (sign-off)         final  +0.004   0        +0.077  0         0 decks  1.279
 leaf_split_build (sign-off, part)  final  +0.122   0        -0.171  0         not run  not read
 clean_build                        place  +0.020   0        -0.475  not run   not run  1.025
 clean_build                        cts    +0.281   0        +0.147  not run   not run  1.274
 clean_build                        grt    -0.383   -4.814   -0.009  0         not run  1.274
-clean_build (sign-off)             final  +0.124   0        +0.055  0         0 (deck) 1.279
+clean_build (sign-off)             final  +0.124   0        +0.055  0         0 decks  1.279
 spare_cells                        place  +0.018   0        -0.475  not run   not run  1.038
 spare_cells                        cts    +0.264   0        +0.149  not run   not run  1.287
 clean_build_1_1                    cts    +0.496   0        +0.041  not run   not run  not read
@@ -61,6 +61,15 @@ release_build_1_1 (extracted)      eco    +0.227   0        +0.027  0         0 
 release_build_1_1 (sign-off)       final  +0.157   0        +0.041  0         pass     1.093
 clean_build_83abbad (extracted)    eco    +0.354   0        +0.030  0         0 (drt)  1.093
 clean_build_83abbad (sign-off)     final  -0.002   -0.002   +0.047  0         pass     1.093
+port_register_trial                cts    +0.315   0        +0.049  not run   not run  not read
+clean_build_a855611                grt    -0.160   -0.160   -0.180  0         not run  not read
+clean_build_a855611 (stopped)      eco    none     none     none    not run   not run  not read
+eco_test_36ed651 (extracted)       eco    -0.169   -0.379   +0.014  0         0 (drt)  not read
+release_1_1                        place  +0.176   0        -0.475  not run   not run  not read
+release_1_1                        cts    +0.315   0        +0.049  not run   not run  not read
+release_1_1                        grt    -0.160   -0.160   -0.180  0         not run  not read
+release_1_1 (extracted)            eco    -0.025   -0.025   +0.007  0         0 (drt)  1.092
+release_1_1 (sign-off)             final  +0.154   0        +0.043  0         pass     1.092
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -150,7 +159,23 @@ clean_build_83abbad (sign-off)     final  -0.002   -0.002   +0.047  0         pa
 - clean_build_83abbad: commit 83abbad from an empty build folder, THREADS=8 (record second_build_1_1).
   The sign-off row is its slack check (sd_dq[14] output setup at slow, the one failed item; hold at fast);
   drc and routing passed but for the top_layer tool row. Verdict SIGNOFF FAIL (slack).
-- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; its figures are those of
-  the clean build's whole run (record clean_build). runs/signoff_1_1_build.csv,
+- port_register_trial: commit a855611 from global placement through the tree stage, THREADS=8, on the
+  synthesis, floorplan and grid of clean_build_83abbad (record pad_register_placement); the row is the
+  tree stage's report on the placement estimate.
+- clean_build_a855611: commit a855611 from an empty build folder, THREADS=8 (record release_1_1). Its
+  placement equals the trial's byte for byte; the ECO stopped in its routed-wire round with EST-0104.
+- eco_test_36ed651: the ECO stage alone at commit 36ed651, THREADS=6, on clean_build_a855611's folder
+  (record release_1_1). The row is its closing report (the WNS a clock gating check, design review C19);
+  not taken further.
+- release_1_1: commit 36ed651 from an empty build folder, ``make signoff THREADS=8 SIGNOFF_JOBS=12``, the
+  release 1.1 build (record release_1_1). The place row is the worst over all clocks (sd_clk; clk +1.188);
+  the eco row is its closing report (WNS the gating check of C19; register paths +0.251); the sign-off row
+  is sign-off's worst setup (the same gating check) and hold (sd_addr_core[7] at fast); drc and routing
+  passed but for the top_layer tool row. Verdict SIGNOFF OPEN on the two pending rows.
+- release_build_1_1 (above) was the second build's databases with the ECO onward run again; it was not
+  released, since the release asks for a build from an empty folder.
+- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds release 1.1's
+  figures (release_1_1). runs/signoff_1_0.csv is release 1.0's, the clean build's whole run (record
+  clean_build). runs/signoff_1_1_build.csv,
   runs/signoff_1_1_second_build.csv and runs/signoff_1_1_release_build.csv are the same file from the
   1.1 clean build, the second 1.1 build and the release build.

@@ -55,7 +55,7 @@ Sign-off
 
 Verdict ``SIGNOFF OPEN toubkal (not signed off): 27 passed; open: routing, electrical; not
 applicable: frozen, rebuilt, levels, faults, record`` (signoff 1.6d, ``-j 12``, 1 h 13 min). Its
-figures are in runs/signoff.csv: 53,632 synthesised cells, 1.279 mm2 of cells, 3.70 m of wire, 216.4
+figures are in runs/signoff_1_0.csv (runs/signoff.csv until release 1.1): 53,632 synthesised cells, 1.279 mm2 of cells, 3.70 m of wire, 216.4
 mW at typical on the workload run, setup +0.124 ns and hold +0.055 ns over every mode and corner.
 
 ===========  ======  ================================================================================

@@ -110,5 +110,10 @@ Q now drives 10 fF (0.416 ns at slow) against 73 fF (0.634 ns), and the buffer 0
 The sd_dq outputs are then bound by the shared enable register sd_dq_oe[0] (+0.15 ns and up on this
 estimate, +0.45 ns and up in sign-off of the 83abbad clean build), which did not move. The line outputs lose 0.02 to 0.04 ns of hold at fast with the lighter Q; the clock ECO
 aims their offset on the routed database. The register paths at the tree stage are unchanged (clk setup
-+0.315 ns, hold +0.049 ns against +0.048). The sign-off figures are in record second_build_1_1 (release
-build of a855611).
++0.315 ns, hold +0.049 ns against +0.048).
+
+In sign-off of the release 1.1 build (commit 36ed651 from an empty folder, record release_1_1) the worst
+SDRAM output at slow is sd_dq[14] at +0.497 ns (three builds before: +0.010, +0.157 and -0.002 ns), and our
+own timing of that database with sign-off's parasitics reads sd_addr[8] +0.607 ns, sd_addr[0] +0.671 ns and
+sd_cke +0.781 ns (before: about +0.28, +0.37 and +0.45 ns). Output hold at fast stays at +0.080 ns at worst
+(sd_dqm[0]), and the SDRAM offsets spread 268 ps at slow, inside the 300 ps.
