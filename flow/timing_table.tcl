@@ -59,6 +59,12 @@ foreach clock [lsort [get_clocks *]] {
     incr count $out_count
     puts $report [format "%-9s %-6s %-9s %9s %10.3f %6d" $name $check port \
                     [expr {$worst eq "none" ? "none" : [format %.3f $worst]}] $total $count]
+    # Every endpoint of the clock's path group, clock gating checks included, which the two rows above
+    # leave out (the release 1.1 build's worst setup path ends on a clock gate's enable)
+    lassign [slack_figures [find_timing_paths -path_group $name -path_delay $delay \
+                              -group_path_count 1000000 -endpoint_path_count 1]] worst total count
+    puts $report [format "%-9s %-6s %-9s %9s %10.3f %6d" $name $check all \
+                    [expr {$worst eq "none" ? "none" : [format %.3f $worst]}] $total $count]
   }
 }
 close $report

@@ -110,3 +110,13 @@ power; no segment or via over 70% of its current limit, the highest 14.4%; stati
 times the workload's power), ``make top-layer`` (58,890 routed signal nets, none above Metal5 outside the
 pads), ``make spare-cells`` (66 groups, 1,056 cells, 1.18% of 1.106 mm2) and ``make pinout``
 (doc/pinout.rst unchanged).
+
+Our own timing table of the final database with sign-off's parasitics of each corner (``make
+timing-table`` with flow/timing_table.tcl as committed after the release, which adds a row over every
+endpoint of each clock's path group, clock gating checks included; runs/timing_1_1/): clk setup at slow
++0.251 ns on register paths, +0.548 ns on port paths and -0.025 ns over all endpoints, the gating check of
+design review C19, which sign-off reads at +0.154 ns; SDRAM outputs +0.462 ns; clk hold at fast +0.007 ns
+on register paths, against sign-off's +0.043 ns. The flow reads the kit's standard-cell Liberty and
+sign-off the platform's copy, with 2 to 8% more pin capacitance in the kit's file, which here made 0.18 ns
+on the gating path's 8 ns. Before the added row the table counted no clock gating check, so the 1.0
+tables in runs/ (timing_func_slow.txt, timing_func_fast.txt) leave them out.

@@ -118,7 +118,10 @@ against 1.1 under Release. Slow corner is 1.08 V, 125 C with 5% OCV; fast is 1.3
 - Our own timing table (`make timing-table`) reads about 1.5% a stage slower than sign-off:
   the flow reads the kit's standard-cell Liberty (libs.ref, revision 0.1.4) and sign-off the
   platform's copy (revision 0.1.3), with 2 to 8% more pin capacitance in the kit's file. The
-  flow's repairs and our board windows therefore lean to the safe side for setup.
+  flow's repairs and our board windows therefore lean to the safe side for setup. On release 1.1's worst path, the
+  clock gating check of C19, the difference was 0.18 ns: -0.025 ns in our table (runs/timing_1_1/)
+  against +0.154 ns in sign-off. The table counts clock gating checks only in its "all" row, added
+  after the release build; the 1.0 tables in runs/ leave them out.
 - The ECO's closing report of 1.0 timed a wrong extraction (the second extraction of its session came
   out 1/0.88 times nominal). The 1.1 flow resets the extraction factor before each extraction; the 1.1
   build's closing report (clk setup +0.511 ns, hold +0.013 ns) times the extraction of its routed-wire
