@@ -155,9 +155,9 @@ against 1.1 under Release. Slow corner is 1.08 V, 125 C with 5% OCV; fast is 1.3
   database restarts at about 3,000 markers and, on the final one, stops with DRT-1010.
 - The kit's extra DRC rules are left out of whole runs (signoff/toubkal.toml, decks): they
   marked nothing on the first pass and take over two hours on one core.
-- CI (`.ci/run`) with an empty HOME passed in 13 min 52 s on a clean clone of commit 14d7145, whose
-  flow is release 1.1's up to global placement (12 min 41 s on c8fe99a, 20 min 40 s on f33f2cb for
-  release 1.0), on a machine that was also running a build.
+- CI (`.ci/run`) with an empty HOME passed in 15 min 12 s on a clean clone of the release 1.1 commit
+  7d0d2e5, and in 13 min 52 s on 14d7145 (20 min 40 s on f33f2cb for release 1.0), each time on a
+  machine that was also running a build or a report.
 
 ## Tools
 
