@@ -103,7 +103,7 @@ proc port_register_groups {} {
     }
   }
   return [dict create \
-    sdram [lsort -unique [concat [cone_registers $sdram_out back] [cone_registers $sdram_in forward]]] \
+    sdram [lsort -unique -command by_name [concat [cone_registers $sdram_out back] [cone_registers $sdram_in forward]]] \
     line_output [cone_registers $line_out back] \
     line_input [cone_registers $line_in forward]]
 }
