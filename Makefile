@@ -129,7 +129,8 @@ VIEWS_FILES := toubkal_chip.gds toubkal_chip.lef toubkal_chip_synth.v toubkal_ch
   toubkal_chip_physical.v $(foreach rc,max nom min,toubkal_chip_$(rc).spef) \
   $(foreach mode,func scan mbist,toubkal_chip_$(mode).sdc) \
   $(foreach corner,$(VIEWS_CORNERS),toubkal_chip_$(lastword $(subst :, ,$(corner))).lib)
-views: finish
+VIEWS_DEPENDS ?= finish
+views: $(VIEWS_DEPENDS)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
 	cp $(RESULTS)/7_final.gds $(VIEWS)/toubkal_chip.gds
@@ -182,3 +183,5 @@ include tests/unit/unit.mk
 include mk/ci.mk
 include mk/power.mk
 include mk/handoff.mk
+include mk/eco.mk
+include mk/eco_gds.mk

@@ -8,7 +8,8 @@ named by their ``+test`` argument. A second review of the plan added rows S1 to 
 review of the output pointer justification before its RTL added rows S5 to S10, and a review
 of the release 1.1 clock tree, port register placement and ECO, on the first trials of the
 tree stage and before the rebuild, added rows C1 to C12, and the faults that the later 1.1
-builds found added rows C13 to C19. Every bench
+builds found added rows C13 to C19. A review of the release 1.2 metal change and its plan,
+before the change was written, added rows E1 to E4, and its testbench found row E5. Every bench
 run named below passed on the final design, on the RTL and on the synthesised and final
 netlists (bench and gatesim in the clean build's sign-off run, record clean_build), and
 every sign-off check named passed there unless the row says otherwise.
@@ -346,11 +347,11 @@ every sign-off check named passed there unless the row says otherwise.
        between runs.
      - low
      - Registers and gates are sorted by name wherever the flow builds a list of them
-     - Trial E5 of runs/clock_power.rst (3 threads) and the second 1.1 build (8 threads)
-       ran the tree stage from byte-equal placements: the same figures, but 204 lines of
-       their DEFs differ, the offset branches' delay cells under other names and in another
-       order. Whether the thread count or an order that is still unsorted causes it is not
-       settled
+     - Fixed in f346c9e: the SDRAM group of ``port_register_groups`` was still sorted by
+       handle. Two builds of f346c9e from empty folders at 8 threads gave byte-equal
+       databases at every stage, the final one included, and ``make repeat-check`` found
+       every DEF section equal (record base_repeatability). Before the fix, trial E5 of
+       runs/clock_power.rst and the 1.1 builds had differed from the tree stage on
    * - C11
      - Port registers were moved to their pads after the scan chains had been stitched by
        place, so the scan wires into and out of them grew from 19.6 to 30.4 mm.
@@ -444,3 +445,59 @@ every sign-off check named passed there unless the row says otherwise.
      - Release 1.1 build: the same check read -0.025 ns in the ECO's closing report and
        +0.154 ns in sign-off, its worst setup. A mend by sizing up the drivers on such a
        path is not built
+   * - E1
+     - The plan's rule for a new flop's clock, the nearest leaf with fewer than eight sinks,
+       accepts leaves behind clock gates that the RTL register does not have. Of the 1,954
+       clock nets that drive flops in the 1.1 database, 29 are ungated leaves of clk and 82
+       sit under the alignment gate alone. For spare_r6_c3 the nearest such leaf is the
+       MBIST sequencer's, which never clocks in functional mode, so DELAY_WARN would never
+       set; the ALARM bits' own leaf is gated by the alarm enable, so a warning alone would
+       never be taken.
+     - high
+     - A leaf qualifies only where the first cell above it that is not a buffer is the
+       reference register's own clock gate (the alignment gate for the warnings). DELAY_WARN
+       sits behind the ALARM gate, whose enable gains the warnings (row E2)
+     - Equivalence of the ECO's netlist with the patched RTL in the ECO's sign-off (clock
+       gates proved as enables); the ECO record names each new flop's leaf
+   * - E2
+     - Ungated clk leaves come 1.8 ns ahead of the register file's gated leaves at the slow
+       corner (2.74 to 2.87 against 4.55 to 4.59 ns; 0.96 to 1.13 against 1.83 to 1.86 ns
+       fast). A DELAY_WARN flop on one, through one inverter into read_shift[7], missed hold
+       by 1.487 ns at slow and 0.637 ns at fast; tapping address_complete ahead of its hold
+       chain for the 0x07 read missed by 1.340 and 0.586 ns. A spare inv_2 adds 0.014 ns
+       at fast.
+     - high
+     - DELAY_WARN is clocked behind the ALARM register's clock gate through a spare buf_2
+       for each flop, and the gate's enable gains the OR of the four warnings. A register
+       output that feeds only a hold chain is taken after the chain
+     - ``make eco-timing`` on the ECO's database with sign-off's parasitics (setup and hold
+       of every new path, clock pin slew at typical), and sign-off hold at slow and fast
+   * - E3
+     - The plan limits sinks on clock leaves only. Net18169, the delay alarm's reset, and
+       the register file's reset nets at read_shift, ALARM and address_complete each have 8
+       sinks; 359 of 743 core reset nets and 44 of 96 chip reset nets of the register file
+       have 8. A ninth breaks the kit's fanout limit.
+     - medium
+     - RESET_B joins the nearest net of the unit's reset tree with fewer than eight sinks
+     - Sign-off's fanout check on the ECO's database; the ECO script stops on any net it
+       joins that would pass eight
+   * - E4
+     - The natural taps of the clearing decode are full: shift[16] and the base's own
+       write-to-ALARM term each drive 8 pins.
+     - low
+     - Every tapped net is checked for room; a register output is taken from its unused
+       Q_N through a spare inverter, which also keeps the base's Q net and its wires
+     - The ECO script's fanout check; sign-off fanout
+   * - E5
+     - Found by the release 1.2 testbench, in the base RTL of releases 1.0 and 1.1: a
+       member of a running group that owns no output slot (base + SQ past slot 11, a slot
+       taken by a member of lower index, or a member enabled late whose SQ is still 0) stops
+       the group's reads after 16 bursts, and the group's slots carry zeros from byte 272.
+       The specification says that such a member does not hold its group back.
+     - medium
+     - Open: the release 1.2 change is metal-only and touches no other logic. The case
+       (group 3 = members 8 and 9, member 9 delayed by 300 bursts in the delay scenario)
+       fails with "output slot 8: member 8: byte 272 of multiframe 202 is 00"
+     - No bench run covers it; the release 1.2 test of "a warning restarts nothing" on a
+       running group waits on it
+

@@ -393,8 +393,11 @@ ENABLE = 1 and GROUP = 1.
      - SQ of the member's last multiframe mark
    * - 0x04
      - ALARM
-     - delay alarm per group (3:0), staging (4), ingress (5) and egress underflow (6);
-       write 1 to clear
+     - delay alarm per group (3:0), staging (4), ingress (5) and egress underflow (6),
+       delay warning per group (10:7, release 1.2); write 1 to clear
+   * - 0x07
+     - REVISION
+     - 0x0001 from release 1.2, 0 before
 
 * Write GROUP_CFG first and then MEMBER_CFG of each member. A MEMBER_CFG write sends
   the enable mask to the line side once LINE_OPEN is 1, and CONFIG_BUSY is 1 until it
@@ -407,6 +410,26 @@ ENABLE = 1 and GROUP = 1.
   (:doc:`specification`, Groups and output order).
 * GROUP_DELAY above 24,192 bursts (64 ms) raises the group's delay alarm, and the group
   restarts at the first multiframe that all its locked members hold.
+
+Delay warning and revision
+--------------------------
+
+Release 1.2 is a metal revision of release 1.1 with the same pads, timing budgets and
+register map, and two additions (:doc:`interface`, Delay warning).
+
+* Read REVISION (0x800700) once after reset. It returns 0x0001 from release 1.2 on and 0
+  on releases 1.0 and 1.1, where the address is unlisted. Software that finds 0 must not
+  rely on ALARM bits 10:7, which read 0 there.
+* ALARM.DELAY_WARN[g] (bit 7 + g) is set by each delay result of group g above 18,144
+  bursts (48 ms), 16 ms before the alarm restarts the group at 24,192. The group keeps
+  running. A line card can poll ALARM, or GROUP_DELAY[g] as before, and on a warning move
+  the member with the largest delay to another path while traffic still flows.
+* Clear a warning by writing 1 to its bit. While the delay stays above 18,144 the bit
+  comes back with the group's next delay result, so a bit that
+  reads 1 again after a clear means the delay is still high. A bit set in the cycle of a
+  clearing write stays set.
+* A chip reset clears the warnings. A core or line soft reset leaves them, as it leaves
+  the other ALARM bits.
 
 Output pointers
 ---------------

@@ -277,7 +277,8 @@ Registers are 16 bits. Unlisted bits read 0 and ignore writes. Unlisted addresse
      - ALARM
      - RW1C
      - 3:0 delay alarm per group, 4 staging overflow, 5 ingress overflow, 6 egress
-       underflow; sticky, cleared by writing 1
+       underflow, 10:7 delay warning per group (DELAY_WARN, release 1.2; bits 10:7
+       read 0 in releases 1.0 and 1.1); sticky, cleared by writing 1
    * - 0x05
      - LOCK
      - RO
@@ -286,6 +287,10 @@ Registers are 16 bits. Unlisted bits read 0 and ignore writes. Unlisted addresse
      - RUNNING
      - RO
      - 3:0 group reading
+   * - 0x07
+     - REVISION
+     - RO
+     - 0x0001 (release 1.2; the address is unlisted and reads 0 in releases 1.0 and 1.1)
    * - 0x10 + m
      - MEMBER_CFG[m], m = 0 to 11
      - RW
@@ -302,6 +307,46 @@ Registers are 16 bits. Unlisted bits read 0 and ignore writes. Unlisted addresse
      - MEMBER_SQ[m]
      - RO
      - 3:0 SQ of the member's last mark
+
+Delay warning
+-------------
+
+Release 1.2 adds DELAY_WARN, so that software can move a member before a group reaches
+the 64 ms limit and restarts.
+
+* The group's differential delay is computed as for the delay alarm (GROUP_DELAY[g]).
+  DELAY_WARN[g] (ALARM bit 7 + g) is set by every delay result of group g above 18,144
+  bursts (48 ms, 24 multiframes of 756 bursts), while the group has a locked member. A
+  result of 18,144 or less sets nothing.
+* The delay alarm takes the same result above 24,192 bursts. A delay that grows through
+  both limits therefore sets DELAY_WARN first and the alarm later, and a result above
+  24,192 sets both bits.
+* A warning restarts nothing, and the group's traffic goes on.
+* The bit is sticky. A clearing write takes it to 0, and the next result above 18,144
+  sets it again, so while the delay stays above the limit it comes back within one
+  pass of the delay computation over the four groups.
+* ALARM takes DELAY_WARN at the same clk edge at which it takes the delay alarm of the
+  same result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - DELAY_WARN bits
+     - Warning in flight
+   * - chip reset
+     - cleared
+     - dropped
+   * - core soft reset
+     - kept, like the other ALARM bits; no result is computed while the core is in reset
+     - dropped
+   * - line soft reset
+     - kept
+     - kept
+
+REVISION reads 0x0001 in release 1.2 under every reset. A read of address 0x07 in
+releases 1.0 and 1.1 returns 0, so software tells the metal revision apart by this
+register.
 
 Provisioning
 ------------
@@ -332,7 +377,8 @@ Observable outcomes where requests meet
    * - MFI table write and lookup
      - the write wins; a lookup in the same cycle is retried
    * - SPI write and hardware update of ALARM
-     - a bit set by hardware in the cycle of a clearing write stays set
+     - a bit set by hardware in the cycle of a clearing write stays set, DELAY_WARN
+       included; the other bits of that write are cleared
    * - Write of MEMBER_CFG while the line configuration is in flight
      - the newer mask is sent after the current transfer ends
    * - Justification due in the frame in which a group stops

@@ -139,6 +139,9 @@ Groups and output order
   slowest locked members' write positions. Above 24,192 bursts (64 ms) the group's delay
   alarm is raised, and the group restarts at the first multiframe that all its locked
   members hold.
+* From release 1.2, a delay above 18,144 bursts (48 ms, 24 multiframes) raises the
+  group's delay warning, ALARM.DELAY_WARN, which restarts nothing (:doc:`interface`,
+  Delay warning).
 * The output stage starts a group at pointer 0 at the H1 of an output frame, once the
   group is running and burst slots 0 to 7 are complete for every member that owns an
   output slot, and sends unequipped VC-3s in the group's slots until then. The read side
@@ -565,6 +568,9 @@ Resets
 
 * The SPI port, the register file, the refresh and initialization sequencer and the SDRAM
   pad registers keep running through a soft reset.
+* The ALARM bits, DELAY_WARN of release 1.2 included, are cleared by a chip reset alone.
+  A core reset drops the delay results and warnings in flight in the alignment monitor,
+  and a line reset leaves both.
 * A reset of either side empties both halves of every FIFO between them.
 * No port accepts a transfer while the logic behind it is in reset: the receiver drops
   the line input, and the output generator sends an all-zero bus with ``lout_spe`` and
@@ -823,6 +829,85 @@ placed.
 * They are counted apart from the design's logic cells. Sign-off's cell count reads the
   synthesised netlist, which has none, and the other areas in this document come from the
   clean build, which predates them.
+
+Release 1.2 metal change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds DELAY_WARN and REVISION (:doc:`interface`, Registers and Delay
+warning) in metal only, on the final database of the base build. The base's RTL and
+flow stay as they are, the change to the RTL, the reference model and the testbench is
+kept as patches in ``eco/``, and ``make eco`` applies it to a copy of the base's
+database. Cells keep their masters and places, so the front-end layers, the fill cells
+and TopMetal1 and TopMetal2 with their vias are those of the base. Only spare cells are
+joined, and only the nets that the change touches are routed again.
+
+New logic, by register of the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock and reset
+     - Next state
+   * - ``u_core.delay_warn[g]`` (alignment monitor)
+     - the alignment monitor's gated clock, core reset
+     - ``delay_3_valid & delay_3_any & (delay_3_group == g) & (delay_3_total > 18144)``
+   * - ``u_core.u_registers.warn[g]`` (DELAY_WARN)
+     - clk in the RTL, behind the ALARM register's clock gate in the layout; chip reset
+     - ``warn[g] & ~clear[g] | delay_warn[g]``, with ``clear[g] = write_strobe &
+       (shift[22:16] == 0x04) & shift[7 + g]``
+   * - ``u_core.u_registers.read_shift[7 + g]``
+     - as in the base
+     - the base's next state, or ``warn[g]`` where the address 0x04 of a read is complete
+   * - ``u_core.u_registers.read_shift[0]``
+     - as in the base
+     - the base's next state, or 1 where the address 0x07 of a read is complete
+   * - enable of the ALARM register's clock gate
+     - 
+     - the base's enable, or any of ``delay_warn[3:0]``
+
+The base reads 0 at ALARM bits 10:7 and at address 0x07, so an OR at the D pin of those
+four and one read_shift flops gives the new read value, and the base's read mux stays as
+it is. The comparison with 18,144 is one gate tree on the signed 19-bit total, which
+serves all four groups, since the monitor computes one group's delay at a time.
+
+* Spares are found by query. Each gate first takes the free spare of its kind nearest
+  the pins that it joins, and gates then trade places, or move to a free spare, wherever
+  that shortens the wiring. Each group has one flop, one a21oi_1 and one mux2_1, so the
+  change spreads over about 17 groups round the register file.
+* A register output that already drives eight pins (the kit's fanout limit) is taken
+  from its Q_N through a spare inverter. An output that drives only a hold buffer is taken
+  after the hold chain, since the base needed that delay against the later clock of the
+  register file.
+* The warning registers take spare flops on leaves of the alignment monitor's gated clock,
+  as the delay alarm's registers do. A leaf qualifies if the first cell above it that is
+  not a buffer is that clock gate and it has fewer than eight sinks, and the nearest one
+  is taken.
+* The DELAY_WARN registers are clocked behind the ALARM register's clock gate, and that
+  gate's enable gains the OR of the four warnings. The ungated leaves of clk come about
+  1.8 ns ahead of the register file's gated leaves (4.6 ns at the slow corner), so a
+  DELAY_WARN register on one of them would miss hold into read_shift by about 1.5 ns at
+  the slow corner and 0.6 ns at the fast one, which spare buffers cannot make up. The
+  gate is closed only where ALARM keeps its value, and DELAY_WARN keeps its value there
+  too. Each DELAY_WARN register has a spare buf_2 of its own on the gate's output, so that
+  the clock pin's slew stays under 150 ps at the typical corner.
+* RESET_B joins the net of the unit's own reset tree nearest the flop with fewer than
+  eight sinks: the core reset for the warnings, the chip reset for DELAY_WARN.
+* The new flops stay out of the scan chains. Scan then neither sets nor observes them,
+  and the record counts the stuck-at faults that this leaves uncovered.
+* Every new register path must keep at least +1.0 ns of setup slack at the slow corner
+  with sign-off's parasitics, and hold at the slow and fast corners. No cell is added,
+  moved or resized.
+* Routing holds every other net. In a scratch session from a DEF of the edited database,
+  each held net's wiring becomes special wiring, so the router treats it as fixed metal.
+  The touched nets (new nets, the base nets that gain or lose a pin, and the tie nets of
+  the spares taken) are routed there, and their wiring is copied back into the ECO's
+  database. Where the router's markers name a held net, no legal route exists round that
+  net's metal, and the next round routes it again as well. The record lists those nets.
+* Antennas are mended without diodes, by jumpers to the next layer up on the new global
+  routes.
+* Metal fill is removed where the new wires need room, and only those windows are
+  filled again. Fill on TopMetal1 and TopMetal2 stays as it is.
 
 Clock tree and port registers
 -----------------------------

@@ -317,6 +317,12 @@ set cell_gds [list \
   $kit_dir/sg13g2_sram/gds/$sram_master.gds]
 set layer_map $platform_dir/sg13g2.map
 
+# METAL ECO
+# Detailed-route iterations of each routing round of the metal change. A marker that the router cannot clear
+# round held metal stays through every later iteration, so a round ends early and the next round frees the
+# held net or leaves the spare out.
+set eco_route_iterations 8
+
 # TIMING
 set sdc_file flow/constraints/toubkal_flow.sdc
 set derate 0.05

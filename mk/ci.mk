@@ -3,14 +3,19 @@
 SIGNOFF_CONFIG := signoff/toubkal.toml
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: ci ci-function ci-early four-state
+.PHONY: ci ci-function ci-eco-function ci-early four-state
 
-ci: ci-function ci-flow ci-early four-state unit-scheduler
+ci: ci-function ci-eco-function ci-flow ci-early four-state unit-scheduler
 
 # Bench, mutants and coverage on the RTL
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff/function
+
+# Lock, design and bench of the release 1.2 configuration on the patched copy
+ci-eco-function: eco-source
+	signoff run signoff/toubkal_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff/eco_function
 
 # Constraints and taps on the globally placed database
 ci-early: ci-flow
@@ -21,11 +26,15 @@ four-state:
 	tests/four_state/run.sh
 
 # SIGN-OFF
-# The whole chain from a clean build to the GDS, then the views, the command (its figures go to
-# runs/signoff.csv) and the project's own checks. Every step runs, so that each figure is printed; the
-# target fails if any step failed.
-.PHONY: signoff
+# The whole chain from a clean build to the GDS of the base and of the release 1.2 metal change, then for each
+# the views, the command (its figures go to runs/signoff.csv) and the project's own checks. The two halves run
+# side by side once the base's GDS exists. Every step runs, so that each figure is printed; the target fails
+# if any step failed.
+.PHONY: signoff signoff-base signoff-eco
 signoff: finish
+	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
+
+signoff-base:
 	@failed=""; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
@@ -36,8 +45,28 @@ signoff: finish
 	$(MAKE) --no-print-directory top-layer || failed="$$failed top-layer"; \
 	$(MAKE) --no-print-directory spare-cells || failed="$$failed spare-cells"; \
 	$(MAKE) --no-print-directory pinout || failed="$$failed pinout"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-base: every step passed"
+
+# The ECO's own checks read its results folder as a build of its own (BUILD_DIR=$(ECO_BUILD)); the pinout is
+# written to a work file and must equal the base's.
+ECO_CHECK = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD)
+signoff-eco:
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-gds eco-synth || failed="$$failed eco"; \
+	$(ECO_CHECK) views VIEWS_DEPENDS= || failed="$$failed views"; \
+	signoff run signoff/toubkal_eco.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory eco-timing || failed="$$failed eco-timing"; \
+	$(ECO_CHECK) scan-shift || failed="$$failed scan-shift"; \
+	$(ECO_CHECK) four-state DESIGN_JSON=$(ECO_DESIGN_JSON) || failed="$$failed four-state"; \
+	$(ECO_CHECK) power-checks POWER_SIGNOFF=$(BUILD_DIR)/signoff/toubkal_eco SIGNOFF_CONFIG=signoff/toubkal_eco.toml \
+	  || failed="$$failed power"; \
+	$(ECO_CHECK) top-layer || failed="$$failed top-layer"; \
+	$(ECO_CHECK) spare-cells SPARE_USED=$(ECO_RESULTS)/reports/eco_spares.txt || failed="$$failed spare-cells"; \
+	openroad -python -exit flow/pinout.py --odb $(ECO_RESULTS)/7_final.odb --out $(ECO_BUILD)/pinout.rst \
+	  && cmp $(ECO_BUILD)/pinout.rst doc/pinout.rst || failed="$$failed pinout"; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-eco: every step passed"
 
 # TOP SIGNAL LAYER
 # Stands in for sign-off's top_layer item, which counts the ports on their bond pads: no routed or special
@@ -75,8 +104,9 @@ SPARE_CHECK := openroad -python -exit tests/spare_cells/spare_cells.py
 
 .PHONY: spare-cells spare-cells-bad
 
+SPARE_USED ?=
 spare-cells:
-	$(SPARE_CHECK) $(SPARE_ODB) $(RESULTS)/reports/scan_chains.txt
+	$(SPARE_CHECK) $(SPARE_ODB) $(RESULTS)/reports/scan_chains.txt $(SPARE_USED)
 
 # The check must fail on a copy with one spare input taken off its tie cell, and on one with a spare's ground
 # pin taken off its supply net.
@@ -151,3 +181,21 @@ PORT_ODB ?= $(RESULTS)/5_cts.odb
 .PHONY: port-slack
 port-slack:
 	ODB=$(PORT_ODB) CORNER=$(CORNER) DELAY=$(DELAY) SPEF=$(SPEF) openroad -exit flow/port_slack.tcl
+
+# REPEATABILITY
+# Two builds' databases agree in every instance, master, place, orientation, pin and wire: each section of
+# their DEFs is compared by digest. The check must fail on two different stages of one build.
+REPEAT_FIRST ?= $(RESULTS)/7_final.odb
+REPEAT_SECOND ?=
+.PHONY: repeat-check repeat-check-bad
+repeat-check:
+	openroad -python -exit tests/repeat/compare.py $(REPEAT_FIRST) $(REPEAT_SECOND)
+
+repeat-check-bad:
+	@if openroad -python -exit tests/repeat/compare.py $(RESULTS)/6_route.odb $(RESULTS)/7_final.odb \
+	  > $(BUILD_DIR)/repeat_bad.log 2>&1; then \
+	  echo "repeat-check-bad: the check passed two different databases"; exit 1; fi
+	grep "^repeat: " $(BUILD_DIR)/repeat_bad.log
+	@grep -q "^repeat: FAIL, .*NETS" $(BUILD_DIR)/repeat_bad.log \
+	  || { echo "repeat-check-bad: the check failed for another reason"; exit 1; }
+	@echo "repeat-check-bad: the check failed on two different databases, as it must"

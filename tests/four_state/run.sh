@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 build=${BUILD_DIR:-build}/four_state
 mkdir -p "$build"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "${DESIGN_JSON:-design.json}")
 iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$build/sim" \
   tb/models/sg13g2_io_pads.v tb/models/sg13g2_slgcp_1.v \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \

@@ -6,6 +6,12 @@ import sys
 from openroad import Design, Tech
 
 odb_path, chains_path = sys.argv[1:3]
+# Spares that a metal change took, from its report (second column), are held to their new nets instead
+used = {}
+if len(sys.argv) > 3:
+    for line in open(sys.argv[3]).read().splitlines()[1:]:
+        words = line.split()
+        used[words[1]] = words[4]
 tech = Tech()
 design = Design(tech)
 design.evalTclString("source flow/settings.tcl")
@@ -89,6 +95,20 @@ for inst in spares:
     name = inst.getName()
     group = name.rsplit("_", 2)[0]
     is_tie = inst.getMaster().getName() == tie_master
+    if name in used:
+        for iterm in inst.getITerms():
+            mterm = iterm.getMTerm()
+            net = iterm.getNet()
+            if mterm.getSigType() in ("POWER", "GROUND"):
+                check(net is not None and net.getSigType() == mterm.getSigType() and net.isSpecial(),
+                      f"{name}/{mterm.getName()} is not on a {mterm.getSigType()} supply net")
+            elif mterm.getIoType() == "OUTPUT" and mterm.getName() != "Q_N":
+                check(net is not None and any(i.isInputSignal() for i in net.getITerms()),
+                      f"used {name}/{mterm.getName()} drives nothing")
+            elif mterm.getIoType() == "INPUT":
+                check(net is not None and not (net.getName().startswith("spare_") and "_tie_" in net.getName()),
+                      f"used {name}/{mterm.getName()} is {'floating' if net is None else 'still tied'}")
+        continue
     for iterm in inst.getITerms():
         mterm = iterm.getMTerm()
         if mterm.getSigType() in ("POWER", "GROUND"):
@@ -159,6 +179,11 @@ area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst i
 total = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in core_cells) / dbu ** 2
 print(f"spare_cells: {len(groups)} groups, {len(spares)} cells, {area:.1f} um2, "
       f"{100 * area / total:.2f}% of {total / 1e6:.3f} mm2 of standard cells")
+check(all(name in {inst.getName() for inst in spares} for name in used), "a used spare is missing")
+for name in sorted(used):
+    print(f"spare_cells: used {name} as {used[name]}")
+if used:
+    print(f"spare_cells: {len(used)} used, {len(spares) - len(used)} free")
 
 for failure in failures:
     print(f"spare_cells: {failure}")
