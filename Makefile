@@ -56,6 +56,13 @@ layout-pictures:
 	openroad -python -exit flow/pictures.py congestion --odb $(RESULTS)/5_cts.odb --run "$(PICTURE_RUN)" \
 	  --png runs/toubkal_congestion.png
 
+# The release 1.2 metal change on its final database, its rerouted wires and used spares marked
+.PHONY: eco-picture
+eco-picture:
+	openroad -python -exit flow/pictures.py eco --odb $(BUILD_DIR)/eco/toubkal/7_final.odb --run "$(PICTURE_RUN)" \
+	  --nets $(BUILD_DIR)/eco/toubkal/reports/eco_nets.txt --spares $(BUILD_DIR)/eco/toubkal/reports/eco_spares.txt \
+	  --png runs/toubkal_eco.png
+
 cts_tree: place
 	$(STAGE) cts_tree --settings DESIGN KIT PLACEMENT TREE TIMING \
 	  --inputs flow/cts.tcl flow/clock_tree.tcl flow/port_registers.tcl flow/clock_arrival.tcl flow/kit.tcl $(CONSTRAINTS) \

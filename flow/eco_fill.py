@@ -178,7 +178,12 @@ def shape_of(coordinates):
 
 
 def refill(job):
-    name, shapes = fill.metal_tile(job)
+    # fill.py divides by the free area of its candidates, which a small window over a new wire can lack
+    # while its drawn metal already passes the target: such a window gets no fill again.
+    try:
+        name, shapes = fill.metal_tile(job)
+    except ZeroDivisionError:
+        name, shapes = job[0], []
     layer = fill.metals[name][0]
     window = db.Box(*job[1:])
     skip_srams = layer != 67

@@ -63,13 +63,18 @@ REGISTERS += [
     ("write_delay_a", "DELAY", ["write_alarm"]),
     ("write_delay", "DELAY", ["write_delay_a"]),
 ]
+# With two stages the path from a warning register into DELAY_WARN still missed hold by 0.131 ns at the fast
+# corner on the placement estimate of the second build of the change, so the set path has four.
 for g in range(4):
     REGISTERS += [
         (f"bit_delay_a_{g}", "DELAY", [f"q:{SHIFT}[{7 + g}]"]),
-        (f"bit_delay_{g}", "DELAY", [f"bit_delay_a_{g}"]),
+        (f"bit_delay_b_{g}", "DELAY", [f"bit_delay_a_{g}"]),
+        (f"bit_delay_{g}", "DELAY", [f"bit_delay_b_{g}"]),
         (f"clear_n_{g}", "NAND2", ["write_delay", f"bit_delay_{g}"]),
         (f"set_delay_a_{g}", "DELAY", [f"delay_warn_{g}_n"]),
-        (f"set_delay_{g}", "DELAY", [f"set_delay_a_{g}"]),
+        (f"set_delay_b_{g}", "DELAY", [f"set_delay_a_{g}"]),
+        (f"set_delay_c_{g}", "DELAY", [f"set_delay_b_{g}"]),
+        (f"set_delay_{g}", "DELAY", [f"set_delay_c_{g}"]),
         (f"sticky_n_{g}", "NAND2", [f"warn_{g}", f"clear_n_{g}"]),
         (f"sticky_d_{g}", "NAND2", [f"sticky_n_{g}", f"set_delay_{g}"]),
     ]
@@ -106,7 +111,9 @@ CLOCKING = [
     ("warn_any_b", "NOR2", ["delay_warn_2", "delay_warn_3"]),
     ("warn_any", "NAND2", ["warn_any_a", "warn_any_b"]),
     ("alarm_enable", "OR2", [f"enable:{ALARM}", "warn_any"]),
-] + [(f"alarm_clock_{g}", "BUF", [f"gated:{ALARM}"]) for g in range(4)] + \
+    # One buffer beside the gate takes the new branch, so that the gate's own leaf keeps its slew and delay
+    ("alarm_clock", "BUF", [f"gated:{ALARM}"]),
+] + [(f"alarm_clock_{g}", "BUF", ["alarm_clock"]) for g in range(4)] + \
     [(f"warn_clock_{g}", "BUF", [f"leaf:u_core.delay_alarm[{g}]"]) for g in range(4)]
 
 # Registers: name, D, the register whose reset tree it joins, and its clock: the leaf of the reference
@@ -115,8 +122,13 @@ CLOCKING = [
 # clock pin slew at the typical corner (0.17 to 0.19 ns on three warning registers joined to leaves directly).
 FLOPS = [(f"delay_warn_{g}", f"warn_d_{g}", f"u_core.delay_alarm[{g}]", ("net", f"warn_clock_{g}"))
          for g in range(4)] + \
-        [(f"warn_{g}", f"sticky_d_{g}", "u_core.u_registers.address_complete", ("net", f"alarm_clock_{g}"))
+        [(f"warn_{g}", f"sticky_d_{g}", ("net", f"reset_delay_{g}"), ("net", f"alarm_clock_{g}"))
          for g in range(4)]
+
+# DELAY_WARN's late clock misses removal from the chip reset tree's nets beside it (-0.133 ns at the slow
+# corner in the first sign-off of the change), so its reset takes two hold delays.
+CLOCKING += [(f"reset_delay_a_{g}", "DELAY", ["reset:u_core.u_registers.address_complete"]) for g in range(4)]
+CLOCKING += [(f"reset_delay_{g}", "DELAY", [f"reset_delay_a_{g}"]) for g in range(4)]
 
 # Registers whose inputs are not placed when the flop is chosen go near these
 ANCHORS = {f"warn_{g}": f"u_core.u_registers.read_shift[{7 + g}]" for g in range(4)}
@@ -234,7 +246,8 @@ def selftest():
         values.update({f"delay_warn_{g}": (bits >> (g + 1)) & 1 for g in range(4)})
         out = dict(values)
         exec(compile("\n".join(f"out[{name!r}] = " + FORMS[function].format(*(f"out[{i!r}]" for i in inputs))
-                                for name, function, inputs in CLOCKING if function != "BUF"), "clocking", "exec"),
+                                for name, function, inputs in CLOCKING if function not in ("BUF", "DELAY")),
+                        "clocking", "exec"),
              {"out": out})
         if out["alarm_enable"] != int(bits != 0):
             sys.exit(f"metal_eco: selftest: alarm gate enable {bits:05b}")
@@ -365,12 +378,31 @@ def clock_leaf(design, flop, reference, prefix):
         if driver is None or re.match(r"(sdram|line_output)_clock", net.getName()):
             continue
         candidates[net.getName()] = (net, driver)
+    # The nets one level above the leaves count too: a branch on a net driven by buf_4 or more moves
+    # the slew of its other sinks less than one on a leaf's buf_2, which a spare far from the leaf's driver
+    # took to 0.245 ns at typical on a base register in the first sign-off of the change.
+    for name, (net, driver) in sorted(candidates.items()):
+        # One level up, so that the spare buffer's own delay makes up the leaf buffer's
+        for _ in range(1):
+            inputs = [i for i in driver.getInst().getITerms() if i.isInputSignal() and i.getNet() is not None]
+            if not inputs or not re.match(r"sg13g2_buf_", driver.getInst().getMaster().getName()):
+                break
+            net = inputs[0].getNet()
+            driver = next((i for i in net.getITerms() if i.isOutputSignal()), None)
+            if driver is None or net.getName() in candidates:
+                break
+            candidates[net.getName()] = (net, driver)
     best = None
+    dbu = design.block.getDbUnitsPerMicron()
     for name, (net, driver) in sorted(candidates.items()):
         if len(loads(net)) >= FANOUT_LIMIT or tree_root(net) != root:
             continue
+        master = driver.getInst().getMaster().getName()
+        if not re.match(r"sg13g2_buf_", master):
+            continue
+        weak = 0 if re.match(r"sg13g2_buf_(4|8|16)$", master) else 150 * dbu
         where = centre(driver.getInst().getBBox())
-        distance = abs(where[0] - point[0]) + abs(where[1] - point[1])
+        distance = abs(where[0] - point[0]) + abs(where[1] - point[1]) + weak
         if best is None or distance < best[0]:
             best = (distance, net)
     if best is None:
@@ -448,6 +480,7 @@ def edit(options):
     flop_d = {name: d for name, d, _, _ in FLOPS}
     rewired = dict((gate, (register, pin)) for register, pin, gate in REWIRED)
     clock_of = {name: clock[1] for name, _, _, clock in FLOPS if clock[0] == "net"}
+    reset_of = {name: reset[1] for name, _, reset, _ in FLOPS if isinstance(reset, tuple)}
     touched = {}
 
     flop_names = {name for name, _, _, _ in FLOPS}
@@ -465,7 +498,7 @@ def edit(options):
         chosen = {}
 
         def point_of(source):
-            if source.startswith("leaf:"):
+            if source.startswith(("leaf:", "reset:")):
                 return None
             if ":" in source:
                 return design.driver_point(design.source_net(source))
@@ -475,7 +508,7 @@ def edit(options):
                 [(name, "DFF", [d, clock_of[name]]) for name, d, _, _ in FLOPS[:4]] + \
                 [(name, function, inputs) for name, function, inputs in registers[:8]] + \
                 [(name, function, inputs) for name, function, inputs in CLOCKING] + \
-                [(name, "DFF", [d, clock_of[name]]) for name, d, _, _ in FLOPS[4:]] + \
+                [(name, "DFF", [d, clock_of[name], reset_of[name]]) for name, d, _, _ in FLOPS[4:]] + \
                 [(name, function, inputs) for name, function, inputs in registers[8:]]
         for name, function, inputs in order:
             points = [point_of(i) for i in inputs]
@@ -483,14 +516,16 @@ def edit(options):
                 points += [places[other] for other, _, ins in gates if name in ins]
                 points += [places[other] for other, d in flop_d.items() if d == name]
                 points += [places[other] for other, clock in clock_of.items() if clock == name]
+                points += [places[other] for other, reset in reset_of.items() if reset == name]
                 # A gate into a base cell's pin goes next to it, to keep that wire short
                 if name in rewired:
                     points += [centre(design.cell_pin(*rewired[name]).getInst().getBBox())] * (len(points) + 1)
             points = [p for p in points if p is not None]
             if not points:
-                points = [places[other] for other, clock in clock_of.items() if clock == name and other in places]
+                points = [places[other] for other, clock in list(clock_of.items()) + list(reset_of.items())
+                          if clock == name and other in places]
             if not points:
-                points = [centre(design.register(ANCHORS[name]).getBBox())]
+                points = [centre(design.register(ANCHORS.get(name, ALARM)).getBBox())]
             target = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
             inst = design.pick(function, target)
             design.used[inst.getName()] = name
@@ -515,6 +550,8 @@ def edit(options):
             if functions[name] in ("DFF", "A21OI", "BUF"):
                 nets[key]["weight"] = 3
     for key, net in nets.items():
+        if key.startswith("gated:"):
+            net["weight"] = 10
         if ":" in key:
             if point_of(key) is not None:
                 net["fixed"].append(point_of(key))
@@ -636,6 +673,10 @@ def edit(options):
         iterm.connect(net)
 
     def source(name, inst):
+        if name.startswith("reset:"):
+            net = reset_net(design, inst, name.split(":", 1)[1])
+            touch(net, "gained a pin")
+            return net
         if name.startswith("leaf:"):
             # A clock buffer joins the nearest leaf of the reference register's own gated clock
             reference = name.split(":", 1)[1]
@@ -669,9 +710,12 @@ def edit(options):
         else:
             leaf = outputs[clock[1]]
         join(inst.findITerm("CLK"), leaf)
-        reset = reset_net(design, inst, reference)
+        if isinstance(reference, tuple):
+            reset = outputs[reference[1]]
+        else:
+            reset = reset_net(design, inst, reference)
+            touch(reset, "gained a pin")
         join(inst.findITerm("RESET_B"), reset)
-        touch(reset, "gained a pin")
         join(inst.findITerm("Q"), outputs[name])
         if f"{name}_n" in outputs:
             join(inst.findITerm("Q_N"), outputs[f"{name}_n"])

@@ -8,7 +8,9 @@ from klayout import lay
 from openroad import Design, Tech
 
 parser = argparse.ArgumentParser()
-parser.add_argument("picture", choices=["placement", "congestion"])
+parser.add_argument("picture", choices=["placement", "congestion", "eco"])
+parser.add_argument("--nets", help="eco: the metal change's list of rerouted nets")
+parser.add_argument("--spares", help="eco: the metal change's list of spares used")
 parser.add_argument("--odb", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--run", default="final run", help="the run that wrote the database, for the caption")
@@ -209,9 +211,62 @@ def legend_entries(picture, x, y, entries, title, caption):
     for line in caption:
         picture.text(texts, line, x, y, 1, valign=1)
         y -= 65
-    # Text does not count in the extent of the layout, so a blank box holds the strip open
-    picture.box(picture.layer(0xffffff, 0xffffff, pattern=1), (x, y, x + 1300, y + 1), um=True)
+    # Text does not count in the extent of the layout, so a blank box holds the strip open. The labels'
+    # text runs about 38 um a character at this size.
+    longest = max([len(title)] + [len(label) + 2 for label, _ in entries] + [len(line) for line in caption])
+    picture.box(picture.layer(0xffffff, 0xffffff, pattern=1), (x, y, x + 120 + 38 * longest, y + 1), um=True)
 
+
+# METAL CHANGE
+# The ECO's final database: cells in grey, the spares that the change took and the wires of the nets that it
+# routed again on top
+if args.picture == "eco":
+    tcl("read_db " + args.odb)
+    block = design.getBlock()
+    picture = Picture(block)
+    draw_frame(picture, block)
+    cells = picture.layer(0xdddddd)
+    for inst in block.getInsts():
+        if inst.getMaster().isCore():
+            picture.box(cells, inst.getBBox())
+    draw_srams(picture, [inst for inst in block.getInsts() if inst.getMaster().getType() == "BLOCK"])
+    kinds = {"new": ("new nets", 0xd62728), "gained a pin": ("base nets with a new pin", 0x1f77b4),
+             "lost a pin": ("base nets with a pin taken off", 0x2ca02c),
+             "in the way": ("held nets routed again for room", 0xff7f0e)}
+    wires = {key: picture.layer(color, color, width=2) for key, (_, color) in kinds.items()}
+    counts = collections.Counter()
+    for line in open(args.nets):
+        name, why = line.split(" ", 1)
+        why = why.strip()
+        net = block.findNet(name)
+        counts[why] += 1
+        if net is None or net.getWire() is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                if not shape.shape.isVia():
+                    picture.box(wires[why], shape.shape.getBox())
+    used = picture.layer(0x000000, 0x000000, width=3)
+    spare_count = 0
+    for line in open(args.spares).read().splitlines()[1:]:
+        inst = block.findInst(line.split()[1])
+        box = inst.getBBox()
+        dbu = block.getDbUnitsPerMicron()
+        grow = 6 * dbu
+        picture.box(used, odb.Rect(box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow))
+        spare_count += 1
+    entries = [(f"{label} ({counts[key]})", color) for key, (label, color) in kinds.items()]
+    entries.append((f"spare cells used ({spare_count})", 0x000000))
+    legend_entries(picture, block.getDieArea().xMax() / block.getDbUnitsPerMicron() + 100,
+                   block.getDieArea().yMax() / block.getDbUnitsPerMicron() - 40, entries, "Release 1.2 metal change",
+                   [f"{args.run}, {args.odb.split('/')[-1]}", "wires of every net routed again"])
+    picture.save(args.png, args.size)
+    print(f"pictures: {args.png}")
+    raise SystemExit(0)
 
 # The route stage's session for the congestion, so that global routing is timing-driven as there
 if args.picture == "congestion":
