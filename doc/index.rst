@@ -8,9 +8,11 @@ Toubkal-DDC
    interface
    pinout
    integration
+   handoff
    scheduler
    models
    design_review
+   releases
    units/line_receiver
    units/burst_packer
    units/alignment_monitor

@@ -70,6 +70,8 @@ release_1_1                        cts    +0.315   0        +0.049  not run   no
 release_1_1                        grt    -0.160   -0.160   -0.180  0         not run  not read
 release_1_1 (extracted)            eco    -0.025   -0.025   +0.007  0         0 (drt)  1.092
 release_1_1 (sign-off)             final  +0.154   0        +0.043  0         pass     1.092
+base_1_2 (sign-off)                final  +0.093   0        +0.051  0         pass     1.107
+eco_1_2_first (sign-off)           eco    not read not read -0.277  0         pass     not read
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -174,8 +176,17 @@ release_1_1 (sign-off)             final  +0.154   0        +0.043  0         pa
   passed but for the top_layer tool row. Verdict SIGNOFF OPEN on the two pending rows.
 - release_build_1_1 (above) was the second build's databases with the ECO onward run again; it was not
   released, since the release asks for a build from an empty folder.
-- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds release 1.1's
-  figures (release_1_1). runs/signoff_1_0.csv is release 1.0's, the clean build's whole run (record
+- base_1_2: the first of two builds of f346c9e from empty folders, ``make finish THREADS=8``, then ``make
+  signoff THREADS=8 SIGNOFF_JOBS=8`` on its folder (records base_repeatability and release_1_2). The row is
+  sign-off's worst setup and hold; area is sign-off's cell area. Verdict OPEN on three rows once lock is read
+  from the commit with the change's locked limits: the two of 1.1 and a clock pin slew of 151.85 ps at
+  typical.
+- eco_1_2_first: the first build of the release 1.2 metal change on a copy of base_1_2's folder, ``make
+  eco-finish THREADS=8`` (record release_1_2). Hold is sign-off's worst (slow, a base path into ALARM);
+  drc is the router's markers in the change's routing session.
+- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the release 1.2
+  base's figures (base_1_2, name toubkal) and those of the change's sign-off (name toubkal_eco).
+  runs/signoff_1_1.csv holds release 1.1's (release_1_1). runs/signoff_1_0.csv is release 1.0's, the clean build's whole run (record
   clean_build). runs/signoff_1_1_build.csv,
   runs/signoff_1_1_second_build.csv and runs/signoff_1_1_release_build.csv are the same file from the
   1.1 clean build, the second 1.1 build and the release build.

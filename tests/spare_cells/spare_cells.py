@@ -95,7 +95,10 @@ for inst in spares:
     name = inst.getName()
     group = name.rsplit("_", 2)[0]
     is_tie = inst.getMaster().getName() == tie_master
+    # A used spare may keep an input on its own group's tie where its function needs it low (an a21oi_1 as
+    # a NAND2, an xor2_1 or mux2_1 as a hold delay), but takes at least one input from the design.
     if name in used:
+        joined = 0
         for iterm in inst.getITerms():
             mterm = iterm.getMTerm()
             net = iterm.getNet()
@@ -106,8 +109,12 @@ for inst in spares:
                 check(net is not None and any(i.isInputSignal() for i in net.getITerms()),
                       f"used {name}/{mterm.getName()} drives nothing")
             elif mterm.getIoType() == "INPUT":
-                check(net is not None and not (net.getName().startswith("spare_") and "_tie_" in net.getName()),
-                      f"used {name}/{mterm.getName()} is {'floating' if net is None else 'still tied'}")
+                tied = net is not None and net.getName().startswith(group + "_tie_")
+                check(net is not None, f"used {name}/{mterm.getName()} is floating")
+                check(tied or net is None or not net.getName().startswith("spare_"),
+                      f"used {name}/{mterm.getName()} is on another group's tie {net.getName() if net else ''}")
+                joined += net is not None and not tied
+        check(joined > 0, f"used {name} takes no input from the design")
         continue
     for iterm in inst.getITerms():
         mterm = iterm.getMTerm()
