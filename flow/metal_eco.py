@@ -432,7 +432,7 @@ def reset_net(design, flop, reference):
     point = centre(flop.getBBox())
     best = None
     for net in sorted(tree, key=lambda n: n.getName()):
-        if len(loads(net)) >= FANOUT_LIMIT:
+        if len(loads(net)) >= FANOUT_LIMIT - 1:  # room for a mux2 hold delay, which takes two pins
             continue
         sinks = [centre(i.getInst().getBBox()) for i in loads(net)]
         distance = min(abs(x - point[0]) + abs(y - point[1]) for x, y in sinks)
