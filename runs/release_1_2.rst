@@ -124,17 +124,71 @@ Second build of the change
 
 83261a7 carries the fixes above, four hold delays on each set path and three on each
 clear bit (with two, the placement estimate still read -0.131 ns at fast into a DELAY_WARN
-register), room for a mux2's two pins on a reset net, and routing rounds that keep the
-earlier round's spares. Its build and sign-off had not finished when this record was
-written.
+register), and routing rounds that keep the earlier round's spares; 13fa25f leaves room
+for a mux2's two pins on a reset net (the build first stopped with ``metal_eco: net21181
+drives 9 loads``). ``make eco-gds THREADS=8`` with 13fa25f, on a second copy of the base's
+folder:
+
+.. code-block:: text
+
+   metal_eco: 172 spares chosen, annealed in 200000 steps, 32134 um of half-perimeter ...
+   metal_eco: routing round 0: 27 DRC markers, 11 spares with a blocked pin: ..., 4 held nets in the way:
+              net17025 net17983 u_core.u_registers.read_shift\[6\] u_core.u_registers.shift\[21\]
+   metal_eco: routing round 1: 9 DRC markers, 4 spares with a blocked pin: ..., 1 held nets in the way: net19203
+   metal_eco: routing round 2: 3 DRC markers, 1 spares with a blocked pin: spare_r3_c5_buf_0, 1 held nets in the way:
+              bank_701_0_524265
+   metal_eco: routing round 3: 0 DRC markers, 0 spares with a blocked pin, 0 held nets in the way
+   metal_eco: wiring of 300 nets copied from the routing session
+   [INFO ANT-0002] Found 0 net violations.
+   eco_fill: refilled 479 windows of 50 um
+
+* Spares: 172 of 1,056 in 26 groups: 45 inv_2, 30 nand2_2, 28 nor2_2, 11 a21oi_1,
+  18 mux2_1, 17 xor2_1, 15 buf_2, 8 dfrbp_1.
+* Nets: the change touches 301 (176 new, 61 that gained a pin, 64 that lost one), and six
+  held nets were routed again for room, one of them a bank gate's clock net
+  (bank_701_0_524265). Every other net keeps the base's wires.
+* Fill: 1,500, 1,585, 735 and 134 base fill shapes removed on Metal2 to Metal5.
+* New paths on the placement estimate (``flow/metal_eco_timing.tcl``): worst setup
+  +2.568 ns at slow, hold +0.277 slow, +0.053 fast, +0.137 typical. The clock pin of
+  spare_r4_c4_dfrbp_0 (delay_warn_3) reads 0.236 ns at typical: its buffer's first spare
+  had a blocked pin, and the nearest free buf_2 was 570 um away, since hold delays had
+  taken the buffers in between. Keeping buf_2 for clocks alone (no hold delay on a buffer)
+  is the next fix; it was not built.
+
+Its sign-off (``signoff run signoff/toubkal_eco.toml -j 14 --record``), as far as it had
+come when this was written:
+
+.. code-block:: text
+
+   FAIL  slack        57 of 60 items passed
+         fail hold/func/fast_1p32V_m40C: -0.018317 ns (at least 0), u_core.delay_alarm[2]$_DFF_PN0_/Q to
+              u_core.u_registers.alarm[2]$_DFF_PN0_/D; 2 of 19719 endpoints miss, by 0.03416 ns in all
+   OPEN  clocks       15 of 18 items passed
+         fail slew/func/typ_1p20V_25C: 174.66 ps (at most 150), spare_r4_c4_dfrbp_0/CLK; 3 of 9188 pins over
+   PASS  frozen       11 of 11 items passed
+         note: clock_tree: frozen.except allows 17 changes
+   PASS  lock, design, size, structure, antenna, placement, bench, crossings, parasitics, grid, corners,
+         macros, constrained, exceptions, sdc, coverage
+
+* Hold: one base path into the ALARM registers is 18 ps short at fast. The ALARM gate's
+  output still carries the wire to the change's clock buffer beside it, 300 um away at
+  spare_r6_c4, since the nearer buffers had been left out for blocked pins or taken.
+* Clock slew: the pending row for clock slew now names this pin as well. Both misses
+  share one cause, buf_2 spares spent as hold delays, and one fix: keep buf_2 for clock
+  buffers. That build was not run.
+* frozen passes with the change's eight flops and nine clock buffers under except.
+* Our own checks on this build passed: scan shift (26,000 bits, chains unchanged),
+  four-state on the patched RTL, top layer (59,102 routed signal nets), spare cells
+  (172 used, the rest as planned), pinout (equal to doc/pinout.rst) and views (every
+  view built and read back).
 
 Not run
 -------
 
 * The release build: ``make signoff THREADS=8 SIGNOFF_JOBS=12`` from an empty build folder,
   which builds the base and the change and signs off both.
-* The change's views, power checks and timing with sign-off's parasitics
-  (``make eco-timing`` after a sign-off of the change).
+* The change's power checks and timing with sign-off's parasitics (``make eco-timing``
+  after a whole sign-off of the change).
 * On the first build, our own checks that ran passed: scan shift (26,000 bits, the chains
   unchanged), four-state on the patched RTL, top layer (59,082 routed signal nets),
   pinout (equal to doc/pinout.rst) and spare cells (151 used, 905 free). The spare cell
