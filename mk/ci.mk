@@ -102,7 +102,7 @@ SPARE_ODB ?= $(RESULTS)/7_final.odb
 SPARE_WORK ?= $(BUILD_DIR)/spare_cells
 SPARE_CHECK := openroad -python -exit tests/spare_cells/spare_cells.py
 
-.PHONY: spare-cells spare-cells-bad
+.PHONY: spare-cells spare-cells-bad spare-cells-used-bad
 
 SPARE_USED ?=
 spare-cells:
@@ -125,6 +125,19 @@ spare-cells-bad:
 	    || { echo "spare-cells-bad: the $$kind copy failed for another reason"; exit 1; }; \
 	  echo "spare-cells-bad: the check failed on the copy with $$pin off its net, as it must"; \
 	done
+
+# On the metal change's database: a used spare with one of its design inputs taken off its net
+spare-cells-used-bad:
+	mkdir -p $(SPARE_WORK)
+	openroad -python -exit tests/spare_cells/float_input.py $(SPARE_ODB) $(SPARE_WORK)/used.odb used $(SPARE_USED) \
+	  > $(SPARE_WORK)/used.log 2>&1 || { tail -5 $(SPARE_WORK)/used.log; exit 1; }
+	@pin=$$(sed -n 's/^float_input: \(.*\) left floating$$/\1/p' $(SPARE_WORK)/used.log); \
+	if $(SPARE_CHECK) $(SPARE_WORK)/used.odb $(RESULTS)/reports/scan_chains.txt $(SPARE_USED) >> $(SPARE_WORK)/used.log 2>&1; then \
+	  echo "spare-cells-used-bad: the check passed the copy with $$pin off its net"; exit 1; \
+	fi; \
+	grep -qxF "spare_cells: used $$pin is floating" $(SPARE_WORK)/used.log \
+	  || { echo "spare-cells-used-bad: the copy failed for another reason"; exit 1; }; \
+	echo "spare-cells-used-bad: the check failed on the copy with used $$pin floating, as it must"
 
 # LIBERTY VIEW CHECK
 # The views check must fail on copies of one corner's Liberty view with one pin's arcs 0.1 ns late:

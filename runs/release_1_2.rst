@@ -194,5 +194,6 @@ Not run
   pinout (equal to doc/pinout.rst) and spare cells (151 used, 905 free). The spare cell
   check first failed on it, taking a used spare's input left on its own tie (an a21oi_1
   as a NAND2, an xor2_1 or mux2_1 as a hold delay) for a fault; it now allows that and
-  asks for at least one input from the design. Its failure on a bad used spare has not
-  been shown yet.
+  asks for at least one input from the design. ``make spare-cells-used-bad`` shows it
+  failing on a copy of the second build with a used spare's design input floating
+  (``spare_r3_c3_nand2_0/A``).

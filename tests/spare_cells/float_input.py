@@ -3,8 +3,10 @@ import sys
 from openroad import Design, Tech
 
 # A copy of a placed database with one spare gate's first input (KIND input) or its ground pin (KIND supply)
-# taken off its net
+# taken off its net, or (KIND used, with the metal change's report of used spares) the first input of a used
+# spare that joins the design
 source, target, kind = sys.argv[1:4]
+used = [line.split()[1] for line in open(sys.argv[4]).read().splitlines()[1:]] if kind == "used" else []
 tech = Tech()
 design = Design(tech)
 design.readDb(source)
@@ -14,7 +16,11 @@ gates = sorted((inst for inst in block.getInsts() if inst.getName().startswith("
 if not gates:
     sys.exit("float_input: no spare gate in the database")
 inst = gates[0]
-if kind == "input":
+if kind == "used":
+    inst = next(i for i in gates if i.getName() in used and i.getMaster().getName() == "sg13g2_nand2_2")
+    iterm = next(i for i in inst.getITerms() if i.isInputSignal() and i.getNet() is not None
+                 and "_tie_" not in i.getNet().getName())
+elif kind == "input":
     iterm = next(i for i in inst.getITerms() if i.isInputSignal() and i.getNet() is not None)
 elif kind == "supply":
     iterm = next(i for i in inst.getITerms() if i.getMTerm().getSigType() == "GROUND" and i.getNet() is not None)
