@@ -72,6 +72,7 @@ release_1_1 (extracted)            eco    -0.025   -0.025   +0.007  0         0 
 release_1_1 (sign-off)             final  +0.154   0        +0.043  0         pass     1.092
 base_1_2 (sign-off)                final  +0.093   0        +0.051  0         pass     1.107
 eco_1_2_first (sign-off)           eco    not read not read -0.277  0         pass     not read
+eco_1_2_second (sign-off)          eco    +0.067   0        -0.018  0         pass     1.107
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -184,6 +185,10 @@ eco_1_2_first (sign-off)           eco    not read not read -0.277  0         pa
 - eco_1_2_first: the first build of the release 1.2 metal change on a copy of base_1_2's folder, ``make
   eco-finish THREADS=8`` (record release_1_2). Hold is sign-off's worst (slow, a base path into ALARM);
   drc is the router's markers in the change's routing session.
+- eco_1_2_second: the second build of the metal change (13fa25f) on another copy of base_1_2's folder, ``make
+  eco-gds THREADS=8`` and ``signoff run signoff/toubkal_eco.toml -j 14 --record`` (record release_1_2). Verdict
+  FAIL on slack (hold -0.018 ns at fast on a base path into ALARM) and goals; frozen, DRC, LVS and equivalence
+  passed.
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the release 1.2
   base's figures (base_1_2, name toubkal) and those of the change's sign-off (name toubkal_eco).
   runs/signoff_1_1.csv holds release 1.1's (release_1_1). runs/signoff_1_0.csv is release 1.0's, the clean build's whole run (record

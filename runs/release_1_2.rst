@@ -155,8 +155,8 @@ folder:
   taken the buffers in between. Keeping buf_2 for clocks alone (no hold delay on a buffer)
   is the next fix; it was not built.
 
-Its sign-off (``signoff run signoff/toubkal_eco.toml -j 14 --record``), as far as it had
-come when this was written:
+Its sign-off (``signoff run signoff/toubkal_eco.toml -j 14 --record``, 70 minutes; the
+figures under the name toubkal_eco in runs/signoff.csv):
 
 .. code-block:: text
 
@@ -167,9 +167,27 @@ come when this was written:
          fail slew/func/typ_1p20V_25C: 174.66 ps (at most 150), spare_r4_c4_dfrbp_0/CLK; 3 of 9188 pins over
    PASS  frozen       11 of 11 items passed
          note: clock_tree: frozen.except allows 17 changes
-   PASS  lock, design, size, structure, antenna, placement, bench, crossings, parasitics, grid, corners,
-         macros, constrained, exceptions, sdc, coverage
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          23 of 23 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power, ir, rtl, mutants, lock, design, size, structure, antenna, placement, bench, crossings,
+         parasitics, grid, corners, macros, constrained, exceptions, sdc, coverage
+   FAIL  goals        6 of 9 items passed
+         fail setup_slack_ns: 0.06673 (at least 0.073)
+         fail hold_slack_ns: -0.018317 (at least 0.031)
+         fail nets_rerouted: 306 (at most 301)
+   SIGNOFF FAIL toubkal_eco (not signed off): 25 passed; failed: slack, goals; open: routing, clocks, electrical
 
+* Equivalence with the synthesis of the patched RTL passes, and so do DRC, LVS and the
+  bench on the final netlist: the change is the specified logic, in metal only. cells
+  added, removed, moved and resized are all 0.
+* New register paths with sign-off's parasitics (``make eco-timing``): worst setup
+  +2.252 ns at slow (the specification's +1.0 ns met), hold +0.424 ns slow, +0.244
+  typical, +0.147 fast. Worst setup over the chip +0.067 ns (base +0.093), power 208.0 mW
+  (base 207.9).
+* The misses stand in signoff/pending with their figures: the hold row, the three goals,
+  and the change's clock pin under the clock slew row.
 * Hold: one base path into the ALARM registers is 18 ps short at fast. The ALARM gate's
   output still carries the wire to the change's clock buffer beside it, 300 um away at
   spare_r6_c4, since the nearer buffers had been left out for blocked pins or taken.

@@ -17,7 +17,7 @@ notes](doc/integration.rst), [hand-off views](doc/handoff.rst), [releases](doc/r
 |---|---|---|
 | 1.0 | the clean build of commit a04bbf2 ([Clean build](runs/clean_build.rst), sign-off figures in runs/signoff_1_0.csv) | SIGNOFF OPEN on two pending rows, the sd_dq pad capacitance and sign-off's top_layer tool row. Not signed off. |
 | 1.1 | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of commit 36ed651 ([Release 1.1 build](runs/release_1_1.rst), sign-off figures in runs/signoff_1_1.csv) | SIGNOFF OPEN with 27 checks passed and the same two rows open. The sd_dq pad pins read 10.36 to 10.39 pF against 10 pF, and top_layer counts the 68 ports on their bond pads on TopMetal2. Not signed off. Two 1.1 aims are missed, the clock network at 11.88 mW against 11.5 mW and a chain of three delay cells on the worst clk path at global route. |
-| 1.2 | not made yet. The base (the 1.1 RTL built by the flow of f346c9e, `make finish THREADS=8` from an empty folder, then `make signoff`) and builds of the metal change on a copy of its folder ([Release 1.2 metal change](runs/release_1_2.rst), base figures in runs/signoff.csv) | Base: SIGNOFF OPEN on three rows, the two of 1.1 and a clock pin slew of 151.85 ps at typical against 150 ps. The first build of the change failed sign-off on hold, removal, clock slew and the frozen clock tree; the second (13fa25f) passes frozen and misses hold by 18 ps on one base path and clock slew on one new flop (174.66 ps), both from buf_2 spares spent as hold delays. The release build from an empty folder has not been run. |
+| 1.2 | not made yet. The base (the 1.1 RTL built by the flow of f346c9e, `make finish THREADS=8` from an empty folder, then `make signoff`) and builds of the metal change on a copy of its folder ([Release 1.2 metal change](runs/release_1_2.rst), base figures in runs/signoff.csv) | Base: SIGNOFF OPEN on three rows, the two of 1.1 and a clock pin slew of 151.85 ps at typical against 150 ps. The first build of the change failed sign-off on hold, removal, clock slew and the frozen clock tree; the second (13fa25f) gave SIGNOFF FAIL with 25 checks passed, frozen, DRC, LVS and equivalence with the patched RTL among them; it misses hold by 18 ps on one base path, clock slew on one new flop (174.66 ps) and three goals, listed in signoff/pending. The release build from an empty folder has not been run. |
 
 Release 1.2 is a metal-only change on the base, which is the 1.1 RTL built by this release's flow. That flow
 repeats exactly ([Base repeatability](runs/base_repeatability.rst)). The change adds ALARM.DELAY_WARN and REVISION
@@ -74,14 +74,14 @@ The 1.2 column gives the base's sign-off and the second build of the metal chang
 |---|---|---|---|
 | Spares used, by kind | none (66 groups, 1,056 cells in place) | 172 of 1,056 in 26 groups: 45 inv_2, 30 nand2_2, 28 nor2_2, 11 a21oi_1, 18 mux2_1, 17 xor2_1, 15 buf_2, 8 dfrbp_1 | second build, `make spare-cells` |
 | Nets rerouted | every signal net in the ECO, then 10 in its repair round | 301 touched by the change and 6 held nets routed again for room; every other net keeps the base's wires | second build |
-| Setup, worst at slow | +0.154 ns (clock gating check, design review C19) | base +0.093 ns | base sign-off |
+| Setup, worst at slow | +0.154 ns (clock gating check, design review C19) | base +0.093 ns, second build +0.067 ns | base and change sign-off |
 | Hold, worst at fast | +0.043 ns (sd_addr_core[7]) | base +0.051 ns; second build -0.018 ns on a base path into ALARM | base and change sign-off |
-| New register paths, worst setup at slow | no new paths | +2.568 ns on the placement estimate, second build | `flow/metal_eco_timing.tcl` |
-| Total power at the workload | 207.91 mW | base 207.90 mW | base sign-off |
+| New register paths, worst setup at slow | no new paths | +2.252 ns (hold +0.147 ns at fast), second build with sign-off's parasitics | `make eco-timing` |
+| Total power at the workload | 207.91 mW | base 207.90 mW, second build 208.00 mW | base and change sign-off |
 | Idle share of standard-cell power | 8.5% | base 8.5% (2.437 of 28.515 mW) | base `make power-checks` |
 | IR drop at 1.25 x | 0.358% | base 0.358% | base `make power-checks` |
 | EM, current density at 1.25 x | 14.4% of the DC limit | base 14.4% | base `make power-checks` |
-| Verdict | SIGNOFF OPEN (two pending rows, 27 checks passed) | base SIGNOFF OPEN on three rows; the change's second build fails slack (hold -0.018 ns) and misses clock slew on one new flop (174.66 ps), frozen passes | sign-off |
+| Verdict | SIGNOFF OPEN (two pending rows, 27 checks passed) | base SIGNOFF OPEN on three rows; second build SIGNOFF FAIL, 25 passed (frozen, DRC, LVS, equivalence, gatesim among them), slack (hold -0.018 ns) and goals failed, its misses now on the pending list | sign-off |
 
 ## Tools
 
