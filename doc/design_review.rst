@@ -471,7 +471,10 @@ every sign-off check named passed there unless the row says otherwise.
        for each flop, and the gate's enable gains the OR of the four warnings. A register
        output that feeds only a hold chain is taken after the chain
      - ``make eco-timing`` on the ECO's database with sign-off's parasitics (setup and hold
-       of every new path, clock pin slew at typical), and sign-off hold at slow and fast
+       of every new path, clock pin slew at typical), and sign-off hold at slow and fast.
+       Second build of the change (record release_1_2): every new path +0.147 ns of hold
+       or more at fast, but a base path into ALARM -0.018 ns, since the gate's output now
+       drives a wire to a spare buffer 300 um away (open, pending row)
    * - E3
      - The plan limits sinks on clock leaves only. Net18169, the delay alarm's reset, and
        the register file's reset nets at read_shift, ALARM and address_complete each have 8

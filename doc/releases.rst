@@ -24,6 +24,13 @@ metal change*:
   removal at a new register, clock pin slew on base registers and the frozen clock tree
   (which needs the change's spares under ``except``). DRC, LVS, antenna, power and IR
   passed on it. The fixes are in commit 83261a7.
+* The second build (13fa25f) gave SIGNOFF FAIL with 25 checks passed, frozen, DRC, LVS,
+  equivalence with the patched RTL and gatesim among them. It misses hold by 18 ps at fast
+  on one base path into ALARM, clock pin slew on one new flop (174.66 ps at typical) and
+  three goals (setup +0.067 ns against 0.073, hold, and 306 nets rerouted against 301).
+  These stand in signoff/pending. Both timing misses come from buf_2 spares spent as hold
+  delays, which pushed the clock buffers far from their loads; keeping buf_2 for clock
+  buffers is the next fix, not built.
 * The release build, ``make signoff`` from an empty build folder over the base and the
   change, has not been run.
 * The testbench of the change found a fault of the base RTL of releases 1.0 and 1.1, a
