@@ -78,9 +78,9 @@ The 1.2 column gives the base's sign-off and the second build of the metal chang
 | Hold, worst at fast | +0.043 ns (sd_addr_core[7]) | base +0.051 ns; second build -0.018 ns on a base path into ALARM | base and change sign-off |
 | New register paths, worst setup at slow | no new paths | +2.252 ns (hold +0.147 ns at fast), second build with sign-off's parasitics | `make eco-timing` |
 | Total power at the workload | 207.91 mW | base 207.90 mW, second build 208.00 mW | base and change sign-off |
-| Idle share of standard-cell power | 8.5% | base 8.5% (2.437 of 28.515 mW) | base `make power-checks` |
-| IR drop at 1.25 x | 0.358% | base 0.358% | base `make power-checks` |
-| EM, current density at 1.25 x | 14.4% of the DC limit | base 14.4% | base `make power-checks` |
+| Idle share of standard-cell power | 8.5% | base 8.5% (2.437 of 28.515 mW), second build 8.5% (2.437 of 28.551 mW) | `make power-checks` |
+| IR drop at 1.25 x | 0.358% | base 0.358%, second build 0.360% | `make power-checks` |
+| EM, current density at 1.25 x | 14.4% of the DC limit | base 14.4%, second build 14.5% | `make power-checks` |
 | Verdict | SIGNOFF OPEN (two pending rows, 27 checks passed) | base SIGNOFF OPEN on three rows; second build SIGNOFF FAIL, 25 passed (frozen, DRC, LVS, equivalence, gatesim among them), slack (hold -0.018 ns) and goals failed, its misses now on the pending list | sign-off |
 
 ## Tools
