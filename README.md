@@ -122,6 +122,9 @@ make eco-timing      # setup and hold of every new register path at three corner
 make repeat-check REPEAT_FIRST=... REPEAT_SECOND=...  # two databases compared section by section
 ```
 
+CI (`.ci/run`, empty HOME) passed on a clean clone of 3dafe7e in 12 min 49 s, and of 83261a7 in 15 min 51 s,
+each time beside a sign-off run.
+
 Runs repeat exactly at a fixed `THREADS` (default 6, and 8 in the records of runs/). `build/` may be a link to a
 folder outside the checkout.
 
