@@ -141,7 +141,10 @@ REWIRED = [("u_core.u_registers.read_shift[0]", "D", "shift_0_d")] + \
 # Spare kinds that can serve a function, with the pins that its inputs take (by input index) and a cost in
 # um that keeps the scarcer kinds for their own functions: an a21oi_1 with B1 left on its tie is a NAND2, and
 # with A1 and A2 joined a NOR2; a NAND2 or NOR2 with its inputs joined is an inverter. A hold delay is an
-# xor2_1 with B left on its tie, a mux2_1 with S left on its tie, or a buf_2.
+# xor2_1 with B left on its tie or a mux2_1 with S left on its tie. buf_2 spares are kept for the clock
+# buffers: in the second build of the change, six of them spent as hold delays left the ALARM gate's buffer
+# 300 um from the gate (hold -0.018 ns into ALARM at the fast corner) and a warning register's clock buffer
+# 570 um from its flop (clock pin slew 174.66 ps at typical).
 KINDS = {
     "NAND2": [("nand2", {"A": 0, "B": 1}, 0), ("a21oi", {"A1": 0, "A2": 1}, 60)],
     "NOR2": [("nor2", {"A": 0, "B": 1}, 0), ("a21oi", {"A1": 0, "A2": 0, "B1": 1}, 60)],
@@ -150,7 +153,7 @@ KINDS = {
     "AND2": [("mux2", {"A0": 0, "A1": 1, "S": 0}, 0)],
     "OR2": [("mux2", {"A0": 0, "A1": 1, "S": 1}, 0)],
     "BUF": [("buf", {"A": 0}, 0)],
-    "DELAY": [("xor2", {"A": 0}, 0), ("mux2", {"A0": 0, "A1": 0}, 0), ("buf", {"A": 0}, 40)],
+    "DELAY": [("xor2", {"A": 0}, 0), ("mux2", {"A0": 0, "A1": 0}, 0)],
     "DFF": [("dfrbp", {}, 0)],
 }
 OUTPUT_PIN = {"nand2": "Y", "nor2": "Y", "inv": "Y", "a21oi": "Y", "mux2": "X", "buf": "X", "dfrbp": "Q",
