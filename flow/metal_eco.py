@@ -971,6 +971,21 @@ def drc_markers(path):
     return markers
 
 
+def antenna_pins(report):
+    """Pins whose antenna ratio breaks a rule, from check_antennas' report"""
+    pins = set()
+    pin = None
+    for line in open(report):
+        words = line.split()
+        if words[:1] == ["Pin:"]:
+            pin = words[1]
+        elif "VIOLATED" in line:
+            if pin is None:
+                sys.exit(f"metal_eco: a broken antenna rule before any pin in {report}")
+            pins.add(pin)
+    return pins
+
+
 def run(options):
     """Edit, route and merge, with routing rounds that free the held nets in the router's way"""
     import os
@@ -1018,7 +1033,21 @@ def run(options):
               f"blocked pin{': ' + ' '.join(sorted(unreachable)) if unreachable else ''}, {len(in_way)} held nets in "
               f"the way{': ' + ' '.join(sorted(in_way)) if in_way else ''}", flush=True)
         if not markers:
-            break
+            # The router's wires can break an antenna rule that the jumpers of global routing had mended (the
+            # third build of the change: 200.30 against 200 on an a21oi_1 input). A spare whose input breaks
+            # it is left out of the next round, so that its gate goes to another spare, a larger one if any.
+            antennas = antenna_pins(f"{work}/antennas.rpt")
+            if not antennas:
+                break
+            print(f"metal_eco: routing round {round}: antenna rule broken at {' '.join(sorted(antennas))}",
+                  flush=True)
+            base = sorted(pin for pin in antennas if not pin.startswith("spare_"))
+            if base:
+                sys.exit(f"metal_eco: antenna rule broken at base cells {' '.join(base)}, see {work}/antennas.rpt")
+            with open(blocked, "a") as channel:
+                for name in sorted({pin.split("/")[0] for pin in antennas}):
+                    channel.write(f"{name}\n")
+            continue
         if not in_way and not unreachable:
             sys.exit(f"metal_eco: {len(markers)} DRC markers among touched nets alone, see {work}/route_drc.rpt")
         with open(free, "a") as channel:
@@ -1028,7 +1057,7 @@ def run(options):
             for name in sorted(unreachable):
                 channel.write(f"{name}\n")
     else:
-        sys.exit(f"metal_eco: DRC markers left after {options.rounds} routing rounds")
+        sys.exit(f"metal_eco: DRC markers or broken antenna rules left after {options.rounds} routing rounds")
     violations = [line for line in open(f"{work}/antennas.rpt") if "VIOLATED" in line]
     if violations:
         sys.exit(f"metal_eco: {len(violations)} antenna violations after routing, see {work}/antennas.rpt")
