@@ -126,9 +126,18 @@ FLOPS = [(f"delay_warn_{g}", f"warn_d_{g}", f"u_core.delay_alarm[{g}]", ("net", 
          for g in range(4)]
 
 # DELAY_WARN's late clock misses removal from the chip reset tree's nets beside it (-0.133 ns at the slow
-# corner in the first sign-off of the change), so its reset takes two hold delays.
+# corner in the first sign-off of the change), so its reset takes hold delays: two were 26 ps short at the
+# slow corner in the fourth build, where a warning register's clock buffer stood 185 um from it, so three.
 CLOCKING += [(f"reset_delay_a_{g}", "DELAY", ["reset:u_core.u_registers.address_complete"]) for g in range(4)]
-CLOCKING += [(f"reset_delay_{g}", "DELAY", [f"reset_delay_a_{g}"]) for g in range(4)]
+CLOCKING += [(f"reset_delay_b_{g}", "DELAY", [f"reset_delay_a_{g}"]) for g in range(4)]
+CLOCKING += [(f"reset_delay_{g}", "DELAY", [f"reset_delay_b_{g}"]) for g in range(4)]
+
+# The ALARM register's clock comes later with the change's branch on its gate's output. The delay alarm paths
+# into it, an inverter and a nand2 behind delay_alarm, missed hold by 16 and 13 ps at the fast corner in the
+# third build of the change (alarm[2] and alarm[3]), and with a longer wire to the branch's buffer in the
+# fourth, the path into alarm[4] kept only +23 ps against the goal of +31. Each of the seven ALARM bits' D
+# takes a hold delay.
+CLOCKING += [(f"alarm_hold_{g}", "DELAY", [f"d:u_core.u_registers.alarm[{g}]"]) for g in range(7)]
 
 # Registers whose inputs are not placed when the flop is chosen go near these
 ANCHORS = {f"warn_{g}": f"u_core.u_registers.read_shift[{7 + g}]" for g in range(4)}
@@ -136,7 +145,8 @@ ANCHORS = {f"warn_{g}": f"u_core.u_registers.read_shift[{7 + g}]" for g in range
 # New inputs of base cells: a register's D pin, or the GATE pin of a register's clock gate
 REWIRED = [("u_core.u_registers.read_shift[0]", "D", "shift_0_d")] + \
           [(f"u_core.u_registers.read_shift[{7 + g}]", "D", f"load_{g}") for g in range(4)] + \
-          [(ALARM, "GATE", "alarm_enable")]
+          [(ALARM, "GATE", "alarm_enable")] + \
+          [(f"u_core.u_registers.alarm[{g}]", "D", f"alarm_hold_{g}") for g in range(7)]
 
 # Spare kinds that can serve a function, with the pins that its inputs take (by input index) and a cost in
 # um that keeps the scarcer kinds for their own functions: an a21oi_1 with B1 left on its tie is a NAND2, and
@@ -159,6 +169,12 @@ KINDS = {
 OUTPUT_PIN = {"nand2": "Y", "nor2": "Y", "inv": "Y", "a21oi": "Y", "mux2": "X", "buf": "X", "dfrbp": "Q",
               "xor2": "X"}
 FANOUT_LIMIT = 8
+# Layers on which the new wires keep the clock nets' non-default spacing (the clock trunks run there; on
+# Metal2 the bands would cover the pins beside the clock wires)
+BAND_LAYERS = ("Metal3", "Metal4", "Metal5")
+# Width in um of the bands beside the wires of the base's slowest setup paths' nets: the new wires keep at
+# least this much beyond the layer's spacing from them
+CRITICAL_BAND = 0.84
 
 
 FORMS = {"INV": "1 - {0}", "NAND2": "1 - ({0} & {1})", "NOR2": "1 - ({0} | {1})",
@@ -789,8 +805,42 @@ def edit(options):
             continue
         special(net, wire, patches)
         held += 1
+    # The base's clock nets were routed with a non-default rule of twice the spacing, which the router does
+    # not keep for special wiring. Obstructions along the sides of their wires on the upper signal layers, as
+    # wide as the rule's spacing beyond the layer's, keep the new wires that far away. In the third build of
+    # the change, two new nets ran 174 and 168 um beside the clock root's trunk on Metal3 at the layer's own
+    # spacing, which added 26 fF to it and took 60 ps from the worst setup path.
+    # The nets of the base's slowest setup paths get wider bands: in the fifth build of the change, a new net
+    # 212 um beside a nor3_1's output on the worst path, 0.64 um away on Metal5, added 3.4 fF to it and took
+    # 50 ps from that path.
+    critical = {line.split()[0] for line in open(options.critical)} if options.critical else set()
+    bands = 0
+    for net in block.getNets():
+        rule = net.getNonDefaultRule()
+        if (rule is None and net.getName() not in critical) or not net.isSpecial() or net.getName() in touched:
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia() or box.getTechLayer().getName() not in BAND_LAYERS:
+                    continue
+                layer = box.getTechLayer()
+                layer_rule = rule.getLayerRule(layer) if rule is not None else None
+                extra = layer_rule.getSpacing() - layer.getSpacing() if layer_rule is not None else 0
+                if net.getName() in critical:
+                    extra = max(extra, int(CRITICAL_BAND * block.getDbUnitsPerMicron()))
+                if extra <= 0:
+                    continue
+                x1, y1, x2, y2 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+                if x2 - x1 >= y2 - y1:
+                    sides = [(x1, y2, x2, y2 + extra), (x1, y1 - extra, x2, y1)]
+                else:
+                    sides = [(x2, y1, x2 + extra, y2), (x1 - extra, y1, x1, y2)]
+                for side in sides:
+                    odb.dbObstruction_create(block, layer, *side)
+                    bands += 1
     odb.write_def(block, options.held)
-    print(f"metal_eco: {held} nets held as special wiring")
+    print(f"metal_eco: {held} nets held as special wiring, {bands} obstructions beside clock wires and "
+          f"{len(critical)} nets of the base's slowest paths")
 
 
 def def_patches(path, tech, block):
@@ -998,10 +1048,18 @@ def run(options):
     open(blocked, "w").close()
     if os.path.exists(f"{work}/choice.json"):
         os.remove(f"{work}/choice.json")
+    critical = f"{work}/critical.txt"
+    with open(f"{work}/critical.log", "w") as channel:
+        result = subprocess.run(["openroad", "-exit", "flow/metal_eco_critical.tcl"], stdout=channel,
+                                stderr=subprocess.STDOUT,
+                                env=dict(os.environ, BASE_ODB=options.base, BASE_SPEF=options.base_spef, OUT=critical))
+    if result.returncode != 0:
+        sys.exit(f"metal_eco: the base's slow paths were not read, see {work}/critical.log")
+    print(open(f"{work}/critical.log").read().splitlines()[-1], flush=True)
     for round in range(options.rounds):
         edit_options = argparse.Namespace(base=options.base, edited=f"{work}/edited.odb", held=f"{work}/held.def",
                                           touched=f"{work}/touched.txt", report=f"{work}/spares.txt", free=free,
-                                          blocked=blocked, paths=f"{work}/paths.txt",
+                                          blocked=blocked, paths=f"{work}/paths.txt", critical=critical,
                                           choice=f"{work}/choice.json")
         edit(edit_options)
         log = f"{work}/route_{round}.log"
@@ -1068,7 +1126,7 @@ def run(options):
 parser = argparse.ArgumentParser()
 parser.add_argument("step", choices=["selftest", "edit", "merge", "run"])
 parser.add_argument("--work")
-parser.add_argument("--rounds", type=int, default=5)
+parser.add_argument("--rounds", type=int, default=8)
 parser.add_argument("--routed")
 parser.add_argument("--routed-def")
 parser.add_argument("--out")
@@ -1078,6 +1136,8 @@ parser.add_argument("--held")
 parser.add_argument("--touched")
 parser.add_argument("--report")
 parser.add_argument("--free")
+parser.add_argument("--critical")
+parser.add_argument("--base-spef")
 parser.add_argument("--paths")
 parser.add_argument("--blocked")
 parser.add_argument("--choice")

@@ -69,9 +69,11 @@ ECO_STAGE := python3 flow/stage.py --build $(ECO_RESULTS)
 
 eco-layout: finish
 	$(ECO_STAGE) eco_layout --settings DESIGN KIT ROUTING "METAL ECO" \
-	  --inputs flow/metal_eco.py flow/metal_eco_route.tcl flow/kit.tcl $(RESULTS)/7_final.odb \
+	  --inputs flow/metal_eco.py flow/metal_eco_route.tcl flow/metal_eco_critical.tcl flow/kit.tcl \
+	  $(wildcard flow/constraints/toubkal_*.sdc) $(RESULTS)/7_final.odb $(RESULTS)/6_1_eco_routed_max.spef \
 	  --outputs $(ECO_RESULTS)/6_1_eco.odb -- openroad -python -exit flow/metal_eco.py run \
-	  --base $(RESULTS)/7_final.odb --work $(ECO_RESULTS)/work --out $(ECO_RESULTS)/6_1_eco.odb
+	  --base $(RESULTS)/7_final.odb --base-spef $(RESULTS)/6_1_eco_routed_max.spef --work $(ECO_RESULTS)/work \
+	  --out $(ECO_RESULTS)/6_1_eco.odb
 
 eco-finish: eco-layout
 	$(ECO_STAGE) eco_finish --settings DESIGN KIT \

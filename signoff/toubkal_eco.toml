@@ -18,25 +18,25 @@ start = "$build/toubkal/7_final.odb"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
 # The change's eight flops and the spare buffers that clock them join the tree (names from
-# build/eco/toubkal/reports/eco_spares.txt of the change's build on the base of f346c9e)
+# build/eco/toubkal/reports/eco_spares.txt of the change's sixth build on the base of f346c9e)
 except = [
-  "spare_r6_c4_buf_0",
-  "spare_r6_c2_buf_0",
-  "spare_r5_c2_buf_0",
+  "spare_r6_c1_buf_0",
   "spare_r5_c4_buf_0",
+  "spare_r5_c2_buf_0",
+  "spare_r3_c4_buf_0",
   "spare_r6_c3_buf_0",
   "spare_r4_c3_buf_0",
   "spare_r3_c2_buf_0",
   "spare_r4_c2_buf_0",
-  "spare_r2_c5_buf_0",
+  "spare_r5_c5_buf_0",
   "spare_r4_c3_dfrbp_0",
   "spare_r3_c3_dfrbp_0",
   "spare_r4_c2_dfrbp_0",
   "spare_r4_c4_dfrbp_0",
-  "spare_r6_c2_dfrbp_0",
   "spare_r5_c3_dfrbp_0",
-  "spare_r5_c4_dfrbp_0",
-  "spare_r7_c3_dfrbp_0",
+  "spare_r5_c2_dfrbp_0",
+  "spare_r3_c4_dfrbp_0",
+  "spare_r6_c3_dfrbp_0",
 ]
 reason = "release 1.2 joins spare cells and routes the nets that the change touches again; the base layers and the grid's top layers stay the base's, and the new flops with their spare clock buffers join the clock tree"
 
@@ -67,8 +67,8 @@ min = 0.073
 figure = "hold_slack_ns"
 min = 0.031
 
-# The change touches 301 nets (176 new, 61 that gain a pin, 64 that lose one); the held nets that the router
-# needed room from come on top
+# The change touches 337 nets (187 new, 68 that gain a pin, 82 that lose one; build/eco/toubkal/work/touched.txt
+# of the change's sixth build); the held nets that the router needed room from come on top
 [[goal]]
 figure = "nets_rerouted"
-max = 301
+max = 337
