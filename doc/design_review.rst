@@ -9,7 +9,7 @@ review of the output pointer justification before its RTL added rows S5 to S10, 
 of the release 1.1 clock tree, port register placement and ECO, on the first trials of the
 tree stage and before the rebuild, added rows C1 to C12, and the faults that the later 1.1
 builds found added rows C13 to C19. A review of the release 1.2 metal change and its plan,
-before the change was written, added rows E1 to E4, and its testbench found row E5. Every bench
+before the change was written, added rows E1 to E4, and its testbench found row E5. Builds of the change found rows E6 and E7. Every bench
 run named below passed on the final design, on the RTL and on the synthesised and final
 netlists (bench and gatesim in the clean build's sign-off run, record clean_build), and
 every sign-off check named passed there unless the row says otherwise.
@@ -474,7 +474,10 @@ every sign-off check named passed there unless the row says otherwise.
        of every new path, clock pin slew at typical), and sign-off hold at slow and fast.
        Second build of the change (record release_1_2): every new path +0.147 ns of hold
        or more at fast, but a base path into ALARM -0.018 ns, since the gate's output now
-       drives a wire to a spare buffer 300 um away (open, pending row)
+       drives a wire to a spare buffer 300 um away. From the fifth build each of the seven
+       ALARM bits' D takes a hold delay; sixth build: hold +0.053 ns over the chip, new
+       paths +0.036 ns at fast, the ALARM branch's buffer still 570 um from the gate
+       (closed)
    * - E3
      - The plan limits sinks on clock leaves only. Net18169, the delay alarm's reset, and
        the register file's reset nets at read_shift, ALARM and address_complete each have 8
@@ -503,4 +506,29 @@ every sign-off check named passed there unless the row says otherwise.
        fails with "output slot 8: member 8: byte 272 of multiframe 202 is 00"
      - No bench run covers it; the release 1.2 test of "a warning restarts nothing" on a
        running group waits on it
+   * - E6
+     - Found by the third build of the change: the routing session holds every base net as
+       special wiring, and the router keeps only the layer's spacing from special wiring.
+       The clock trunks lose the double spacing of their non-default rule, and the base's
+       weak nets on its slowest paths take coupling from new wires: +26 fF on the clock
+       root's trunk (two new nets 174 and 168 um beside it), 3.4 fF on a nor3_1's 75 fF net
+       with a 1.5 ns edge on the worst path, 60 and 50 ps of setup.
+     - high
+     - Obstructions along the base's clock wires with a non-default rule, as wide as its
+       extra spacing, and 0.84 um more beside the wires of the 193 nets on the base's paths
+       under 0.6 ns (flow/metal_eco_critical.tcl), on Metal3 to Metal5
+     - Sign-off setup on the ECO's database with its parasitics, against the goal of the
+       base's slack less 0.02 ns: third build +0.033 ns, fourth +0.079, fifth +0.017, sixth
+       +0.063 (record release_1_2). Open: 10 ps short of the goal, on the pending list
+   * - E7
+     - Found by the third build: global routing's jumpers mend every antenna ratio, and the
+       detailed router's wires then break it on a small gate (200.30 against 200 at an
+       a21oi_1 input; later builds at buf_2 inputs). repair_antennas -jumper_only after
+       detailed routing inserted nothing in a trial.
+     - medium
+     - A spare whose input breaks an antenna rule after detailed routing is left out of the
+       next routing round, as one with a blocked pin is; up to eight rounds
+     - check_antennas in the routing session and sign-off's antenna check: sixth build, one
+       spare left out in round 2 and one in round 3, 0 violations after round 4, antenna
+       passed
 

@@ -588,6 +588,32 @@ the new logic. The flop is in no scan chain, so scan does not test the logic tha
 holds, and its timing must be judged again with the extracted parasitics of the changed
 layout.
 
+After release 1.2
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 used 183 of the 1,056 spare cells, in 37 groups round the register file and
+the alignment monitor; ``build/eco/toubkal/reports/eco_spares.txt`` of its build names
+each and the gate it serves, and ``make spare-cells`` with the used list checks the rest
+as planned. 873 cells remain: every group keeps its tie cells, and the groups away from the
+register file (rows 0 and 1, and column 9) are untouched. What the 1.2
+builds taught a further change (run record *Release 1.2 metal change*, design review E6
+and E7):
+
+* Start from the 1.2 final database, not the base's, and list release 1.2's spare flops
+  and clock buffers under the next configuration's frozen ``except`` along with the new
+  ones.
+* Keep buf_2 spares for clock buffers; a hold delay takes an xor2_1 with B on its tie or a
+  mux2_1 with S on its tie (about 60 to 80 ps each at the fast corner).
+* In the routing session every other net is special wiring, and the router keeps only the
+  layer's spacing from it. Keep the new wires away from the clock trunks' double spacing
+  and from the nets of the slowest paths, as ``flow/metal_eco.py`` does with obstructions;
+  on the 1.2 base a nor3_1 with a 1.5 ns edge on the worst path loses 15 ps for each fF.
+* A spare with a small input (a21oi_1, buf_2) at the end of a long new wire can break an
+  antenna rule after detailed routing; take another spare rather than a diode, which
+  would be a new cell.
+* Judge each build with sign-off's parasitics (``signoff run --only
+  frozen,slack,clocks,antenna`` with its own --out takes about ten minutes).
+
 Known limits
 ------------
 

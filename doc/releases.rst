@@ -10,32 +10,59 @@ is 1.32 V, -40 C.
 Release 1.2
 -----------
 
-Release 1.2 is not made yet. It is a metal-only change on a base, the 1.1 RTL built by the
-flow of this release, which repeats exactly (run record *Base repeatability*). Release
-1.1's own build cannot be rebuilt exactly, because its tree stage depended on heap
-addresses before commit f346c9e. The change adds ALARM.DELAY_WARN and REVISION with spare
-cells (specification, Release 1.2 metal change). Its state is in run record *Release 1.2
-metal change*:
+Release 1.2 is a metal-only change on a base, the 1.1 RTL built by the flow of this
+release, which repeats exactly (run record *Base repeatability*). Release 1.1's own build
+cannot be rebuilt exactly, because its tree stage depended on heap addresses before commit
+f346c9e. The change adds ALARM.DELAY_WARN and REVISION with spare cells (specification,
+Release 1.2 metal change). Its builds and sign-offs are in run record *Release 1.2 metal
+change*.
 
-* The base's sign-off is SIGNOFF OPEN on three rows: the two of release 1.1 and a clock
-  pin slew of 151.85 ps at typical on u_core.u_reorder.output_enable, against 150 ps.
-  Every own check passed on it.
-* The first build of the change failed sign-off on hold into the base's ALARM registers,
-  removal at a new register, clock pin slew on base registers and the frozen clock tree
-  (which needs the change's spares under ``except``). DRC, LVS, antenna, power and IR
-  passed on it. The fixes are in commit 83261a7.
-* The second build (13fa25f) gave SIGNOFF FAIL with 25 checks passed, frozen, DRC, LVS,
-  equivalence with the patched RTL and gatesim among them. It misses hold by 18 ps at fast
-  on one base path into ALARM, clock pin slew on one new flop (174.66 ps at typical) and
-  three goals (setup +0.067 ns against 0.073, hold, and 306 nets rerouted against 301).
-  These stand in signoff/pending. Both timing misses come from buf_2 spares spent as hold
-  delays, which pushed the clock buffers far from their loads; keeping buf_2 for clock
-  buffers is the next fix, not built.
-* The release build, ``make signoff`` from an empty build folder over the base and the
-  change, has not been run.
+Build
+~~~~~
+
+``make signoff THREADS=8 SIGNOFF_JOBS=7`` ran in a clean checkout from an empty build
+folder, starting at 88f5ecc. The base took 64 minutes, and its database is byte-equal to
+those of the two repeatability builds (7_final.odb sha256 90da7c8b...). While the base
+was built, the change's script moved on twice (8a32ac9, ee5d57c; no base stage's input
+changed), so the change's half of that run was stopped, the checkout was brought to
+ee5d57c and ``make signoff-eco THREADS=8 SIGNOFF_JOBS=8`` built the change and signed it
+off in the same folder. The base's half, ``make signoff-base``, ran to its end in the first
+command. The change's database is byte-equal to that of its sixth build on a copy of the
+base's folder.
+
+Verdict
+~~~~~~~
+
+* Base: SIGNOFF OPEN, 26 checks passed, open on three pending rows: the two of release
+  1.1 and a clock pin slew of 151.85 ps at typical on u_core.u_reorder.output_enable,
+  against 150 ps. Every own check passed.
+* The change: SIGNOFF OPEN, 26 checks passed (frozen, slack, DRC, LVS, equivalence with the
+  patched RTL and gatesim among them), open on the same three rows and on two of its own
+  goals, setup and nets rerouted (below). Every own check passed on it: idle 8.5%, current density 14.5% of the limit, drop 0.359% at
+  1.25 times, new register paths +2.273 ns setup at slow and +0.036 ns hold at fast.
+* Neither is signed off.
+
+What the change misses
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup over the chip +0.063 ns, against the goal of the base's +0.093 less 0.02 ns. On
+  the base's worst path a nor3_1 drives 75 fF with a 1.5 ns edge at slow; the change's
+  wires add 1.1 fF to that net and 2.6 fF to the clock leaf above the path's launching
+  gate. Keeping the new wires off the clock trunks and 0.84 um further from the base's
+  193 slowest nets took the loss from 60 to 30 ps (design review E6).
+* 341 nets rerouted against the 337 that the change touches: five held nets were in the
+  way of the only legal routes of touched nets, and were routed again.
+* The clock buffer of the ALARM branch stands 570 um from the ALARM gate, since the
+  nearer buffers had pins blocked by held metal or broke an antenna rule; hold delays on
+  the seven ALARM bits make up for the later ALARM clock (hold +0.053 ns, above the base).
+* The eight new registers are on no scan chain (dfrbp spares): 8 of 2,308 registers
+  (0.35%) are not scanned, so scan neither loads nor observes them, and the change's
+  compare and sticky logic, which feeds only them, is not observed by scan; the read path
+  from them into the scanned read_shift register is. No stuck-at fault count of the
+  change's logic was run.
 * The testbench of the change found a fault of the base RTL of releases 1.0 and 1.1, a
   member without an output slot stopping its group's reads (design review E5), which stays
-  open.
+  open; it is the base's, and a metal change does not mend it.
 
 Release 1.1
 -----------

@@ -71,8 +71,14 @@ release_1_1                        grt    -0.160   -0.160   -0.180  0         no
 release_1_1 (extracted)            eco    -0.025   -0.025   +0.007  0         0 (drt)  1.092
 release_1_1 (sign-off)             final  +0.154   0        +0.043  0         pass     1.092
 base_1_2 (sign-off)                final  +0.093   0        +0.051  0         pass     1.107
-eco_1_2_first (sign-off)           eco    not read not read -0.277  0         pass     not read
+eco_1_2_first (sign-off)           eco    unread   unread   -0.277  0         pass     not read
 eco_1_2_second (sign-off)          eco    +0.067   0        -0.018  0         pass     1.107
+eco_1_2_third (sign-off, part)     eco    +0.033   0        -0.016  0         0 (drt)  not read
+eco_1_2_fourth (sign-off, part)    eco    +0.079   0        -0.026  0         0 (drt)  not read
+eco_1_2_fifth (sign-off, part)     eco    +0.017   0        +0.032  0         0 (drt)  not read
+eco_1_2_sixth (sign-off, part)     eco    +0.063   0        +0.053  0         0 (drt)  not read
+release_1_2 base (sign-off)        final  +0.093   0        +0.051  0         pass     1.107
+release_1_2 change (sign-off)      eco    +0.063   0        +0.053  0         pass     1.107
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -189,8 +195,16 @@ eco_1_2_second (sign-off)          eco    +0.067   0        -0.018  0         pa
   eco-gds THREADS=8`` and ``signoff run signoff/toubkal_eco.toml -j 14 --record`` (record release_1_2). Verdict
   FAIL on slack (hold -0.018 ns at fast on a base path into ALARM) and goals; frozen, DRC, LVS and equivalence
   passed.
+- eco_1_2_third to eco_1_2_sixth: builds of the metal change at 8a32ac9 and the commits up to ee5d57c on a
+  copy of base_1_2's folder, ``make eco-gds THREADS=8`` and ``signoff run signoff/toubkal_eco.toml --only
+  frozen,slack,clocks,antenna -j 6`` (record release_1_2). Hold is sign-off's worst hold or removal (the fourth:
+  removal at a warning register, slow).
+- release_1_2: ``make signoff THREADS=8 SIGNOFF_JOBS=7`` from an empty folder in a clean checkout (base, at
+  88f5ecc), then ``make signoff-eco THREADS=8 SIGNOFF_JOBS=8`` at ee5d57c in the same folder (record
+  release_1_2). The base equals base_1_2 byte for byte, the change equals eco_1_2_sixth.
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the release 1.2
-  base's figures (base_1_2, name toubkal) and those of the change's sign-off (name toubkal_eco).
+  base's figures (base_1_2 and release_1_2, name toubkal, equal) and those of the change's release
+  sign-off (release_1_2, name toubkal_eco).
   runs/signoff_1_1.csv holds release 1.1's (release_1_1). runs/signoff_1_0.csv is release 1.0's, the clean build's whole run (record
   clean_build). runs/signoff_1_1_build.csv,
   runs/signoff_1_1_second_build.csv and runs/signoff_1_1_release_build.csv are the same file from the

@@ -30,14 +30,14 @@ toubkal_eco,bench_workload_start_ns,2.50304e+06
 toubkal_eco,cell_area_um2,1.10656e+06
 toubkal_eco,core_area_um2,3.75119e+06
 toubkal_eco,die_area_um2,6.96432e+06
-toubkal_eco,excepted_endpoints,13948
+toubkal_eco,excepted_endpoints,13952
 toubkal_eco,exceptions,13
-toubkal_eco,hold_slack_ns,-0.018317
+toubkal_eco,hold_slack_ns,0.053156
 toubkal_eco,max_delays_ns,10
 toubkal_eco,multicycles,1
 toubkal_eco,period_ns,10
-toubkal_eco,power_mw,208.004
-toubkal_eco,setup_slack_ns,0.06673
+toubkal_eco,power_mw,208
+toubkal_eco,setup_slack_ns,0.062906
 toubkal_eco,synth_cells,53820
-toubkal_eco,timed_endpoints,77125
-toubkal_eco,wire_length_um,3.60639e+06
+toubkal_eco,timed_endpoints,77127
+toubkal_eco,wire_length_um,3.61832e+06

@@ -17,7 +17,7 @@ notes](doc/integration.rst), [hand-off views](doc/handoff.rst), [releases](doc/r
 |---|---|---|
 | 1.0 | the clean build of commit a04bbf2 ([Clean build](runs/clean_build.rst), sign-off figures in runs/signoff_1_0.csv) | SIGNOFF OPEN on two pending rows, the sd_dq pad capacitance and sign-off's top_layer tool row. Not signed off. |
 | 1.1 | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of commit 36ed651 ([Release 1.1 build](runs/release_1_1.rst), sign-off figures in runs/signoff_1_1.csv) | SIGNOFF OPEN with 27 checks passed and the same two rows open. The sd_dq pad pins read 10.36 to 10.39 pF against 10 pF, and top_layer counts the 68 ports on their bond pads on TopMetal2. Not signed off. Two 1.1 aims are missed, the clock network at 11.88 mW against 11.5 mW and a chain of three delay cells on the worst clk path at global route. |
-| 1.2 | not made yet. The base (the 1.1 RTL built by the flow of f346c9e, `make finish THREADS=8` from an empty folder, then `make signoff`) and builds of the metal change on a copy of its folder ([Release 1.2 metal change](runs/release_1_2.rst), base figures in runs/signoff.csv) | Base: SIGNOFF OPEN on three rows, the two of 1.1 and a clock pin slew of 151.85 ps at typical against 150 ps. The first build of the change failed sign-off on hold, removal, clock slew and the frozen clock tree; the second (13fa25f) gave SIGNOFF FAIL with 25 checks passed, frozen, DRC, LVS and equivalence with the patched RTL among them; it misses hold by 18 ps on one base path, clock slew on one new flop (174.66 ps) and three goals, listed in signoff/pending. The release build from an empty folder has not been run. |
+| 1.2 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout: the base (the 1.1 RTL built by the flow of f346c9e, byte-equal to the repeatability builds) and its sign-off, then `make signoff-eco` at ee5d57c in the same folder for the metal change ([Release 1.2 metal change](runs/release_1_2.rst), figures in runs/signoff.csv) | Base: SIGNOFF OPEN on three rows, the two of 1.1 and a clock pin slew of 151.85 ps at typical against 150 ps. Change: SIGNOFF OPEN, 26 checks passed, frozen, slack, DRC, LVS and equivalence with the patched RTL among them; open on the same three rows and on two of its goals, setup +0.063 ns against +0.073 and 341 nets rerouted against 337. Not signed off. |
 
 Release 1.2 is a metal-only change on the base, which is the 1.1 RTL built by this release's flow. That flow
 repeats exactly ([Base repeatability](runs/base_repeatability.rst)). The change adds ALARM.DELAY_WARN and REVISION
@@ -67,21 +67,21 @@ Slow is 1.08 V, 125 C with 5% OCV, and fast is 1.32 V, -40 C.
 
 ## 1.1 against 1.2
 
-The 1.2 column gives the base's sign-off and the second build of the metal change on it (record
-[Release 1.2 metal change](runs/release_1_2.rst)); the release build of 1.2 has not been run.
+The 1.2 column gives the release build: the base's sign-off and the metal change's (record
+[Release 1.2 metal change](runs/release_1_2.rst)).
 
 | Figure | 1.1 ([Release 1.1 build](runs/release_1_1.rst)) | 1.2 | Run of the 1.2 figure |
 |---|---|---|---|
-| Spares used, by kind | none (66 groups, 1,056 cells in place) | 172 of 1,056 in 26 groups: 45 inv_2, 30 nand2_2, 28 nor2_2, 11 a21oi_1, 18 mux2_1, 17 xor2_1, 15 buf_2, 8 dfrbp_1 | second build, `make spare-cells` |
-| Nets rerouted | every signal net in the ECO, then 10 in its repair round | 301 touched by the change and 6 held nets routed again for room; every other net keeps the base's wires | second build |
-| Setup, worst at slow | +0.154 ns (clock gating check, design review C19) | base +0.093 ns, second build +0.067 ns | base and change sign-off |
-| Hold, worst at fast | +0.043 ns (sd_addr_core[7]) | base +0.051 ns; second build -0.018 ns on a base path into ALARM | base and change sign-off |
-| New register paths, worst setup at slow | no new paths | +2.252 ns (hold +0.147 ns at fast), second build with sign-off's parasitics | `make eco-timing` |
-| Total power at the workload | 207.91 mW | base 207.90 mW, second build 208.00 mW | base and change sign-off |
-| Idle share of standard-cell power | 8.5% | base 8.5% (2.437 of 28.515 mW), second build 8.5% (2.437 of 28.551 mW) | `make power-checks` |
-| IR drop at 1.25 x | 0.358% | base 0.358%, second build 0.360% | `make power-checks` |
-| EM, current density at 1.25 x | 14.4% of the DC limit | base 14.4%, second build 14.5% | `make power-checks` |
-| Verdict | SIGNOFF OPEN (two pending rows, 27 checks passed) | base SIGNOFF OPEN on three rows; second build SIGNOFF FAIL, 25 passed (frozen, DRC, LVS, equivalence, gatesim among them), slack (hold -0.018 ns) and goals failed, its misses now on the pending list | sign-off |
+| Spares used, by kind | none (66 groups, 1,056 cells in place) | 183 of 1,056 in 37 groups: 45 inv_2, 31 nand2_2, 27 nor2_2, 11 a21oi_1, 26 mux2_1, 26 xor2_1, 9 buf_2, 8 dfrbp_1 | release build, `make spare-cells` |
+| Nets rerouted | every signal net in the ECO, then 10 in its repair round | 337 touched by the change and 5 held nets routed again for room (341 by sign-off); every other net keeps the base's wires | release build, sign-off (frozen) |
+| Setup, worst at slow | +0.154 ns (clock gating check, design review C19) | base +0.093 ns, change +0.063 ns (goal +0.073, missed) | release build, sign-off |
+| Hold, worst at fast | +0.043 ns (sd_addr_core[7]) | base +0.051 ns, change +0.053 ns | release build, sign-off |
+| New register paths at sign-off's parasitics | no new paths | setup +2.273 ns at slow, hold +0.036 ns at fast | `make eco-timing` |
+| Total power at the workload | 207.91 mW | base 207.90 mW, change 208.00 mW | release build, sign-off |
+| Idle share of standard-cell power | 8.5% | base 8.5% (2.437 of 28.515 mW), change 8.5% (2.437 of 28.551 mW) | `make power-checks` |
+| IR drop at 1.25 x | 0.358% | base 0.358%, change 0.359% | `make power-checks` |
+| EM, current density at 1.25 x | 14.4% of the DC limit | base 14.4%, change 14.5% | `make power-checks` |
+| Verdict | SIGNOFF OPEN (two pending rows, 27 checks passed) | base SIGNOFF OPEN on three rows (26 checks passed); change SIGNOFF OPEN on the same rows and two goals (26 checks passed) | release build, sign-off |
 
 ## Tools
 
@@ -122,8 +122,8 @@ make eco-timing      # setup and hold of every new register path at three corner
 make repeat-check REPEAT_FIRST=... REPEAT_SECOND=...  # two databases compared section by section
 ```
 
-CI (`.ci/run`, empty HOME) passed on a clean clone of 3dafe7e in 12 min 49 s, and of 83261a7 in 15 min 51 s,
-each time beside a sign-off run.
+CI (`.ci/run`, empty HOME) passed on a clean clone of ee5d57c in 17 min 41 s, beside a sign-off run (earlier:
+3dafe7e in 12 min 49 s, 83261a7 in 15 min 51 s).
 
 Runs repeat exactly at a fixed `THREADS` (default 6, and 8 in the records of runs/). `build/` may be a link to a
 folder outside the checkout.
