@@ -3,19 +3,14 @@
 SIGNOFF_CONFIG := signoff/toubkal.toml
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: ci ci-function ci-eco-function ci-early four-state
+.PHONY: ci ci-function ci-early four-state
 
-ci: ci-function ci-eco-function ci-flow ci-early four-state unit-scheduler
+ci: ci-function ci-flow ci-early four-state unit-scheduler
 
 # Bench, mutants and coverage on the RTL
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff/function
-
-# Lock, design and bench of the release 1.2 configuration on the patched copy
-ci-eco-function: eco-source
-	signoff run signoff/toubkal_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD_DIR)/signoff/eco_function
 
 # Constraints and taps on the globally placed database
 ci-early: ci-flow
@@ -26,47 +21,42 @@ four-state:
 	tests/four_state/run.sh
 
 # SIGN-OFF
-# The whole chain from a clean build to the GDS of the base and of the release 1.2 metal change, then for each
-# the views, the command (its figures go to runs/signoff.csv) and the project's own checks. The two halves run
-# side by side once the base's GDS exists. Every step runs, so that each figure is printed; the target fails
-# if any step failed.
-.PHONY: signoff signoff-base signoff-eco
+# The whole chain from a clean build to the GDS, then the views, the command (its figures go to
+# runs/signoff.csv) and the project's own checks. The checks that need only the final database run beside
+# the command; the power checks read its report, so they follow it. Every step runs, so that each figure is
+# printed; the target fails if any step failed.
+.PHONY: signoff signoff-command signoff-layout-checks signoff-power-checks
 signoff: finish
-	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j2 signoff-command signoff-layout-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-power-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a step failed (see the lines above)"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
-signoff-base:
+signoff-command:
 	@failed=""; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff-command: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-command: every step passed"
+
+signoff-layout-checks:
+	@failed=""; \
 	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/4_1_global_place.odb || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
-	$(MAKE) --no-print-directory power-checks || failed="$$failed power"; \
 	$(MAKE) --no-print-directory top-layer || failed="$$failed top-layer"; \
 	$(MAKE) --no-print-directory spare-cells || failed="$$failed spare-cells"; \
 	$(MAKE) --no-print-directory pinout || failed="$$failed pinout"; \
-	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi; \
-	echo "make signoff-base: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff-layout-checks: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-layout-checks: every step passed"
 
-# The ECO's own checks read its results folder as a build of its own (BUILD_DIR=$(ECO_BUILD)); the pinout is
-# written to a work file and must equal the base's.
-ECO_CHECK = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD)
-signoff-eco:
+signoff-power-checks:
 	@failed=""; \
-	$(MAKE) --no-print-directory eco-gds eco-synth || failed="$$failed eco"; \
-	$(ECO_CHECK) views VIEWS_DEPENDS= || failed="$$failed views"; \
-	signoff run signoff/toubkal_eco.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory eco-timing || failed="$$failed eco-timing"; \
-	$(ECO_CHECK) scan-shift || failed="$$failed scan-shift"; \
-	$(ECO_CHECK) four-state DESIGN_JSON=$(ECO_DESIGN_JSON) || failed="$$failed four-state"; \
-	$(ECO_CHECK) power-checks POWER_SIGNOFF=$(BUILD_DIR)/signoff/toubkal_eco SIGNOFF_CONFIG=signoff/toubkal_eco.toml \
-	  || failed="$$failed power"; \
-	$(ECO_CHECK) top-layer || failed="$$failed top-layer"; \
-	$(ECO_CHECK) spare-cells SPARE_USED=$(ECO_RESULTS)/reports/eco_spares.txt || failed="$$failed spare-cells"; \
-	openroad -python -exit flow/pinout.py --odb $(ECO_RESULTS)/7_final.odb --out $(ECO_BUILD)/pinout.rst \
-	  && cmp $(ECO_BUILD)/pinout.rst doc/pinout.rst || failed="$$failed pinout"; \
-	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
-	echo "make signoff-eco: every step passed"
+	$(MAKE) --no-print-directory power-checks || failed="$$failed power"; \
+	$(MAKE) --no-print-directory power-groups || failed="$$failed power-groups"; \
+	if [ -n "$$failed" ]; then echo "make signoff-power-checks: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-power-checks: every step passed"
 
 # TOP SIGNAL LAYER
 # Stands in for sign-off's top_layer item, which counts the ports on their bond pads: no routed or special

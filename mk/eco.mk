@@ -1,7 +1,9 @@
-# RELEASE 1.2 SOURCES
-# The base's rtl/, tb/, model/ and design.json stay as they are. The copy takes every eco/*.patch in name
-# order, and its design.json and bench read the copy's own files and vectors, so that signoff and the bench
-# run on it from the repository root.
+# METAL CHANGE SOURCES
+# A metal change on this release's final database keeps rtl/, tb/, model/ and design.json as they are and
+# puts its RTL, model and testbench changes in eco/*.patch. The copy takes every patch in name order (none
+# while eco/ is empty), and its design.json and bench read the copy's own files and vectors, so that signoff
+# and the bench run on it from the repository root. Release 1.2 was built so (commit ee5d57c); make signoff
+# runs none of these targets.
 ECO_SOURCE := $(BUILD_DIR)/eco/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN_JSON := $(ECO_SOURCE)/design.json

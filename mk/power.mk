@@ -51,12 +51,24 @@ power-em-currents:
 # power-groups sums a sign-off run's power table by group, the clock network walked from the clock pads of
 # the final database. clock-power estimates the clock network of any stage's database with that run's
 # workload activity (CLOCK_POWER_ODB, default the tree stage's), for trials before sign-off.
+# The clock network may take no more than release 1.1's 11.88 mW; power-groups-bad holds the check to a
+# bound below any real network, where it must fail.
 CLOCK_POWER_ODB ?= $(RESULTS)/5_cts.odb
-.PHONY: power-groups clock-power
+CLOCK_POWER_MAX_MW ?= 11.88
+.PHONY: power-groups power-groups-bad clock-power
 power-groups:
 	mkdir -p $(POWER_WORK)
 	ODB=$(POWER_ODB) OUT=$(POWER_WORK)/clock_cells.txt openroad -exit flow/clock_cells.tcl
-	$(PYTHON_EXE) flow/power_groups.py $(POWER_SIGNOFF)/power/instances.tsv $(POWER_WORK)/clock_cells.txt
+	$(PYTHON_EXE) flow/power_groups.py $(POWER_SIGNOFF)/power/instances.tsv $(POWER_WORK)/clock_cells.txt \
+	  --max-clock-mw $(CLOCK_POWER_MAX_MW)
+
+power-groups-bad:
+	@if $(MAKE) --no-print-directory power-groups CLOCK_POWER_MAX_MW=1.0 > $(POWER_WORK)/groups_bad.log 2>&1; then \
+	  echo "power-groups-bad: the check passed a 1 mW bound"; exit 1; fi
+	grep "^power_groups: " $(POWER_WORK)/groups_bad.log
+	@grep -q "^power_groups: clock network .* against 1.000 mW: FAIL$$" $(POWER_WORK)/groups_bad.log \
+	  || { echo "power-groups-bad: the check failed for another reason"; exit 1; }
+	@echo "power-groups-bad: the check failed on a 1 mW bound, as it must"
 
 clock-power:
 	ODB=$(CLOCK_POWER_ODB) ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl openroad -exit flow/clock_power.tcl
