@@ -394,10 +394,10 @@ ENABLE = 1 and GROUP = 1.
    * - 0x04
      - ALARM
      - delay alarm per group (3:0), staging (4), ingress (5) and egress underflow (6),
-       delay warning per group (10:7, release 1.2); write 1 to clear
+       delay warning per group (10:7, from release 1.2); write 1 to clear
    * - 0x07
      - REVISION
-     - 0x0001 from release 1.2, 0 before
+     - 0x0002 in release 1.3, 0x0001 in release 1.2, 0 in 1.0 and 1.1
 
 * Write GROUP_CFG first and then MEMBER_CFG of each member. A MEMBER_CFG write sends
   the enable mask to the line side once LINE_OPEN is 1, and CONFIG_BUSY is 1 until it
@@ -405,7 +405,8 @@ ENABLE = 1 and GROUP = 1.
 * A member starts at its first multiframe mark after lock, and a group starts when every
   locked member holds a common multiframe. Up to four groups of 1 to 12 members.
 * A member whose BASE + SQ lies past slot 11, or whose slot a member of lower index
-  already takes, gets no output slot and does not hold its group back.
+  already takes, gets no output slot. From release 1.3 it does not hold its group back.
+  Earlier parts get this wrong (Delay warning and revision).
 * A change of a member's group while the group runs needs a restart of the group
   (:doc:`specification`, Groups and output order).
 * GROUP_DELAY above 24,192 bursts (64 ms) raises the group's delay alarm, and the group
@@ -414,12 +415,18 @@ ENABLE = 1 and GROUP = 1.
 Delay warning and revision
 --------------------------
 
-Release 1.2 is a metal revision of release 1.1 with the same pads, timing budgets and
-register map, and two additions (:doc:`interface`, Delay warning).
+Release 1.3 is an all-layer revision. Its RTL holds DELAY_WARN and REVISION, which
+release 1.2 added to release 1.1 by a metal change, and it fixes design review E5
+(:doc:`interface`, Delay warning, Revision and Members without an output slot).
 
-* Read REVISION (0x800700) once after reset. It returns 0x0001 from release 1.2 on and 0
-  on releases 1.0 and 1.1, where the address is unlisted. Software that finds 0 must not
-  rely on ALARM bits 10:7, which read 0 there.
+* Read REVISION (0x800700) once after reset. It returns 0x0002 on release 1.3, 0x0001 on
+  release 1.2 and 0 on releases 1.0 and 1.1, where the address is unlisted. Software that
+  finds 0 must not rely on ALARM bits 10:7, which read 0 there.
+* On 0 and 0x0001, a member that owns no output slot stops its group's reads after 16
+  bursts, and the group's slots then carry zero bytes (E5, present in releases 1.0 to
+  1.2). Keep BASE + SQ of every member within slots 0 to 11 and unique, and enable every
+  member of a group before the group starts. On 0x0002 the group's other members go on,
+  and software can rely on that.
 * ALARM.DELAY_WARN[g] (bit 7 + g) is set by each delay result of group g above 18,144
   bursts (48 ms), 16 ms before the alarm restarts the group at 24,192. The group keeps
   running. A line card can poll ALARM, or GROUP_DELAY[g] as before, and on a warning move

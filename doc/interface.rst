@@ -277,8 +277,8 @@ Registers are 16 bits. Unlisted bits read 0 and ignore writes. Unlisted addresse
      - ALARM
      - RW1C
      - 3:0 delay alarm per group, 4 staging overflow, 5 ingress overflow, 6 egress
-       underflow, 10:7 delay warning per group (DELAY_WARN, release 1.2; bits 10:7
-       read 0 in releases 1.0 and 1.1); sticky, cleared by writing 1
+       underflow, 10:7 delay warning per group (DELAY_WARN; bits 10:7 read 0 in
+       releases 1.0 and 1.1); sticky, cleared by writing 1
    * - 0x05
      - LOCK
      - RO
@@ -290,7 +290,7 @@ Registers are 16 bits. Unlisted bits read 0 and ignore writes. Unlisted addresse
    * - 0x07
      - REVISION
      - RO
-     - 0x0001 (release 1.2; the address is unlisted and reads 0 in releases 1.0 and 1.1)
+     - 0x0002 in release 1.3 (Revision below)
    * - 0x10 + m
      - MEMBER_CFG[m], m = 0 to 11
      - RW
@@ -311,8 +311,9 @@ Registers are 16 bits. Unlisted bits read 0 and ignore writes. Unlisted addresse
 Delay warning
 -------------
 
-Release 1.2 adds DELAY_WARN, so that software can move a member before a group reaches
-the 64 ms limit and restarts.
+DELAY_WARN lets software move a member before a group reaches the 64 ms limit and
+restarts. Release 1.3 has it in its RTL, and the release 1.2 part has it with the same
+behaviour from a metal change.
 
 * The group's differential delay is computed as for the delay alarm (GROUP_DELAY[g]).
   DELAY_WARN[g] (ALARM bit 7 + g) is set by every delay result of group g above 18,144
@@ -344,9 +345,48 @@ the 64 ms limit and restarts.
      - kept
      - kept
 
-REVISION reads 0x0001 in release 1.2 under every reset. A read of address 0x07 in
-releases 1.0 and 1.1 returns 0, so software tells the metal revision apart by this
-register.
+Revision
+--------
+
+REVISION is a constant and reads the same under every reset. Software reads it once
+after reset and takes the value as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - REVISION
+     - Part
+     - Software
+   * - 0x0000
+     - releases 1.0 and 1.1 (address 0x07 unlisted)
+     - must not rely on ALARM bits 10:7, which read 0, nor on a group going on past a
+       member without an output slot (Members without an output slot)
+   * - 0x0001
+     - release 1.2, the metal change of 1.1
+     - can use DELAY_WARN; must not rely on a group going on past a member without an
+       output slot
+   * - 0x0002
+     - release 1.3
+     - can use DELAY_WARN and rely on a group going on past a member without an output
+       slot
+
+Members without an output slot
+------------------------------
+
+A member owns output slot BASE + SQ of its group while the group runs. It owns no slot
+if BASE + SQ is past slot 11, or if a member of lower index owns that slot, which
+includes a member enabled while its group runs, whose SQ reads 0 until its first mark.
+Such a member is not sent.
+
+* From release 1.3 the group's other members go on. The read pointer still waits for
+  the member's writes, and its differential delay, DELAY_WARN and delay alarm count as
+  for any member. The member's bursts are not read from the SDRAM. A group in which no
+  member owns a slot sends nothing and stops reading after 16 bursts.
+* Releases 1.0 to 1.2 stop the group's reads after 16 bursts, and the group's slots
+  carry zero bytes from then on (design review E5). Where the member has the SQ of the
+  slot's owner in the same group, the owner's bytes are also overwritten from the start.
+  On these parts software keeps BASE + SQ of every member within slots 0 to 11 and
+  unique, and enables every member of a group before the group starts.
 
 Provisioning
 ------------

@@ -134,14 +134,17 @@ Groups and output order
   has stored in the current MFI cycle, at burst 0.
 * The read pointer of a group (multiframe, burst) advances when every locked member has
   queued the burst to the SDRAM, or gets filler for it, and every member's reorder slice
-  has a free burst slot.
+  has a free burst slot. A member that owns no output slot takes part in this test, but
+  its bursts are neither read nor filled, and it gets a slot back whenever the group's
+  lowest member that owns a slot frees one.
 * The differential delay of a group is the distance in bursts between its fastest and
   slowest locked members' write positions. Above 24,192 bursts (64 ms) the group's delay
   alarm is raised, and the group restarts at the first multiframe that all its locked
   members hold.
-* From release 1.2, a delay above 18,144 bursts (48 ms, 24 multiframes) raises the
-  group's delay warning, ALARM.DELAY_WARN, which restarts nothing (:doc:`interface`,
-  Delay warning).
+* A delay above 18,144 bursts (48 ms, 24 multiframes) raises the group's delay warning,
+  ALARM.DELAY_WARN, which restarts nothing (:doc:`interface`, Delay warning). The
+  warning is part of the release 1.3 RTL and was first added to the release 1.2 part by
+  a metal change.
 * The output stage starts a group at pointer 0 at the H1 of an output frame, once the
   group is running and burst slots 0 to 7 are complete for every member that owns an
   output slot, and sends unequipped VC-3s in the group's slots until then. The read side
@@ -151,7 +154,12 @@ Groups and output order
   burst later. One read position serves the whole group, so an underflow puts a zero
   byte into every member of the group in that column and the members stay aligned.
 * A member whose base plus SQ lies past slot 11, or whose slot is taken by a member of
-  lower index, owns no output slot and does not hold its group back.
+  lower index, owns no output slot and does not hold its group back. A member enabled
+  while its group runs has SQ 0 until its first mark, so it can be such a member for a
+  while. Releases 1.0 to 1.2 get this wrong (design review E5): the member's slice is
+  never emptied, the group's reads stop after 16 bursts, and its slots carry zero bytes
+  from then on. Where the member has the SQ of the slot's owner in the same group, its
+  reads also overwrite the owner's slice. Release 1.3 fixes both.
 * A change of a member's group while the group runs needs a restart of the group.
 * Once it runs, a group's output follows its members' rate by pointer justifications
   (Output pointer justification below).
@@ -543,8 +551,9 @@ pulses. Every unit takes the ungated ``clk`` and places its own root clock gate.
      - a filler burst marks a slice slot complete without an SDRAM read; ``group_fill``
        is each group's fill for the justification decision
    * - reorder to alignment
-     - ``free_*``
-     - one pulse per burst slot that the output reader has emptied
+     - ``free_*``, ``member_mapped``
+     - one pulse per burst slot that the output reader has emptied; ``member_mapped``
+       marks the members that own an output slot (release 1.3)
 
 Resets
 ------
@@ -568,7 +577,7 @@ Resets
 
 * The SPI port, the register file, the refresh and initialization sequencer and the SDRAM
   pad registers keep running through a soft reset.
-* The ALARM bits, DELAY_WARN of release 1.2 included, are cleared by a chip reset alone.
+* The ALARM bits, DELAY_WARN included, are cleared by a chip reset alone.
   A core reset drops the delay results and warnings in flight in the alignment monitor,
   and a line reset leaves both.
 * A reset of either side empties both halves of every FIFO between them.
@@ -829,6 +838,22 @@ placed.
 * They are counted apart from the design's logic cells. Sign-off's cell count reads the
   synthesised netlist, which has none, and the other areas in this document come from the
   clean build, which predates them.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is an all-layer revision. Its RTL holds DELAY_WARN and REVISION, which the
+release 1.2 part had gained by a metal change (next section), and fixes design review
+E5. REVISION reads 0x0002.
+
+* ``delay_warn[g]`` of the alignment monitor and the DELAY_WARN register ``warn[g]`` of
+  the register file are ordinary flops. They are in the scan chains like every other
+  register, and the flow's clock gating may gate ``warn[g]``, whose enable is that of
+  ALARM (a warning or a write to ALARM). The next state is as in the table below.
+* E5 is fixed in the alignment monitor (Groups and output order). The output slot map's
+  ``member_mapped`` goes to the monitor, which takes the bursts of a member without a
+  slot with no read and no filler, and returns its credit on the frees of the group's
+  lowest member that owns a slot. Groups whose members all own slots work as in 1.2.
 
 Release 1.2 metal change
 ~~~~~~~~~~~~~~~~~~~~~~~~

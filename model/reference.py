@@ -603,11 +603,19 @@ class Scenario:
             self.map_groups(time, groups, bases)
         return time
 
-    def map_groups(self, time, groups, bases):
+    def slot_owners(self, groups, bases):
+        """{slot: (member, group)}: a member owns base plus SQ up to slot 11, and of two
+        members on one slot the lower index wins."""
         used = {}
         for group in sorted(groups):
             for member in groups[group]:
-                used[bases[group] + self.members[member]["sq"]] = (member, group)
+                slot = bases[group] + self.members[member]["sq"]
+                if slot < MEMBERS and (slot not in used or used[slot][0] > member):
+                    used[slot] = (member, group)
+        return used
+
+    def map_groups(self, time, groups, bases):
+        used = self.slot_owners(groups, bases)
         for slot in range(MEMBERS):
             if slot in used:
                 member, group = used[slot]
@@ -1255,9 +1263,12 @@ def provision_in_phase(scenario, groups, bases):
 def slot_checks(scenario, groups, bases, after=0, floor=500, slots=None):
     """Output checks of every member slot: (slot, member, members of its group, after, floor)."""
     checks = []
+    owners = scenario.slot_owners(groups, bases)
     for group in sorted(groups):
         for member in groups[group]:
             slot = bases[group] + scenario.members[member]["sq"]
+            if owners.get(slot, (None,))[0] != member:
+                continue
             if slots is None or slot in slots:
                 checks.append((slot, member, groups[group], after, floor))
     return checks
@@ -1334,25 +1345,31 @@ def scenario_delay():
     scenario.delayed(5, 0, 120, 1, base=200 - 31)
     scenario.delayed(6, 0, 75, 0)
     scenario.delayed(7, 0, 330, 1, base=200 - 33)
-    # group 3: one member
+    # Group 3 holds a member without an output slot (design review E5). Member 9 has SQ
+    # 0, whose slot member 8 owns, and trails member 8 by 300 bursts (six frames and 273
+    # pointer steps), so that the group reads at member 9 from its mark in bus frame 27
+    # while member 8 alone carries slot 8.
     scenario.delayed(8, 3, 222, 0)
     idle_slots(scenario, 9)
-    groups = {0: [0, 1, 2, 3], 1: [4, 5], 2: [6, 7], 3: [8]}
+    scenario.delayed(9, 9, 495, 0)
+    groups = {0: [0, 1, 2, 3], 1: [4, 5], 2: [6, 7], 3: [8, 9]}
     bases = {0: 0, 1: 4, 2: 6, 3: 8}
     scenario.start()
     time = scenario.provision(PROVISION_TIME, groups, bases)
     # groups 1 and 2 cannot be read within the run, and what their slots carry is not specified
     for slot in (4, 5, 6, 7):
         scenario.map_slot(time, slot, KIND_FREE)
-    scenario.poll(frames(22.2), REG_RUNNING, 0x9, 0x9, frames(1.5))
+    scenario.poll(frames(22.2), REG_RUNNING, 0x1, 0x1, frames(1.5))
     scenario.act(frames(23.0), OP_DELAY, 0, 0x00F, 12)
     scenario.act(frames(23.2), OP_DELAY, 1, 0x030, 12)
     scenario.act(frames(23.4), OP_DELAY, 2, 0x0C0, 12)
+    # member 9 is in lock but counts from its first mark
     scenario.act(frames(23.6), OP_DELAY, 3, 0x100, 12)
     # DELAY_WARN of group 1 (23,436 bursts) alone, and of group 2 with its alarm
     scenario.expect_alarm(frames(23.7))
     scenario.expect(frames(23.8), REG_ALARM, 0x0F, 0x04)
-    scenario.expect(frames(23.85), REG_RUNNING, 0x0F, 0x09)
+    # group 3 waits for the multiframe that member 9 stores from bus frame 27
+    scenario.expect(frames(23.85), REG_RUNNING, 0x0F, 0x01)
     # a clearing write to group 0's clear bit changes nothing; group 2 stays over the limit
     scenario.write(frames(23.9), REG_ALARM, 0x01)
     scenario.expect(frames(23.95), REG_ALARM, 0x0F, 0x04)
@@ -1364,8 +1381,10 @@ def scenario_delay():
     # a write elsewhere with bits 10:7 set clears nothing
     scenario.write(frames(24.55), REG_GROUP_CFG + 2, 0x0780 | bases[2])
     scenario.expect_alarm(frames(24.65))
-    end = scenario.clear_sweep(frames(24.7), 0x0304)
-    scenario.finish(end, slot_checks(scenario, {0: groups[0], 3: groups[3]}, bases), 0x7B, 0x00)
+    scenario.clear_sweep(frames(24.7), 0x0304)
+    scenario.poll(frames(27.5), REG_RUNNING, 0x8, 0x8, frames(1.0))
+    scenario.act(frames(28.0), OP_DELAY, 3, 0x300, 12)
+    scenario.finish(frames(30.0), slot_checks(scenario, {0: groups[0], 3: groups[3]}, bases), 0x7B, 0x00)
     return scenario
 
 
@@ -1429,8 +1448,12 @@ def scenario_pointer():
     # member 9: a new pointer two rows and one byte early in frame 11 (bus frame 29), so
     # that its short multiframe ends 7 bytes into a burst, inside a word
     scenario.moves[(9, 202, 11)] = VC3_BYTES - 2 * VC3_COLUMNS - 1
+    # Member 10 joins group 1 with SQ 7, so that base 5 plus SQ lies past slot 11 and it
+    # owns no output slot (design review E5). It leads member 3 by a third of a frame.
+    scenario.delayed(10, 0, 150, 7)
     scenario.start()
     provision_in_phase(scenario, groups, bases)
+    scenario.write(frames(1.6), REG_MEMBER_CFG + 10, 1 | (1 << 1))
     scenario.poll(frames(19.2), REG_RUNNING, 0xF, 0xF, frames(3.5))
     scenario.expect_lock(frames(33.5))
     scenario.expect(frames(33.7), REG_RUNNING, 0xF, 0xF)
@@ -1575,10 +1598,16 @@ def scenario_groups():
     scenario.delayed(8, 0, 150, 0)
     scenario.delayed(9, 1, 220, 1, base=228)
     scenario.delayed(10, 2, 290, 2, base=234)
+    # Member 11 joins group 1 in bus frame 10 with SQ 0, whose slot member 4 owns, so it
+    # owns no output slot (design review E5). Its line locks after the group has started,
+    # in frame 21, and from its mark in frame 36 it leads member 4 by 18,919 bursts (25
+    # multiframes and 19 bursts): DELAY_WARN of a running group, below the alarm.
+    scenario.delayed(11, 2, 614, 0, base=225)
     first = {0: [0, 1, 2, 3], 1: [4, 5]}
     bases = {0: 0, 1: 6, 2: 10, 3: 12}
     scenario.start()
     provision_all(scenario, PROVISION_TIME, first, bases, {3: [8, 9, 10]}, {})
+    scenario.write(frames(10.0), REG_MEMBER_CFG + 11, 1 | (1 << 1))
     scenario.expect_alarm(frames(18.6))
     scenario.expect_delay(frames(18.62), 3)
     # member 3 leaves group 0 and is enabled in group 1; its line repeats frame 0 of 202
@@ -1612,6 +1641,16 @@ def scenario_groups():
     # group 1 loses member 5: its slot goes unequipped
     scenario.write(frames(36.3), REG_MEMBER_CFG + 5, 0)
     scenario.map_slot(frames(36.3), 7, KIND_FREE)
+    # The warning restarts nothing: group 1 keeps running and member 4's slot its data.
+    # A clearing write of DELAY_WARN[1] while member 11 leads does not hold, and once it
+    # has left the bit stays set until the next clearing write.
+    scenario.expect_alarm(frames(36.95))
+    scenario.write(frames(37.0), REG_ALARM, 0x0100)
+    scenario.expect(frames(37.05), REG_RUNNING, 0x2, 0x2)
+    scenario.expect_alarm(frames(37.1))
+    scenario.write(frames(37.15), REG_MEMBER_CFG + 11, 0)
+    scenario.expect_alarm(frames(37.22))
+    scenario.write(frames(37.27), REG_ALARM, 0x0100)
     scenario.map_slot(frames(37.3), 7, KIND_UNEQUIPPED)
     scenario.expect_alarm(frames(37.4))
     scenario.expect_lock(frames(37.5))
@@ -1700,9 +1739,18 @@ def scenario_core_reset():
     scenario.start()
     provision_all(scenario, PROVISION_TIME, groups, bases, warning_groups, warning_bases)
     scenario.poll(frames(18.95), REG_RUNNING, 0x3, 0x3, frames(1.0))
+    # Member 9 joins running group 1 late and never locks: its line repeats frame 0 of 203
+    # from bus frame 34. Its SQ stays 0 from the chip reset, whose slot member 3 owns, so
+    # it owns no output slot (design review E5).
+    scenario.jumps[(9, 203, 0)] = (203, 0)
+    scenario.write(frames(23.5), REG_MEMBER_CFG + 9, 1 | (1 << 1))
     # DELAY_WARN[2] stays set once member 6 has left, and DELAY_WARN[3] keeps its cause
     scenario.write(frames(25.0), REG_MEMBER_CFG + 6, 0)
     scenario.expect_alarm(frames(25.3))
+    scenario.expect(frames(32.0), REG_MEMBER_SQ + 9, 0x000F, 0)
+    # the multiframe in flight at the reset may read as filler, so up to the read
+    for slot, member, members, _, _ in slot_checks(scenario, {1: groups[1]}, bases):
+        scenario.checked_until(frames(32.2), slot, member, members, until=frames(32.15))
     reset = frames(32.6)
     scenario.act(reset, OP_RESTART, 0xF, 0xF)
     scenario.act(reset, OP_POH, 0)
@@ -1735,6 +1783,10 @@ def scenario_chip_reset():
     groups, bases = reset_line(scenario)
     warning_groups, warning_bases = reset_warnings(scenario, below=True)
     realign(scenario, range(5), 21)
+    # After the reset member 9 joins group 0 with SQ 0, whose slot member 0 owns, so it
+    # owns no output slot (design review E5). It marks with the others and leads member 2.
+    scenario.delayed(9, 0, 70, 0)
+    realign(scenario, [9], 21)
     scenario.start()
     provision_all(scenario, PROVISION_TIME, groups, bases, warning_groups, warning_bases)
     # DELAY_WARN[2] with its cause at the reset; group 3 just below the limit
@@ -1755,13 +1807,14 @@ def scenario_chip_reset():
     scenario.expect(reset + 560, REG_LOCK, 0xFFFF, 0x0000)
     scenario.expect(reset + 820, REG_ALARM, 0xFFFF, 0x0000)
     scenario.poll(reset + 1100, REG_STATUS, 0x0001, 0x0001, frames(1.2))
-    scenario.provision(frames(20.2), groups, bases)
+    after_reset = {0: groups[0] + [9], 1: groups[1]}
+    scenario.provision(frames(20.2), after_reset, bases)
     scenario.act(frames(22), OP_POH, 1)
     scenario.act(frames(22), OP_RESYNC, 0)
     scenario.expect_lock(frames(23.6))
     scenario.act(frames(38.1), OP_RESTART, 0)
     scenario.expect_alarm(frames(39.4))
-    scenario.finish(frames(39.5), slot_checks(scenario, groups, bases, after=reset, floor=400), 0x7F, 0x00)
+    scenario.finish(frames(39.5), slot_checks(scenario, after_reset, bases, after=reset, floor=400), 0x7F, 0x00)
     return scenario
 
 

@@ -44,6 +44,34 @@ Member state
 A disabled member is held at 16 credits and slot 0, and extra ``free_valid`` pulses
 never raise a credit past 16.
 
+Members without a slot
+----------------------
+
+``member_mapped`` comes from the output stage's slot map and marks the members that own
+an output slot. From release 1.3 the engine treats a member without one (an unsent
+member) as follows.
+
+* The decision is made as for any member, so the read pointer still waits for its
+  queued writes and its lookups. Where the decision is a read request or filler, the
+  member takes the credit and the slice slot and is marked served, but no request and
+  no ``fill_valid`` is sent. Its returns would otherwise land in the slice of a member
+  of the group with the same SQ.
+* The output never frees the slots of an unsent member. Each group's lowest member
+  that owns a slot is registered as its leader, and every ``free_valid`` of the leader
+  also returns a credit to each unsent member of the group. The unsent member's credit
+  therefore follows the group's slots in use, and so does the fill where it is the
+  slowest member.
+* A group with no member that owns a slot has no leader. Its unsent members run out of
+  credit after 16 bursts and its reads stop, as in earlier releases, with nothing on the
+  output bus.
+* ``member_mapped`` follows ``group_running`` by two cycles, and the engine loads the
+  flag three cycles after a start at the earliest, so the first burst of a group is
+  judged on the new map.
+
+Releases 1.0 to 1.2 read and filled every member alike. An unsent member's slice then
+filled after 16 bursts, its credit stayed at 0, and the group's reads stopped (design
+review E5).
+
 Group state
 -----------
 
@@ -161,6 +189,9 @@ Requests on one resource
        group, never while a read request is waiting for ``rd_req_ready``
    * - ``free_valid`` and a request for one member in one cycle
      - the credit is unchanged
+   * - ``free_valid`` of a leader and a skipped burst of an unsent member of its group in
+       one cycle
+     - the unsent member's credit is unchanged
    * - ``lost_valid`` and a lookup result for one member in one cycle
      - the loss wins and the lookup is redone after the next lock
    * - ``burst_valid`` and ``mark_valid`` of one member in one cycle

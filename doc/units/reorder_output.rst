@@ -29,7 +29,8 @@ Structure
        two-word buffer per member
    * - ``output_slot_map``
      - core
-     - output slot of every member (group base plus SQ) and the owner of every slot
+     - output slot of every member (group base plus SQ) and the owner of every slot, and
+       ``member_mapped``, which the alignment monitor also takes (release 1.3)
    * - ``output_sequencer``
      - core
      - bus-order walk from H1, AU-3 pointers and justifications per group, slot pointer
@@ -218,7 +219,8 @@ The specification leaves these points open, and we decided them as follows.
   a column later than the rest.
 * Readiness counts only the members that own an output slot. A member whose slot is
   beyond 11, or is taken by a lower member index, is not sent and does not hold its group
-  back.
+  back. From release 1.3 the alignment monitor sends it no read and no filler, so
+  nothing is written into its slice (design review E5).
 * Slices are flushed on ``restart_valid`` and while the member is not enabled, and not
   when ``group_running`` falls. The alignment monitor issues a restart before it reads a
   group again.

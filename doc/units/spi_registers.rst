@@ -71,7 +71,7 @@ complete. Only the alarm inputs need state of their own.
      - 4 bits each
      - on a write; drive ``group_base`` directly
    * - ALARM
-     - 7 sticky bits
+     - 7 sticky bits, and 4 DELAY_WARN bits (``warn``)
      - set by hardware, cleared by writing 1
 
 * ``core_rst_n`` is a flop loaded with ``~CORE_RESET`` every cycle and cleared by the
@@ -85,7 +85,8 @@ complete. Only the alarm inputs need state of their own.
   which is a synchronized level; its bit is set on the rising edge. A bit cleared while
   that level stays high stays clear until the next rising edge.
 * The alarm bits share one enable (any set or an ALARM write), so synthesis gives them
-  one clock gate.
+  one clock gate. The DELAY_WARN bits have an enable of the same form (any warning or an
+  ALARM write). REVISION is a constant in the read multiplexer.
 
 We use no root clock gate for the unit. The front end must stay clocked, and every
 register of the file has a write or set enable, which the synthesis clock-gating step
