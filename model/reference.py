@@ -681,6 +681,15 @@ class Scenario:
         self.output_minimums.append((len(self.actions), member, members, 0, floor, False, until))
         self.act(time, OP_CHECKED, slot, 0)
 
+    def checked_after_join(self, time, slot, member, members, join, floor=500, before=None):
+        """As checked, for a slot that member takes at join while its group runs: by then the
+        slot must carry the group's payload from join on, less two frames and two bursts (the
+        slot's change at the group's frame boundary, the member's first J1 and the checker's
+        search for the group's position). With before (the slot's old owner), the slot must
+        also carry the bytes of the old owner that checked_until would count up to join."""
+        self.output_minimums.append((len(self.actions), member, members, 0, floor, False, None, (join, before)))
+        self.act(time, OP_CHECKED, slot, 0)
+
     def no_writes(self, start, end, member):
         """No SDRAM write of the member from start to end: it lost lock before start and has
         no mark before end (the model refuses the window otherwise)."""
@@ -1069,8 +1078,21 @@ class ModelRun:
         for entry in self.scenario.output_minimums:
             index, member, members, after, floor, filler = entry[:6]
             until = entry[6] if len(entry) > 6 else None
+            join = entry[7] if len(entry) > 7 else None
             action = self.scenario.actions[index]
-            if until is not None:
+            if join is not None:
+                join, before = join
+                if join > action[1] or not self.lock_at(member, join):
+                    raise ValueError("%s: member %d is not in lock at its join %d" % (self.scenario.name, member, join))
+                positive = (action[1] - join) // (JUSTIFY_SPACING * FRAME_BYTES) + 1
+                count = (action[1] - join) * PAYLOAD_PER_FRAME // FRAME_BYTES - BURST_BYTES - positive
+                count -= 2 * PAYLOAD_PER_FRAME + 2 * BURST_BYTES
+                if before is not None:
+                    carried, start = self.output_minimum(join, before, members, after, filler, cut=True)
+                    count += carried
+                else:
+                    start = join
+            elif until is not None:
                 if until > action[1] or not self.lock_at(member, until):
                     raise ValueError("%s: member %d is not in lock up to %d" % (self.scenario.name, member, until))
                 count, start = self.output_minimum(until, member, members, after, filler, cut=True)
@@ -1384,7 +1406,44 @@ def scenario_delay():
     scenario.clear_sweep(frames(24.7), 0x0304)
     scenario.poll(frames(27.5), REG_RUNNING, 0x8, 0x8, frames(1.0))
     scenario.act(frames(28.0), OP_DELAY, 3, 0x300, 12)
-    scenario.finish(frames(30.0), slot_checks(scenario, {0: groups[0], 3: groups[3]}, bases), 0x7B, 0x00)
+    scenario.expect(frames(30.0), REG_ALARM, 0x7B, 0x00)
+    for item in slot_checks(scenario, {0: groups[0]}, bases):
+        scenario.checked(frames(30.0) + 200, *item)
+    # member 8 leaves later, so its multiframe is counted up to the check
+    scenario.checked_until(frames(30.0) + 200, 8, 8, groups[3], until=frames(30.0) + 200)
+    # Group 0 moves to base 9 while it runs, so that member 3 (SQ 3) loses its slot and
+    # members 0 to 2 go on in slots 9 to 11 from the group's next frame boundary and J1.
+    move = frames(30.1)
+    scenario.write(move, REG_GROUP_CFG + 0, 9)
+    for slot in (0, 1, 2, 3, 9, 10, 11):
+        scenario.map_slot(move, slot, KIND_FREE)
+    for slot in (0, 1, 2, 3):
+        scenario.map_slot(move + frames(1.8), slot, KIND_UNEQUIPPED)
+    for member in (0, 1, 2):
+        scenario.map_slot(move + frames(1.8), 9 + member, KIND_MEMBER, member, 0, member)
+    scenario.act(move + frames(1.8), OP_RESTART, 0x1, 0)
+    scenario.act(move + frames(2.0), OP_RESTART, 0, 0)
+    # Slot 8 carries member 8 alone for 100 bursts at least, with member 9 the group's
+    # slowest member: none of member 9's bytes in it, and no justification after the start.
+    scenario.checked_until(frames(31.6), 8, 8, groups[3], until=frames(31.6), floor=100 * BURST_BYTES)
+    scenario.justified(frames(31.6), 8, groups[3], positive=(0, 0), negative=(0, 0))
+    # Member 8 leaves, so that member 9 takes slot 8 while the group runs. The slot's change
+    # takes effect at the group's frame boundary and member 9's VC-3 at its next J1, and
+    # from there every byte must be member 9's. The checker finds the group's position
+    # again on member 9's bytes, since it does not follow a group without a member slot.
+    join = frames(31.7)
+    scenario.write(join, REG_MEMBER_CFG + 8, 0)
+    scenario.map_slot(join, 8, KIND_FREE)
+    scenario.map_slot(join + frames(1.8), 8, KIND_MEMBER, 9, 3, 0)
+    scenario.act(join + frames(1.8), OP_RESTART, 0x8, 0)
+    scenario.act(join + frames(2.0), OP_RESTART, 0, 0)
+    scenario.expect(frames(33.7), REG_RUNNING, 0x9, 0x9)
+    end = frames(36.0)
+    for member in (0, 1, 2):
+        scenario.checked_after_join(end - 200, 9 + member, member, groups[0], move, floor=100 * BURST_BYTES)
+    scenario.justified(end, 8, groups[3], positive=(0, 0), negative=(0, 0))
+    scenario.checked_after_join(end + 200, 8, 9, groups[3], join, floor=100 * BURST_BYTES, before=8)
+    scenario.finish(end, [], 0x7B, 0x00)
     return scenario
 
 
@@ -1736,6 +1795,11 @@ def scenario_core_reset():
     scenario = Scenario("core_reset")
     groups, bases = reset_line(scenario)
     warning_groups, warning_bases = reset_warnings(scenario)
+    # Member 10 joins group 0 with SQ 1, whose slot member 1 owns, so it owns no output
+    # slot (design review E5). It is in lock through the reset and is the group's slowest
+    # member, so that group 0 reads at it before and after the reset.
+    scenario.delayed(10, 0, 200, 1)
+    groups[0] = groups[0] + [10]
     scenario.start()
     provision_all(scenario, PROVISION_TIME, groups, bases, warning_groups, warning_bases)
     scenario.poll(frames(18.95), REG_RUNNING, 0x3, 0x3, frames(1.0))
@@ -1749,7 +1813,7 @@ def scenario_core_reset():
     scenario.expect_alarm(frames(25.3))
     scenario.expect(frames(32.0), REG_MEMBER_SQ + 9, 0x000F, 0)
     # the multiframe in flight at the reset may read as filler, so up to the read
-    for slot, member, members, _, _ in slot_checks(scenario, {1: groups[1]}, bases):
+    for slot, member, members, _, _ in slot_checks(scenario, groups, bases):
         scenario.checked_until(frames(32.2), slot, member, members, until=frames(32.15))
     reset = frames(32.6)
     scenario.act(reset, OP_RESTART, 0xF, 0xF)
