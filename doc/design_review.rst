@@ -9,7 +9,9 @@ review of the output pointer justification before its RTL added rows S5 to S10, 
 of the release 1.1 clock tree, port register placement and ECO, on the first trials of the
 tree stage and before the rebuild, added rows C1 to C12, and the faults that the later 1.1
 builds found added rows C13 to C19. A review of the release 1.2 metal change and its plan,
-before the change was written, added rows E1 to E4, and its testbench found row E5. Builds of the change found rows E6 and E7. Every bench
+before the change was written, added rows E1 to E4, and its testbench found row E5. Builds of the change found rows E6 and E7. A review of the release 1.3 plan (the 1.2
+change in the RTL, the fix of E5, the transition bound, the clock tree mend and the spares)
+added rows F1 to F7. Every bench
 run named below passed on the final design, on the RTL and on the synthesised and final
 netlists (bench and gatesim in the clean build's sign-off run, record clean_build), and
 every sign-off check named passed there unless the row says otherwise.
@@ -501,11 +503,16 @@ every sign-off check named passed there unless the row says otherwise.
        the group's reads after 16 bursts, and the group's slots carry zeros from byte 272.
        The specification says that such a member does not hold its group back.
      - medium
-     - Open: the release 1.2 change is metal-only and touches no other logic. The case
-       (group 3 = members 8 and 9, member 9 delayed by 300 bursts in the delay scenario)
-       fails with "output slot 8: member 8: byte 272 of multiframe 202 is 00"
-     - No bench run covers it; the release 1.2 test of "a warning restarts nothing" on a
-       running group waits on it
+     - Fixed in release 1.3 (present in 1.0 to 1.2). The read engine read or filled every
+       enabled member alike, and the output frees slice slots only for members that own a
+       slot, so such a member's credit ran out after 16 bursts. A member without a slot now
+       takes its bursts with no SDRAM read, filler or reorder write, and gets its credit
+       back on the frees of its group's lowest member that owns a slot
+     - Bench cases, each seen to fail on the 1.2 RTL and passing on 1.3: the known case
+       (group 3 = members 8 and 9, member 9 300 bursts behind) in ``delay``, base + SQ past
+       slot 11 in ``pointer``, a slot taken by a lower member in ``chip_reset``, a member
+       enabled late in ``core_reset``, a warning on a group with a slotless member in
+       ``groups`` (closed)
    * - E6
      - Found by the third build of the change: the routing session holds every base net as
        special wiring, and the router keeps only the layer's spacing from special wiring.
@@ -531,4 +538,65 @@ every sign-off check named passed there unless the row says otherwise.
      - check_antennas in the routing session and sign-off's antenna check: sixth build, one
        spare left out in round 2 and one in round 3, 0 violations after round 4, antenna
        passed
-
+   * - F1
+     - The reorder SRAM address is {SQ, slot, word}. Group 3 at base 8 with members 8 and 9
+       both at SQ 0: member 9 owns no slot, and a fix that only lets its reads go on writes
+       its returns into member 8's slice, so slot 8 carries member 9's bytes. The 1.2 RTL
+       already does so for the first 16 bursts.
+     - high
+     - A member without a slot issues no SDRAM read, filler or reorder write (row E5)
+     - ``chip_reset`` (member 9 joins group 0 at SQ 0; on the 1.2 RTL slot 0 fails with
+       "byte 32 of multiframe 204 is dc, expected d7"); ``delay`` (member 9 at SQ 0)
+   * - F2
+     - The slot map counts a member as owning a slot only while its group runs, so the
+       group's primed and ready flags read 1 while it is idle and for the first cycles
+       after it starts. A frame boundary in those cycles could start the group on empty
+       slices.
+     - medium
+     - No change: member_mapped follows group_running by two cycles, and the read engine's
+       first LOAD for a group comes three cycles after its start, so no burst is judged
+       before the map has settled. Stated beside the fix in the RTL
+     - Every bench start (each run starts groups); no run places a start 0 to 2 cycles
+       before the first slot of a frame on purpose
+   * - F3
+     - set_max_transition applies to the design, ports or clocks only, so a bound in the
+       sign-off modes' constraints reaches the pads' outside pins, whose edges at 10 pF and
+       slow are 2.44 to 2.55 ns, and the input ports' 2.0 ns board edge: any bound below
+       about 2.6 ns fails sign-off's slew check on every signal pad, beyond repair.
+     - high
+     - The data transition bound stands in the flow's own constraints, which repair reads,
+       and not in the sign-off modes
+     - The release build's repair reports and sign-off's electrical check (record
+       release_1_3)
+   * - F4
+     - With slack moving one for one with the SDRAM pad registers' offset, the 1.1 figures
+       give +0.35 ns output setup only up to an offset of 3.54 to 3.72 ns at slow, read
+       capture needs about 3.2 ns or more, and +0.04 ns output hold at fast needs 1.45 to
+       1.54 ns or more. The 3.0 to 4.5 ns window allows offsets that miss the targets.
+     - medium
+     - No change to the window, which stays that of release 1.1; the targets themselves
+       (SDRAM outputs +0.35 ns at slow, hold at fast) are judged at sign-off
+     - Sign-off's port slacks and ``make offsets`` on the release build (record
+       release_1_3)
+   * - F5
+     - The settings already hold one buf_2 in every spare group, the state that left the
+       1.2 change's ALARM branch buffer 570 um from its gate. Reset nets at eight sinks
+       (row E3), hold delays, diodes (row E7) and scan of spare flops are not in the plan.
+     - medium
+     - See the spare plan of release 1.3 in the specification (Spare cells) and record
+       release_1_3
+     - ``make spare-cells`` on the release build
+   * - F6
+     - The fetch address takes the member's live SQ, while the bursts already in the slice
+       were written at the old one: a locked member whose SQ moves from 1 to 2 at a mark
+       reads up to 16 bursts from slice 2.
+     - low
+     - Open: no change in release 1.3. A member's SQ comes with its marks (specification,
+       Input), and the bursts already in its slice are not moved to the new slice
+     - No bench run covers it
+   * - F7
+     - The hold target is set at the fast corner alone, while releases 1.1 (row C15) and
+       1.2 (row E2) met their worst hold misses at slow.
+     - low
+     - Sign-off's hold_slack_ns goal is the worst hold over every corner and mode
+     - Sign-off slack and goals (record release_1_3)

@@ -135,8 +135,9 @@ Groups and output order
 * The read pointer of a group (multiframe, burst) advances when every locked member has
   queued the burst to the SDRAM, or gets filler for it, and every member's reorder slice
   has a free burst slot. A member that owns no output slot takes part in this test, but
-  its bursts are neither read nor filled, and it gets a slot back whenever the group's
-  lowest member that owns a slot frees one.
+  its bursts are not read. Its slice gets filler instead and is emptied at the pace of
+  the group's output, so that a member that gains a slot while the group runs carries
+  its own bursts from the first one read after the join.
 * The differential delay of a group is the distance in bursts between its fastest and
   slowest locked members' write positions. Above 24,192 bursts (64 ms) the group's delay
   alarm is raised, and the group restarts at the first multiframe that all its locked
@@ -851,9 +852,10 @@ E5. REVISION reads 0x0002.
   register, and the flow's clock gating may gate ``warn[g]``, whose enable is that of
   ALARM (a warning or a write to ALARM). The next state is as in the table below.
 * E5 is fixed in the alignment monitor (Groups and output order). The output slot map's
-  ``member_mapped`` goes to the monitor, which takes the bursts of a member without a
-  slot with no read and no filler, and returns its credit on the frees of the group's
-  lowest member that owns a slot. Groups whose members all own slots work as in 1.2.
+  ``member_mapped`` goes to the monitor, which gives a member without a slot filler in
+  place of its reads. The output steps that member's slice with its group's slice
+  pointer and frees its slots, so that its credit follows the group and its slice is in
+  place when it gains a slot. Groups whose members all own slots work as in 1.2.
 
 Release 1.2 metal change
 ~~~~~~~~~~~~~~~~~~~~~~~~

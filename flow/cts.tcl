@@ -140,6 +140,38 @@ dict for {group insts} [port_register_groups] {
     lappend port_registers [$inst getName]
   }
 }
+
+# REGISTERS ON TRUNK NETS
+# The builder leaves a register that lies near a branch point on the trunk net there, which runs on to
+# the next buffers hundreds of um away. On the 1.2 base such a pin (u_core.u_reorder.output_enable, on a
+# sg13g2_buf_4 net of 67 fF of wire) read 151.85 ps at typical once routed. Each register on a net that
+# also drives clock buffers gets a leaf buffer of its own beside it, one level down like its neighbours.
+set trunk_registers 0
+foreach name [lsort [lmap net [$block getNets] {$net getName}]] {
+  set net [$block findNet $name]
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set buffers 0
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      incr buffers
+    } elseif {[is_register $inst] && [$inst getName] ni $port_registers} {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {!$buffers || ![llength $pins]} continue
+  foreach group [cluster_pins $pins $cts_cluster_size [lindex [lsearch -inline -index 1 $cts_leaf_buffers $cts_sink_buffer] 0]] {
+    insert_buffer -load_pins $group -buffer_cell $cts_sink_buffer -buffer_name trunk_leaf -net_name trunk_leaf \
+      -location [pin_centre $group]
+    incr trunk_registers [llength $group]
+  }
+}
+puts "cts: $trunk_registers registers on trunk nets moved to leaf buffers of their own"
+estimate_parasitics -placement
+
 foreach pad {u_pad_clk u_pad_lin_clk} {
   balance_clock $pad $port_registers $cts_balance_tolerance
 }

@@ -149,12 +149,63 @@ foreach inst [$block getInsts] {
 # Some bank gates drive a far register over a long wire, and some leaf buffers a spread cluster. A buffer
 # goes after such a gate, and such a leaf buffer is sized up. The offset branches come after this, so a
 # sized leaf buffer of theirs is balanced again below.
+# A leaf of the builder's whose sinks lie far apart still read 152 ps at typical once sized up to
+# sg13g2_buf_8 (u_core.scheduler_busy and three other registers on one leaf, on the first 1.3 build),
+# since the sinks sit at the far ends of its wire. Such a leaf is split: each part of at most
+# eco_clock_leaf_span (half-perimeter, um) gets a buffer of its own at its centre, and the leaf's buffer,
+# sized up, drives the wire to them.
+proc span_of {points} {
+  set xs [lmap p $points {lindex $p 1}]
+  set ys [lmap p $points {lindex $p 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+    [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_by_span {points span} {
+  if {[llength $points] == 1 || [span_of $points] <= $span} {
+    return [list [lmap p $points {lindex $p 0}]]
+  }
+  set xs [lmap p $points {lindex $p 1}]
+  set ys [lmap p $points {lindex $p 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
+            [split_by_span [lrange $sorted $half end] $span]]
+}
+
+set spread_leaves 0
+set done_nets {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $eco_clock_slew} continue
   set net [get_nets -of_objects $pin]
   set driver [get_pins -of_objects $net -filter "direction == output"]
   set cell [get_cells -of_objects $driver]
   set master [get_property $cell ref_name]
+  if {[get_full_name $net] in $done_nets} continue
+  # Sinks by their database names; antenna diodes stay on the net
+  set loads {}
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq $antenna_diode} continue
+    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set points [lmap load $loads {concat [list $load] [pin_centre [list $load]]}]
+  if {[string match sg13g2_buf_* $master] && [llength $loads] > 1 && [span_of $points] > $eco_clock_leaf_span} {
+    lappend done_nets [get_full_name $net]
+    set parts [split_by_span $points $eco_clock_leaf_span]
+    foreach part $parts {
+      insert_buffer -load_pins $part -buffer_cell $offset_leaf_buffer -buffer_name eco_clock_leaf \
+        -net_name eco_clock_leaf -location [pin_centre $part]
+    }
+    # The leaf's own buffer now drives the long wire to the parts
+    if {$master ne $eco_clock_buffer} {
+      replace_cell $cell $eco_clock_buffer
+    }
+    puts "eco_clock: [get_full_name $net] split into [llength $parts] leaves of its [llength $loads] sinks"
+    incr spread_leaves
+    continue
+  }
   if {$master in $clock_gate_masters} {
     set loads [get_full_name [get_pins -of_objects $net -filter "direction == input"]]
     set location [pin_centre [list [get_full_name $driver]]]
@@ -169,7 +220,7 @@ foreach pin [all_registers -clock_pins] {
 
 # The split leaves' new nets take the placement estimate; the rest keep the routed parasitics. Sizing above
 # on a mixed estimate stopped with EST-0104, so this comes after it.
-if {$split} {
+if {$split || $spread_leaves} {
   estimate_parasitics -placement
   read_spef $result_dir/6_route.spef
 }

@@ -43,7 +43,9 @@ proc routed_misses {} {
       close $channel
       error "eco: unread line in $report: $line"
     }
-    if {![string match u_pad_* $pin] && [string first / $pin] >= 0 && $pin ni $routed_electrical} {
+    # The bond pads stand on the pads' outside nets, which the board's load sets
+    if {![string match u_pad_* $pin] && ![string match IO_BOND_* $pin] && [string first / $pin] >= 0 \
+          && $pin ni $routed_electrical} {
       lappend routed_electrical $pin
     }
   }
@@ -162,12 +164,6 @@ proc mend_routed_misses {round} {
   }
   set dbu [$block getDbUnitsPerMicron]
   set changed [dict create]
-  dict for {name entry} $sizes {
-    lassign $entry cell master bigger pin
-    replace_cell $cell $bigger
-    dict set changed $name [sta::sta_to_db_inst $cell]
-    puts "eco: routed round $round: $name sized from $master to $bigger for $pin"
-  }
   foreach delay $delays {
     lassign $delay pin master x y
     set buffer [insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell $master \
@@ -175,6 +171,15 @@ proc mend_routed_misses {round} {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
     dict set changed [get_full_name $buffer] [sta::sta_to_db_inst $buffer]
     puts "eco: routed round $round: [get_full_name $buffer] ($master) ahead of [get_full_name $pin]"
+  }
+  # Sizes last and by the database: a resized driver marks its nets, and the delay cells' insert_buffer
+  # after a replace_cell stopped with EST-0104 (first 1.3 build, one slew miss and five hold misses)
+  dict for {name entry} $sizes {
+    lassign $entry cell master bigger pin
+    set inst [sta::sta_to_db_inst $cell]
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    dict set changed $name $inst
+    puts "eco: routed round $round: $name sized from $master to $bigger for $pin"
   }
   return $changed
 }

@@ -185,6 +185,10 @@ set spare_cells {
   sg13g2_buf_2 1
   sg13g2_dfrbp_1 1
 }
+# Groups near the register file and the alignment unit: how near, and the keep-out round them (um)
+set spare_room_distance 150.0
+set spare_room_registers 8
+set spare_room_width 4.8
 # Every input is tied low, so the flop is held in reset with its clock low and its Q stays at 0.
 set spare_tie $tie_low
 set spare_tie_fanout 8            ;# the kit's fanout limit
@@ -270,6 +274,9 @@ set route_iterations 64
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # CLOCK ECO
+# Half-perimeter of a slow leaf's sinks past which the clock ECO splits it, with offset_leaf_buffer for
+# each part (um); the builder's own clusters stay within a diameter of 60
+set eco_clock_leaf_span 150.0
 # Line output register offset that the clock ECO aims at on the routed database, at the slow corner (ns).
 # With the tree's 3.5, the routed branches came to 1.39 to 1.43 ns at the fast corner on the closure build
 # (1.5 needed): routed, the branches' fast delay is about 2.4 times shorter than the slow, not 2.2. The line

@@ -38,8 +38,9 @@ proc in_keepout {x y} {
 }
 
 # Each cell goes at the group's cursor, which moves east and wraps to the next row up at the row width.
+# The group's extent grows with it.
 proc place_spare {name master} {
-  global cursor db dbu row_orients site spare_row_width
+  global cursor extent db dbu row_orients site spare_row_width
   lassign $cursor x y offset
   set width [[$db findMaster $master] getWidth]
   if {$offset > 0 && $offset + $width > $spare_row_width * $dbu} {
@@ -49,6 +50,35 @@ proc place_spare {name master} {
   set location [list [expr {double($x + $offset) / $dbu}] [expr {double($y) / $dbu}]]
   place_inst -name $name -cell $master -location $location -orientation [dict get $row_orients $y] -status FIRM
   set cursor [list $x $y [expr {$offset + $width}]]
+  lassign $extent x_max y_max
+  set extent [list [expr {max($x_max, $x + $offset + $width)}] [expr {max($y_max, $y + [$site getHeight])}]]
+}
+
+# ROOM FOR WIRES
+# The 1.2 metal change drew most of its spares from the groups round the register file and the alignment
+# unit, where the routing rounds found spare pins blocked by the neighbours' wires and routed held nets
+# again for room (design review, rows E6 and E7). A group with spare_room_registers or more of those units'
+# registers within spare_room_distance of its point (Manhattan, at global placement) gets a placement
+# blockage round it, spare_room_width wide at its ends and one row high above and below, so that no logic
+# cell and its pins stand beside its spares.
+set room_points {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core\.(u_registers|u_alignment)\.} [$inst getName]] && [is_register $inst]} {
+    lappend room_points [$inst getLocation]
+  }
+}
+
+proc needs_room {x y} {
+  global room_points spare_room_distance spare_room_registers dbu
+  set reach [expr {$spare_room_distance * $dbu}]
+  set count 0
+  foreach point $room_points {
+    lassign $point px py
+    if {abs($px - $x) + abs($py - $y) <= $reach} {
+      incr count
+    }
+  }
+  return [expr {$count >= $spare_room_registers}]
 }
 
 # GROUPS
@@ -57,8 +87,9 @@ proc place_spare {name master} {
 lassign $spare_tie tie_master tie_pin
 set tie_kind [regsub {^sg13g2_} $tie_master {}]
 set report [open $result_dir/reports/spare_cells.txt w]
-puts $report "group          x_um      y_um"
+puts $report "group          x_um      y_um  room"
 set groups 0
+set room_groups 0
 set skipped 0
 set tie_nets {}
 
@@ -75,6 +106,7 @@ for {set row 0} {$row < $spare_grid} {incr row} {
     set y [expr {[$core yMin] + int(($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
     set group spare_r${row}_c${column}
     set cursor [list $x $y 0]
+    set extent [list $x $y]
     set ties 0
     set held $spare_tie_fanout
     foreach {master count} $spare_cells {
@@ -103,7 +135,21 @@ for {set row 0} {$row < $spare_grid} {incr row} {
         }
       }
     }
-    puts $report [format "%-12s %8.2f  %8.2f" $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set room no
+    if {[needs_room $x $y]} {
+      lassign $extent x_max y_max
+      set side [expr {round($spare_room_width * $dbu)}]
+      set height [$site getHeight]
+      set west [expr {$x - $side}]
+      set east [expr {$x_max + $side}]
+      odb::dbBlockage_create $block $west $y $x $y_max
+      odb::dbBlockage_create $block $x_max $y $east $y_max
+      odb::dbBlockage_create $block $west [expr {$y - $height}] $east $y
+      odb::dbBlockage_create $block $west $y_max $east [expr {$y_max + $height}]
+      set room yes
+      incr room_groups
+    }
+    puts $report [format "%-12s %8.2f  %8.2f  %s" $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $room]
     incr groups
   }
 }
@@ -129,5 +175,5 @@ foreach cell [get_cells spare_*] {
 global_connect
 set_dont_touch $gates
 set_dont_touch [get_nets $tie_nets]
-puts [format "spare_cells: %d groups of %d cells, %d cells in all, %.1f um2; %d grid points on the SRAMs skipped" \
-  $groups [expr {$cells / $groups}] $cells $area $skipped]
+puts [format "spare_cells: %d groups of %d cells, %d cells in all, %.1f um2; %d grid points on the SRAMs skipped; %d groups with room for wires" \
+  $groups [expr {$cells / $groups}] $cells $area $skipped $room_groups]

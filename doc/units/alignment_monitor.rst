@@ -52,18 +52,16 @@ an output slot. From release 1.3 the engine treats a member without one (an unse
 member) as follows.
 
 * The decision is made as for any member, so the read pointer still waits for its
-  queued writes and its lookups. Where the decision is a read request or filler, the
-  member takes the credit and the slice slot and is marked served, but no request and
-  no ``fill_valid`` is sent. Its returns would otherwise land in the slice of a member
-  of the group with the same SQ.
-* The output never frees the slots of an unsent member. Each group's lowest member
-  that owns a slot is registered as its leader, and every ``free_valid`` of the leader
-  also returns a credit to each unsent member of the group. The unsent member's credit
-  therefore follows the group's slots in use, and so does the fill where it is the
-  slowest member.
-* A group with no member that owns a slot has no leader. Its unsent members run out of
-  credit after 16 bursts and its reads stop, as in earlier releases, with nothing on the
-  output bus.
+  queued writes and its lookups. Where the decision is a read request, the member gets
+  ``fill_valid`` instead. Its returns would otherwise land in the slice of a member of
+  the group with the same SQ.
+* The output steps an unsent member's slice with its group's slice pointer and frees
+  its slots as it does a sent member's. ``shadow_free[g]`` returns a credit to every
+  member of group ``g`` outside ``member_consumed``, the map of the output's current
+  column. The unsent member's credit therefore follows the group's slots in use, and so
+  does the fill where it is the slowest member.
+* A member that gains a slot while its group runs has filler in the slots that were in
+  use at the join, and its own bursts from the first read after it.
 * ``member_mapped`` follows ``group_running`` by two cycles, and the engine loads the
   flag three cycles after a start at the earliest, so the first burst of a group is
   judged on the new map.
@@ -189,8 +187,7 @@ Requests on one resource
        group, never while a read request is waiting for ``rd_req_ready``
    * - ``free_valid`` and a request for one member in one cycle
      - the credit is unchanged
-   * - ``free_valid`` of a leader and a skipped burst of an unsent member of its group in
-       one cycle
+   * - ``shadow_free`` of a group and a burst of one of its unsent members in one cycle
      - the unsent member's credit is unchanged
    * - ``lost_valid`` and a lookup result for one member in one cycle
      - the loss wins and the lookup is redone after the next lock

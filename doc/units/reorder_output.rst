@@ -72,6 +72,11 @@ Slices and fetch
   buffering, twelve members of one group would need twelve reads of one SRAM within
   12 cycles while returns take every other cycle. Two words give each read at least
   48 cycles.
+* A member without a slot in the column is stepped with its group. In the third cycle
+  of a column in which the group's slice pointer leaves a word, its buffer pops that
+  word (``shadow_pop``), and at byte 15 of a burst its slot is freed (``shadow_free``).
+  Its slots hold filler from the alignment monitor, so a member that gains a slot finds
+  its fetch pointer and buffer at the group's position.
 * A restart of a group, or a member that is not enabled, clears the member's slice bits,
   pointers and buffer. A restart also empties that group's request register and return
   pipe.
@@ -125,8 +130,11 @@ reset that is already low when a simulation starts loads nothing else.
   where it latches whether it has a source. A slot whose source changes at the boundary
   is unequipped from there, so it sends zero bytes up to the new J1. Every VC-3 is
   therefore wholly a member VC-3 or wholly unequipped, and the first member VC-3 after
-  an unequipped one carries B3 = 0x00. Words are still consumed by the live map, so a
-  member that changes slot within a VC-3 stays in step with its group.
+  an unequipped one carries B3 = 0x00. Words are still consumed by the map taken at each
+  column end, so a member that changes slot within a VC-3 stays in step with its group.
+  That map also gives ``member_consumed``. A member is popped in a column either at its
+  slot or by the group's step, never both, and the step comes after the pop of slot 11
+  of the previous column.
 * POH of a member slot: J1 0x00, B3, C2 0x1B, H4, and 0x00 in G1, F2, F3, K3 and N1. H4
   takes MFI1 from the group's output MFI, with MFI2 in frames 0 and 1 and the SQ nibble in
   frame 15 (frame 14 carries 0). Columns 29 and 58 are zero.
