@@ -1639,7 +1639,21 @@ def scenario_h4():
     scenario.filler_seen(frames(56.5), 7, 7, groups[2])
     scenario.filler_seen(frames(56.5), 9, 9, groups[3])
     # every member slot, members 2 and 4 with their multiframe 204 after the relock
-    scenario.finish(frames(57.5), slot_checks(scenario, groups, bases), 0x7F, 0x00)
+    scenario.expect(frames(57.5), REG_ALARM, 0x7F, 0x00)
+    for item in slot_checks(scenario, groups, bases):
+        scenario.checked(frames(57.5) + 200, *item)
+    # Member 10, the slowest of group 3, sends no J1 in bus frames 58 and 59 and keeps lock.
+    # The group's reads wait for its writes for two frames (94.5 bursts), more than the 58
+    # bursts of the highest start level, so the group underflows, and the egress underflow
+    # bit of ALARM must be set with no other. The group's slots may carry zero bytes from
+    # there on, and the checker relearns its position.
+    multiframe, frame = label_at(scenario, 10, 58)
+    scenario.silences[(10, multiframe, frame)] = 2
+    scenario.act(frames(58.2), OP_RESTART, 0x8)
+    scenario.expect_lock(frames(60.2))
+    scenario.expect(frames(60.3), REG_ALARM, 0x7F, 0x40)
+    scenario.act(frames(60.4), OP_END)
+    scenario.end = frames(60.4)
     # line source compared with the model from before the silences to member 7's next J1
     scenario.golden = (frames(25.2), frames(3.35))
     return scenario
