@@ -11,7 +11,7 @@ tree stage and before the rebuild, added rows C1 to C12, and the faults that the
 builds found added rows C13 to C19. A review of the release 1.2 metal change and its plan,
 before the change was written, added rows E1 to E4, and its testbench found row E5. Builds of the change found rows E6 and E7. A review of the release 1.3 plan (the 1.2
 change in the RTL, the fix of E5, the transition bound, the clock tree mend and the spares)
-added rows F1 to F7. Every bench
+added rows F1 to F7, and a bench case that the review asked for found row F8. Every bench
 run named below passed on the final design, on the RTL and on the synthesised and final
 netlists (bench and gatesim in the clean build's sign-off run, record clean_build), and
 every sign-off check named passed there unless the row says otherwise.
@@ -506,8 +506,9 @@ every sign-off check named passed there unless the row says otherwise.
      - Fixed in release 1.3 (present in 1.0 to 1.2). The read engine read or filled every
        enabled member alike, and the output frees slice slots only for members that own a
        slot, so such a member's credit ran out after 16 bursts. A member without a slot now
-       takes its bursts with no SDRAM read, filler or reorder write, and gets its credit
-       back on the frees of its group's lowest member that owns a slot
+       takes fills in place of its reads (no SDRAM read or reorder write), and the output
+       steps its slice with its group's slice pointer each column and frees its slots (row
+       F8)
      - Bench cases, each seen to fail on the 1.2 RTL and passing on 1.3: the known case
        (group 3 = members 8 and 9, member 9 300 bursts behind) in ``delay``, base + SQ past
        slot 11 in ``pointer``, a slot taken by a lower member in ``chip_reset``, a member
@@ -544,7 +545,8 @@ every sign-off check named passed there unless the row says otherwise.
        its returns into member 8's slice, so slot 8 carries member 9's bytes. The 1.2 RTL
        already does so for the first 16 bursts.
      - high
-     - A member without a slot issues no SDRAM read, filler or reorder write (row E5)
+     - A member without a slot takes fills in place of its reads, with no SDRAM read or
+       reorder write (rows E5, F8)
      - ``chip_reset`` (member 9 joins group 0 at SQ 0; on the 1.2 RTL slot 0 fails with
        "byte 32 of multiframe 204 is dc, expected d7"); ``delay`` (member 9 at SQ 0)
    * - F2
@@ -583,8 +585,11 @@ every sign-off check named passed there unless the row says otherwise.
        1.2 change's ALARM branch buffer 570 um from its gate. Reset nets at eight sinks
        (row E3), hold delays, diodes (row E7) and scan of spare flops are not in the plan.
      - medium
-     - See the spare plan of release 1.3 in the specification (Spare cells) and record
-       release_1_3
+     - Partly: a group with 8 or more registers of the register file or the alignment unit
+       within 150 um gets placement blockages, 4.8 um at each end and a row above and
+       below, so that no logic pin stands beside its spares (specification, Spare cells).
+       Every group keeps its buf_2. Not done: groups of their own by the ALARM and
+       alignment gates, delay cells, diodes, scanned spare flops and a cap on reset sinks
      - ``make spare-cells`` on the release build
    * - F6
      - The fetch address takes the member's live SQ, while the bursts already in the slice
@@ -600,3 +605,19 @@ every sign-off check named passed there unless the row says otherwise.
      - low
      - Sign-off's hold_slack_ns goal is the worst hold over every corner and mode
      - Sign-off slack and goals (record release_1_3)
+   * - F8
+     - Found by a bench case of the 1.3 review, on the first fix of E5 and on 1.2 alike:
+       members 8 and 9 of group 3 at SQ 0, member 9 without a slot, then member 8 is
+       disabled so that member 9 gains slot 8 in the running group. Slot 8 never carries
+       member 9 and underflows ("output slot 8 made 0 positive and 1 negative
+       justifications"). The skipped bursts moved the monitor's slice pointer of member 9
+       while the output's fetch pointer of member 9 stayed, and its credit stuck at 0.
+     - high
+     - The output latches the slot map at each column end and consumes by that copy; in the
+       column's third cycle it pops and frees, for each group, the slice of every member
+       without a slot at the group's slice pointer, which also returns that member's credit
+     - ``delay`` (member 9 gains slot 8 at frame 31.7; slot 8 carries 4,375 checked bytes
+       of member 9 with no justification). Left open: the slots in use at the join carry
+       filler, up to 16 bursts, which can fall after the group's first J1 after the join;
+       a member enabled while its group runs still starts its slice at slot 0, which no
+       run covers

@@ -595,20 +595,18 @@ the new logic. The flop is in no scan chain, so scan does not test the logic tha
 holds, and its timing must be judged again with the extracted parasitics of the changed
 layout.
 
-After release 1.2
-~~~~~~~~~~~~~~~~~
+Spares from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 used 183 of the 1,056 spare cells, in 37 groups round the register file and
-the alignment monitor; ``build/eco/toubkal/reports/eco_spares.txt`` of its build names
-each and the gate it serves, and ``make spare-cells`` with the used list checks the rest
-as planned. 873 cells remain: every group keeps its tie cells, and the groups away from the
-register file (rows 0 and 1, and column 9) are untouched. What the 1.2
-builds taught a further change (run record *Release 1.2 metal change*, design review E6
-and E7):
+Release 1.3 is built again from its RTL, so all 1,056 spare cells are unused. The groups
+with 8 or more registers of the register file or the alignment monitor within 150 um are
+ringed by placement blockages, so that no logic pin stands beside their spares. Release
+1.2 used 183 spares, in 37 groups round those two units, for a change that is now in the
+RTL. What the 1.2 builds taught a further change (run record *Release 1.2 metal change*,
+design review E6 and E7):
 
-* Start from the 1.2 final database, not the base's, and list release 1.2's spare flops
-  and clock buffers under the next configuration's frozen ``except`` along with the new
-  ones.
+* Start from the 1.3 final database. ``flow/metal_eco.py`` holds the 1.2 change's gates in
+  its tables, and a new change writes its own there and its patches in ``eco/``.
 * Keep buf_2 spares for clock buffers; a hold delay takes an xor2_1 with B on its tie or a
   mux2_1 with S on its tie (about 60 to 80 ps each at the fast corner).
 * In the routing session every other net is special wiring, and the router keeps only the

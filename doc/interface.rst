@@ -381,7 +381,7 @@ Such a member is not sent.
 * From release 1.3 the group's other members go on. The read pointer still waits for
   the member's writes, and its differential delay, DELAY_WARN and delay alarm count as
   for any member. The member's bursts are not read from the SDRAM. A group in which no
-  member owns a slot sends nothing and stops reading after 16 bursts.
+  member owns a slot sends nothing.
 * Releases 1.0 to 1.2 stop the group's reads after 16 bursts, and the group's slots
   carry zero bytes from then on (design review E5). Where the member has the SQ of the
   slot's owner in the same group, the owner's bytes are also overwritten from the start.

@@ -836,6 +836,11 @@ placed.
   and supply pins.
 * The place stage makes them, after the scan chains were stitched at global placement,
   so no spare flop is in a chain.
+* From release 1.3, a group with 8 or more registers of the register file or the
+  alignment unit within 150 um of its point (Manhattan, at global placement) is ringed by
+  placement blockages, 4.8 um wide at its ends and one row high above and below, so that
+  the wires of a metal change find room beside its spares. The 1.2 change drew most of
+  its spares from such groups (design review E6, E7, F5).
 * They are counted apart from the design's logic cells. Sign-off's cell count reads the
   synthesised netlist, which has none, and the other areas in this document come from the
   clean build, which predates them.

@@ -59,7 +59,8 @@ eco-bench: eco-source
 	  BENCH_RUNS="$(ECO_BENCH_RUNS)"
 
 # LAYOUT
-# The change on the base's final database (flow/metal_eco.py): spares joined, the touched nets routed round
+# The change on the base's final database (flow/metal_eco.py, whose tables at its head still give release
+# 1.2's gates; a change on this release writes its own there): spares joined, the touched nets routed round
 # the held metal of every other net, then the final database, DEF and netlist. Its results folder has the
 # base's layout, so the project's own checks run on it with BUILD_DIR=$(ECO_BUILD). The scan chains are the
 # base's, so the scan view comes from the base's global placement.

@@ -79,6 +79,8 @@ eco_1_2_fifth (sign-off, part)     eco    +0.017   0        +0.032  0         0 
 eco_1_2_sixth (sign-off, part)     eco    +0.063   0        +0.053  0         0 (drt)  not read
 release_1_2 base (sign-off)        final  +0.093   0        +0.051  0         pass     1.107
 release_1_2 change (sign-off)      eco    +0.063   0        +0.053  0         pass     1.107
+trial_1_3_t1 (sign-off, part)      final  +0.246   0        +0.050  0         0 (drt)  1.113
+trial_1_3_b1 (sign-off, part)      eco    +0.210   0        -0.000  0         0 (drt)  1.141
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -202,6 +204,14 @@ release_1_2 change (sign-off)      eco    +0.063   0        +0.053  0         pa
 - release_1_2: ``make signoff THREADS=8 SIGNOFF_JOBS=7`` from an empty folder in a clean checkout (base, at
   88f5ecc), then ``make signoff-eco THREADS=8 SIGNOFF_JOBS=8`` at ee5d57c in the same folder (record
   release_1_2). The base equals base_1_2 byte for byte, the change equals eco_1_2_sixth.
+- trial_1_3_t1: the 1.2 change folded into the RTL (E5 not yet fixed) built by the 1.2 flow from an empty
+  folder, ``make finish THREADS=8``, then ``signoff run signoff/toubkal.toml --only slack,clocks,electrical``
+  (record release_1_3). Setup is the scan mode's worst (func +0.276 ns); two clock pins over 140 ps at
+  typical (152.03 ps, u_core.scheduler_busy).
+- trial_1_3_b1: the same RTL with the 1.3 flow (transition bound, trunk registers' leaf buffers, spread
+  leaves split, spare room), through the ECO's reroute; the ECO's last repair round stopped with EST-0104,
+  so sign-off's partial run read 6_1_eco.odb without that round (record release_1_3). Worst clock pin
+  126.66 ps; the hold figure is one of the five misses that the stopped round was to mend.
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the release 1.2
   base's figures (base_1_2 and release_1_2, name toubkal, equal) and those of the change's release
   sign-off (release_1_2, name toubkal_eco).

@@ -1,0 +1,137 @@
+Release 1.3 build
+=================
+
+Release 1.3 rebuilds every layer. Its RTL holds the 1.2 change (DELAY_WARN and REVISION,
+now 0x0002) and the fix of design review E5, and its flow bounds data transitions, gives
+the tree's stray registers leaf buffers of their own and leaves room beside the spare
+groups that a metal change draws on.
+
+RTL and bench
+-------------
+
+The 1.2 patches went into rtl/, model/ and tb/ unchanged, and the 1.2 testbench is the
+locked one. The new cases live in the reference model's scenarios. Each was run on the
+1.2 RTL (the folded change with REVISION at 0x0002, and a copy at 0x0001 for the REVISION
+reads), with the bench's error limit raised where an earlier E5 failure in the same run
+would hide it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Case
+     - Run
+     - First failing line on the 1.2 RTL
+   * - group 3 = members 8 and 9, member 9 at SQ 0 and 300 bursts behind
+     - delay
+     - ``output slot 8: member 8: payload that is neither filler nor the member's data``;
+       with the limit raised ``byte 272 of multiframe 202 is 00, expected 99``
+   * - base + SQ past slot 11 (member 10 at SQ 7 in group 1, base 5)
+     - pointer
+     - ``output slot 5: member 3: byte 272 of multiframe 202 is 00, expected 08``
+   * - slot taken by a lower member (member 9 joins group 0 at SQ 0)
+     - chip_reset
+     - ``output slot 0: member 0: byte 32 of multiframe 204 is dc, expected d7``
+   * - member enabled late, SQ still 0 (member 9 joins running group 1, never locks)
+     - core_reset
+     - ``register 04 reads 0640, expected 0600 under mask 07ff``
+   * - DELAY_WARN on a running group with a slotless member (member 11 in group 1)
+     - groups
+     - ``output slot 6: member 4: byte 272 of multiframe 202 is 00, expected 6d`` (E5 fails
+       first, so the warning part is not seen to fail alone on 1.2)
+   * - REVISION after power-on, line, core and chip reset
+     - line_reset, core_reset, chip_reset
+     - ``register 07 reads 0001, expected 0002``; ``REVISION read just after reset gives
+       0001, expected 0002``
+   * - two members at one SQ: slot 8 carries only member 8's bytes for 100 bursts
+     - delay
+     - ``output slot 8 carried 30 checked payload bytes ..., fewer than 1768``
+   * - a member loses its slot by a base change, the others go on (GROUP_CFG[0] base 0 to 9)
+     - delay
+     - ``output slot 9 carried 0 checked payload bytes ..., fewer than 2882``
+   * - a slotless slowest member through a mid-traffic core reset
+     - core_reset
+     - ``output slot 1: member 1: byte 15 of multiframe 202 is f5, expected f0``
+   * - a slotless slowest member makes no justification
+     - delay
+     - passes on 1.2 as well, so it is not seen to fail
+   * - a member gains its slot in a running group (member 8 disabled, member 9 takes slot 8)
+     - delay
+     - ``output slot 8 made 0 positive and 1 negative justifications``; the same on the first
+       fix of E5, which found design review F8
+
+The first fix of E5 (944862f) skipped a slotless member's bursts and returned its credit
+on the frees of its group's lowest slot owner. The last case then failed on it as on 1.2,
+so the fix of 09ff384 replaced it: such a member takes fills, and the output steps its
+slice with the group's slice pointer each column. All twelve runs pass on that RTL (88 to
+115 s together on a loaded machine, against sign-off's 40 s guideline).
+
+Sign-off's mutant run on the RTL of 944862f left one survivor, ``frames_since_j1[1]`` stuck
+at 0 in the member update. Its only use is ``frames_since_j1 >= 4``, which reads bit 2
+alone, so the mutant changes nothing. A Yosys miter of the module against the mutant
+(``sat -prove``) found no difference, and the same miter with bit 2 stuck found one. The
+case it stands for, a member that loses lock after its J1 is missing from whole bus
+frames, is in the h4 run, and a copy of the RTL with bit 2 stuck fails it (``register 05
+reads 0deb, expected 0d6b``).
+
+Trials
+------
+
+Two trials judged the flow before the release build, each built from an empty folder at
+THREADS=8 and read by ``signoff run signoff/toubkal.toml --only slack,clocks,electrical``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - t1: 1.2 flow
+     - b1: 1.3 flow
+     - Target
+   * - setup at slow, func / mbist / scan (ns)
+     - +0.276 / +0.276 / +0.246
+     - +0.425 / +0.425 / +0.210
+     - +0.15
+   * - hold (ns)
+     - +0.050
+     - -0.000 (before the last repair round)
+     - +0.04
+   * - worst clock pin at typical
+     - 152.03 ps, 2 pins over 140
+     - 126.66 ps
+     - 140 ps
+   * - SDRAM outputs at slow (own timing, ns)
+     - +0.500
+     - +0.393
+     - +0.35
+   * - SDRAM pad register offsets, slow (ns)
+     - 3.405 to 3.634
+     - 3.365 to 3.668
+     - within 300 ps
+   * - cells, standard-cell area
+     - 60,060, 1.113 mm2
+     - 62,344, 1.141 mm2
+     -
+
+In t1 the tree builder had left registers on trunk nets that run on to the next buffers
+hundreds of um away, as on the 1.2 base (u_core.u_reorder.output_enable there,
+u_core.scheduler_busy here, on a sg13g2_buf_4 net even after sizing to sg13g2_buf_8). The
+tree stage now gives each such register a leaf buffer of its own (21 in b1), and the clock
+ECO splits a slow leaf whose sinks lie over 150 um apart (10 in b1).
+
+The transition bound of 0.64 ns is the kit's table point past which a small gate's delay
+doubles (nand2_1 at 23 fF: 0.47 against 0.20 ns at slow), and the setup of the clock gates'
+enable grows from 0.30 to 0.46 ns. In t1 the worst enable paths had edges of 1.25 to 1.6 ns
+(nand2_1 driving 135 to 173 fF, nor3_1 80 fF). From t1 to b1 the bound cost 2,284 cells
+(+3.8%; 2,475 more buffers, 115 fewer delay cells, 76 fewer diodes) and 27,500 um2 (+2.5%),
+and setup at clk rose at every stage: placement +0.868 to +1.690 ns, tree +0.152 to
++0.583, global route -0.424 to +0.061, the ECO's input +0.088 to +0.538. It first stood in
+the constraints that the sign-off modes read too, where sign-off held the 6,434 bond pad
+pins on the pads' outside nets to it at slow (2.0 to 2.6 ns from the board), so it stands
+in the flow's constraints alone (design review F3), and the flow's routed check leaves the
+bond pads out.
+
+b1's ECO stopped in its last repair round (EST-0104 inconsistent parasitics state) when a
+hold delay was inserted after a driver had been resized; the round now inserts its delays
+first and resizes by the database. That order was tried on b1's database in a session of
+its own (five delays and one resize), not in a whole build before the release build.

@@ -94,16 +94,16 @@ The 1.2 column gives the release build: the base's sign-off and the metal change
 | Verilator, Icarus Verilog | bench and four-state check |
 | rumur | the scheduler's Murphi models (`make model`, outside CI, Debian package) |
 | Python 3 | reference model, floorplan and pinout scripts |
-| `patch` (GNU patch) | applies eco/*.patch to the copy |
+| `patch` (GNU patch) | applies eco/*.patch to the copy of a metal change |
 
 ## Use
 
 ```
-make ci              # what CI runs: bench, coverage, mutants, 1.2's bench, flow to global placement, early sign-off, four-state
+make ci              # what CI runs: bench, coverage, mutants, flow to global placement, early sign-off, four-state
 make place           # synthesis, floorplan, grid and placement into build/toubkal/
 make finish          # clock tree, routing, fill, seal ring and GDS
 make views           # hand-off views of the final database into build/toubkal/views (views-bad must fail)
-make signoff         # from a clean build, the base and the 1.2 metal change, each signed off with our own checks
+make signoff         # from a clean build to the GDS, the views, sign-off and our own checks
 make model           # Murphi models of the scheduler (about 5 minutes)
 make bench           # the twelve bench runs with Verilator, outside signoff
 make bench-justify   # output pointer justification by drift alone (700 frames)
@@ -113,17 +113,18 @@ make pinout          # doc/pinout.rst from the final database, held to the plann
 make top-layer       # no signal wire above Metal5 outside the pads (stands in for top_layer)
 make spare-cells     # the spare cell groups on the final database (spare-cells-bad must fail)
 make layout-pictures # runs/toubkal_placement.png and runs/toubkal_congestion.png
-make eco-source      # patched copy of RTL, testbench and model in build/eco/source
+make power-groups    # power by group from sign-off's table; fails a clock network over 11.88 mW
+make eco-source      # a metal change: copy of RTL, testbench and model with eco/*.patch applied
 make eco-synth       # synthesis of the patched copy
 make eco-bench       # the bench runs on the patched copy
-make eco-finish      # the release 1.2 metal change on the base's final database into build/eco/toubkal
-make eco-gds         # GDS of the metal change, with the base's fill cleared round its new wires
+make eco-finish      # the change of flow/metal_eco.py on the final database into build/eco/toubkal
+make eco-gds         # GDS of the metal change, with the fill cleared round its new wires
 make eco-timing      # setup and hold of every new register path at three corners
 make repeat-check REPEAT_FIRST=... REPEAT_SECOND=...  # two databases compared section by section
 ```
 
-CI (`.ci/run`, empty HOME) passed on a clean clone of ee5d57c in 17 min 41 s, beside a sign-off run (earlier:
-3dafe7e in 12 min 49 s, 83261a7 in 15 min 51 s).
+CI (`.ci/run`, empty HOME) passed on a clean clone of 09ff384, the release 1.3 commit, in 18 min 44 s beside two
+chip builds (earlier: 0825c03 in 15 min, ee5d57c in 17 min 41 s).
 
 Runs repeat exactly at a fixed `THREADS` (default 6, and 8 in the records of runs/). `build/` may be a link to a
 folder outside the checkout.
@@ -134,7 +135,7 @@ folder outside the checkout.
 |---|---|
 | rtl/ | SystemVerilog, one module per file, with `toubkal_chip` at the top |
 | tb/, model/ | self-checking bench, SDRAM model, reference model and its vectors, Murphi models of the scheduler |
-| eco/ | the release 1.2 change to the RTL, reference model and testbench, as patches |
+| eco/ | a metal change's patches to the RTL, reference model and testbench (none in release 1.3; release 1.2's are at ee5d57c) |
 | flow/ | synthesis, floorplan, grid, placement, clock tree, routing, ECO and view scripts, constraints by mode |
 | signoff/ | sign-off configuration and the locked limits |
 | tests/ | project checks: floorplan, top signal layer, four-state, scan shift, scheduler unit bench, cases |
