@@ -99,8 +99,9 @@ proc save_routed {held} {
 # is read between the first edit and the next extraction. A slew or capacitance miss sizes its net's
 # driver up to the next size of its cell; a hold miss gets the smallest delay cell of eco_routed_delay_cells
 # whose delay at fast (its slow delay over eco_routed_fast_ratio) covers the miss and the margin, ahead of
-# its endpoint, where the endpoint's setup slack at slow keeps the cell's slow delay and the margin. Misses
-# left after the last round, or with no cell that fits, stay for sign-off to judge.
+# its endpoint, or a chain of up to eco_routed_chain_cells of the largest where none covers it, where the
+# endpoint's setup slack at slow keeps the cells' slow delay and the margin. Misses left after the last round,
+# or with no chain that fits, stay for sign-off to judge.
 proc size_up {master} {
   set db [ord::get_db]
   if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} { return "" }
@@ -111,7 +112,8 @@ proc size_up {master} {
 }
 
 proc mend_routed_misses {round} {
-  global routed_electrical routed_hold eco_routed_delay_cells eco_routed_fast_ratio eco_routed_hold_margin
+  global routed_electrical routed_hold eco_routed_delay_cells eco_routed_fast_ratio eco_routed_hold_margin \
+    eco_routed_chain_cells
   set block [ord::get_db_block]
   # Everything is read before the first edit
   set sizes {}
@@ -147,13 +149,22 @@ proc mend_routed_misses {round} {
         break
       }
     }
-    if {$chosen eq "" || $setup < [lindex $chosen 1] + $eco_routed_hold_margin} {
+    # A miss beyond the largest cell takes a chain of it: a scan link into the reorder unit's fetch
+    # registers missed hold by 0.397 ns at fast in the 1.3 release build, against 0.28 ns for one cell.
+    set count 1
+    if {$chosen eq ""} {
+      set chosen [lindex $cells end]
+      set count [expr {int(ceil((-$slack + $eco_routed_hold_margin) * $eco_routed_fast_ratio / [lindex $chosen 1]))}]
+    }
+    if {$count > $eco_routed_chain_cells || $setup < $count * [lindex $chosen 1] + $eco_routed_hold_margin} {
       puts [format "eco: routed hold miss at %s (%.3f ns, setup slack %.3f ns): no delay cell fits, left" \
         [get_full_name $pin] $slack $setup]
       continue
     }
     set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    lappend delays [list $pin [lindex $chosen 0] [lindex $location 0] [lindex $location 1]]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend delays [list $pin [lindex $chosen 0] [lindex $location 0] [lindex $location 1]]
+    }
   }
   # The resizer's edits below open an incremental parasitics guard, which stops with EST-0104 while nets
   # edited since the session's last estimate stay marked: the reroute, the fill and the antenna rounds after

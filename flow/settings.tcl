@@ -314,6 +314,7 @@ set eco_routed_rounds 2
 set eco_routed_hold_margin 0.02
 set eco_routed_delay_cells {{sg13g2_dlygate4sd1_1 0.30} {sg13g2_dlygate4sd2_1 0.42} {sg13g2_dlygate4sd3_1 0.70}}
 set eco_routed_fast_ratio 2.5
+set eco_routed_chain_cells 3         ;# the longest chain of the largest delay cell for one hold miss
 
 # FINISH
 # Cell layouts for streaming, in the order of cell_lefs, and the platform's layer map
