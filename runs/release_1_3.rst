@@ -135,3 +135,70 @@ b1's ECO stopped in its last repair round (EST-0104 inconsistent parasitics stat
 hold delay was inserted after a driver had been resized; the round now inserts its delays
 first and resizes by the database. That order was tried on b1's database in a session of
 its own (five delays and one resize), not in a whole build before the release build.
+
+First release build (09ff384)
+-----------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=7`` ran from an empty build folder in a clean
+checkout of 09ff384 (build at 23:17, sign-off from 01:00). Its stages up to the route stage
+are byte-equal to those of a second build of the same commit (1_synth.v to 6_route.odb,
+sha256 compared stage by stage; route c1f631ae...), which was stopped in its ECO stage once
+the first build's miss below was known.
+
+The ECO stage's repair round could not mend one hold miss: ``eco: routed hold miss at
+u_core.u_reorder.u_fetch.word_buffer[7].entry_0[1]$_DFF_P_/SCD (-0.397 ns, setup slack 8.955
+ns): no delay cell fits, left``. Sign-off read it in every mode:
+
+.. code-block:: text
+
+   fail hold/func/slow_1p08V_125C: -0.34788 ns (at least 0), u_core.u_reorder.u_reorder_2.dout_q[30]$_DFF_P_/Q
+        to u_core.u_reorder.u_fetch.word_buffer[7].entry_0[1]$_DFF_P_/SCD; 1 of 19926 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.064314 ns (at least 0), the same path
+   fail port_skew/scan/slow_1p08V_125C/clk: 2.0071 ns (at most 1.5), u_core.u_scheduler.u_sequencer.delay[7]$_DFF_PN0_/CLK
+        at 2.584, mean 4.591; 1 of 14 port registers over
+
+The first is a scan link from a register behind the reorder SRAM's late clock branch into
+the fetch unit's word buffer. One sg13g2_dlygate4sd3_1 gives about 0.28 ns at fast, so
+e773fce lets the repair round put a chain of up to three of the largest delay cell ahead
+of such a pin. The second is the head of scan chain 1, which the tree builder put on the
+register branch at the SDRAM corner, about 2 ns early; it is on the pending list, since a
+mend needs the tree stage again.
+
+Other figures of this build, read before its sign-off had ended:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First release build
+     - Target
+   * - worst setup at slow, scan mode (tester input lin_data[1] into data_q[1] under the
+       10 ns bound, through five hold delay cells)
+     - +0.117 ns
+     - +0.15 ns (missed, pending)
+   * - sd_dq[0] output at slow (output enable from sd_dq_oe[0]), sign-off's report
+     - +0.310 ns
+     - +0.35 ns (missed)
+   * - SDRAM pad register offsets, own timing with sign-off's parasitics
+     - 3.391 to 3.685 ns slow (293 ps), 1.393 to 1.453 ns fast
+     - 3.0 to 4.5 slow and 1.2 to 4.2 fast, within 300 ps
+   * - line output register offset at fast
+     - 1.573 ns and more
+     - at least 1.5 ns
+   * - scan shift (own check)
+     - 8 chains, 2,313 bits checked, pass
+     - every register in a chain
+   * - spare cells (own check)
+     - 66 groups, 1,056 cells, 1.12% of 1.163 mm2, 22 groups with room for wires
+     -
+   * - top signal layer (own check)
+     - 63,078 routed signal nets, none above Metal5 outside the pads
+     -
+
+The sd_dq output enable miss follows the transition bound: in t1, without it, the same
+output read +0.500 ns in our own timing. Checks passed in this sign-off: lock, design,
+size, structure, placement, equiv, antenna, crossings, bench, grid, parasitics, corners,
+coverage, exceptions, constrained, sdc, lvs, macros, drc and power; electrical and routing
+are open on their standing rows. make signoff-layout-checks passed (floorplan, scan shift,
+four-state, top layer, spare cells, pinout).
