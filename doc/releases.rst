@@ -7,6 +7,44 @@ neither release 1.0 nor release 1.1 is. Both ended SIGNOFF OPEN on the same two 
 pad capacitance and sign-off's top_layer tool row. Slow corner is 1.08 V, 125 C with 5% OCV, and fast
 is 1.32 V, -40 C.
 
+Release 1.3
+-----------
+
+Release 1.3 rebuilds every layer from its RTL. The 1.2 change, DELAY_WARN and REVISION, is
+in the RTL as ordinary scanned registers, REVISION reads 0x0002, and design review E5 is
+fixed: a member of a running group that owns no output slot no longer stops its group's
+reads. E5 is present in releases 1.0 to 1.2. The fix also mends a member that gains its
+slot in a running group (design review F8), which the first fix of E5 and 1.2 got wrong.
+Builds and figures are in run record *Release 1.3 build*.
+
+Build
+~~~~~
+
+``make signoff THREADS=8 SIGNOFF_JOBS=7`` ran from an empty build folder in a clean
+checkout of 09ff384. Its stages through routing are byte-equal to a second build's. Its ECO
+left one scan link 0.348 ns short of hold at slow, since one delay cell could not cover it;
+e773fce lets the ECO's repair round chain delay cells, and a build of that commit from an
+empty folder had not ended when these notes were written.
+
+Open items
+~~~~~~~~~~
+
+* The two standing rows of 1.0 to 1.2: the sd_dq pad capacitance and sign-off's top_layer
+  tool row, for which ``make top-layer`` stands in.
+* The head of scan chain 1 sits on the early register branch at the SDRAM corner: port
+  skew 2.007 ns against 1.5 in scan mode at slow. The tree stage balances functional port
+  registers only.
+* Setup in scan mode, +0.117 ns against the +0.15 ns goal, on the tester's lin_data[1]
+  path through five hold delay cells. Functional and MBIST setup have +0.39 ns or more.
+* The sd_dq output enable reads +0.310 ns at slow against the +0.35 ns aim (+0.500 before
+  the transition bound, in a trial).
+* A member that gains its slot carries filler for the slots in use at the join, up to 16
+  bursts, and a member enabled while its group runs starts its slice at slot 0; neither
+  is covered by a bench run (design review F8). The output generator's new-data flag on a
+  slot's resume may be unreachable, and mutant 19 (resumed[10] inverted) survives with
+  nothing on the bus to show it.
+* No stuck-at fault count was run on 1.3.
+
 Release 1.2
 -----------
 
