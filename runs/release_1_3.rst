@@ -202,3 +202,11 @@ size, structure, placement, equiv, antenna, crossings, bench, grid, parasitics, 
 coverage, exceptions, constrained, sdc, lvs, macros, drc and power; electrical and routing
 are open on their standing rows. make signoff-layout-checks passed (floorplan, scan shift,
 four-state, top layer, spare cells, pinout).
+
+The sign-off run ended SIGNOFF FAIL with 24 checks passed (gatesim 24 of 24, rtl, mutants
+with survivors 14, 19 and 92, IR 0.304%, power 208.67 mW among them), failed on slack and
+goals (the hold path above), clocks (the port skew above) and the setup goal, and open on
+routing and electrical (the standing rows). The worst clock pin read 139.50 ps at typical.
+The power checks after it: idle 2.529 of 29.178 mW of standard-cell power (8.7%), drop
+0.380% at 1.25 times, current density 16.5% of the limit, all passed; ``make power-groups``
+failed with the clock network at 12.311 mW (3,614 cells) against 11.88 mW.
