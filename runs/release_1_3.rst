@@ -210,3 +210,22 @@ routing and electrical (the standing rows). The worst clock pin read 139.50 ps a
 The power checks after it: idle 2.529 of 29.178 mW of standard-cell power (8.7%), drop
 0.380% at 1.25 times, current density 16.5% of the limit, all passed; ``make power-groups``
 failed with the clock network at 12.311 mW (3,614 cells) against 11.88 mW.
+
+Build of e773fce
+----------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=7`` ran from an empty build folder in a clean
+checkout of e773fce (build from 00:49, sign-off from about 02:28); the checkout was brought
+to b7e5166 before its sign-off started, a commit that changes only this record and the
+pending list, no input of any stage. Its route database is byte-equal to the first
+release build's (c1f631ae...). The ECO's repair round put two sg13g2_dlygate4sd3_1 ahead
+of word_buffer[7].entry_0[1]/SCD and closed with ``eco: routed wires: 0 slew or capacitance
+misses off the pads, 0 hold misses``.
+
+Checks read from its sign-off log before the run had ended: slack 60 of 60 passed (every
+mode and corner, hold included), clocks open only on the scan chain head's port skew,
+electrical and routing open on their standing rows, and lock, design, size, structure,
+placement, equiv, antenna, bench, grid, crossings, parasitics, corners, coverage, macros,
+exceptions, constrained, sdc, drc, lvs and power passed. A second build of the same flow
+reran the ECO and finish stages in the folder of the stopped second build of 09ff384, whose
+stages through routing equal this build's.
