@@ -81,6 +81,8 @@ release_1_2 base (sign-off)        final  +0.093   0        +0.051  0         pa
 release_1_2 change (sign-off)      eco    +0.063   0        +0.053  0         pass     1.107
 trial_1_3_t1 (sign-off, part)      final  +0.246   0        +0.050  0         0 (drt)  1.113
 trial_1_3_b1 (sign-off, part)      eco    +0.210   0        -0.000  0         0 (drt)  1.141
+release_1_3 09ff384 (sign-off)     final  +0.117   0        -0.348  0         pass     1.163
+release_1_3 e773fce (slack)        final  pass     0        pass    0         pass     not read
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -212,6 +214,11 @@ trial_1_3_b1 (sign-off, part)      eco    +0.210   0        -0.000  0         0 
   leaves split, spare room), through the ECO's reroute; the ECO's last repair round stopped with EST-0104,
   so sign-off's partial run read 6_1_eco.odb without that round (record release_1_3). Worst clock pin
   126.66 ps; the hold figure is one of the five misses that the stopped round was to mend.
+- release_1_3 09ff384: ``make signoff THREADS=8 SIGNOFF_JOBS=7`` from an empty folder in a clean checkout
+  (record release_1_3). Setup is the scan mode's (func +0.310 ns); hold is one scan link at slow. Verdict
+  FAIL, 24 checks passed; runs/signoff.csv holds its figures.
+- release_1_3 e773fce: the same command at e773fce (record release_1_3); the row gives what its sign-off
+  log showed before the run ended. A second build's final database is byte-equal.
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the release 1.2
   base's figures (base_1_2 and release_1_2, name toubkal, equal) and those of the change's release
   sign-off (release_1_2, name toubkal_eco).

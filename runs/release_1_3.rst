@@ -229,3 +229,12 @@ placement, equiv, antenna, bench, grid, crossings, parasitics, corners, coverage
 exceptions, constrained, sdc, drc, lvs and power passed. A second build of the same flow
 reran the ECO and finish stages in the folder of the stopped second build of 09ff384, whose
 stages through routing equal this build's.
+
+Repeatability
+~~~~~~~~~~~~~
+
+The second build of the e773fce flow gave byte-equal databases: 6_1_eco.odb (sha256
+5af1f22b...) and 7_final.odb (sha256 b4f34034...), and ``make repeat-check`` on the two
+final databases printed ``repeat: the two databases agree in every instance, master, place,
+orientation, pin and wire``. The two GDS files first differ at byte 18, in the library's
+creation date of the header; the layout inside was not compared apart from that.
