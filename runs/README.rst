@@ -219,9 +219,9 @@ release_1_3 e773fce (slack)        final  pass     0        pass    0         pa
   FAIL, 24 checks passed; runs/signoff.csv holds its figures.
 - release_1_3 e773fce: the same command at e773fce (record release_1_3); the row gives what its sign-off
   log showed before the run ended. A second build's final database is byte-equal.
-- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the release 1.2
-  base's figures (base_1_2 and release_1_2, name toubkal, equal) and those of the change's release
-  sign-off (release_1_2, name toubkal_eco).
+- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the first release
+  1.3 build's figures (release_1_3 09ff384). runs/signoff_1_2.csv keeps release 1.2's (the base, name
+  toubkal, and the change, name toubkal_eco).
   runs/signoff_1_1.csv holds release 1.1's (release_1_1). runs/signoff_1_0.csv is release 1.0's, the clean build's whole run (record
   clean_build). runs/signoff_1_1_build.csv,
   runs/signoff_1_1_second_build.csv and runs/signoff_1_1_release_build.csv are the same file from the
