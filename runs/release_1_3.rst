@@ -238,3 +238,13 @@ The second build of the e773fce flow gave byte-equal databases: 6_1_eco.odb (sha
 final databases printed ``repeat: the two databases agree in every instance, master, place,
 orientation, pin and wire``. The two GDS files first differ at byte 18, in the library's
 creation date of the header; the layout inside was not compared apart from that.
+
+Its sign-off ended ``SIGNOFF OPEN toubkal (not signed off): 25 passed; open: routing, clocks,
+electrical, goals``. Every failed item stands on a pending row: the two standing rows, the
+scan chain head's port skew (2.007 ns) and the setup goal (+0.117 ns in scan mode). Hold
++0.044 ns at worst (goal +0.04, met), setup +0.310 ns in func and MBIST at slow (sd_dq
+output enable), worst clock pin 139.50 ps at typical, power 208.67 mW, IR 0.304%, gatesim
+24 of 24, rtl, equiv, LVS and DRC passed. Mutants passed with survivors 14 (equivalent)
+and 19; the h4 case of 77bd000 caught 92. runs/signoff.csv now holds this run's figures.
+Its own power checks were still running when this record was written; those of the first
+build (same cells but for three delay cells) are above.

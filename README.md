@@ -18,7 +18,7 @@ notes](doc/integration.rst), [hand-off views](doc/handoff.rst), [releases](doc/r
 | 1.0 | the clean build of commit a04bbf2 ([Clean build](runs/clean_build.rst), sign-off figures in runs/signoff_1_0.csv) | SIGNOFF OPEN on two pending rows, the sd_dq pad capacitance and sign-off's top_layer tool row. Not signed off. |
 | 1.1 | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of commit 36ed651 ([Release 1.1 build](runs/release_1_1.rst), sign-off figures in runs/signoff_1_1.csv) | SIGNOFF OPEN with 27 checks passed and the same two rows open. The sd_dq pad pins read 10.36 to 10.39 pF against 10 pF, and top_layer counts the 68 ports on their bond pads on TopMetal2. Not signed off. Two 1.1 aims are missed, the clock network at 11.88 mW against 11.5 mW and a chain of three delay cells on the worst clk path at global route. |
 | 1.2 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout: the base (the 1.1 RTL built by the flow of f346c9e, byte-equal to the repeatability builds) and its sign-off, then `make signoff-eco` at ee5d57c in the same folder for the metal change ([Release 1.2 metal change](runs/release_1_2.rst), figures in runs/signoff.csv) | Base: SIGNOFF OPEN on three rows, the two of 1.1 and a clock pin slew of 151.85 ps at typical against 150 ps. Change: SIGNOFF OPEN, 26 checks passed, frozen, slack, DRC, LVS and equivalence with the patched RTL among them; open on the same three rows and on two of its goals, setup +0.063 ns against +0.073 and 341 nets rerouted against 337. Not signed off. |
-| 1.3 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout of 09ff384, the first release build ([Release 1.3 build](runs/release_1_3.rst)) | Not signed off. One scan link missed hold (-0.348 ns at slow in every mode), which the ECO's repair round could not mend with one delay cell; e773fce mends it with a chain of delay cells: its build from an empty folder passed sign-off's slack in every mode and corner (60 of 60), and its whole sign-off had not ended when this table was written. Open besides the two standing rows: a scan chain head on an early clock branch (port skew 2.007 ns against 1.5 in scan mode) and the setup goal (+0.117 ns in scan mode against +0.15). |
+| 1.3 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout of 09ff384, the first release build ([Release 1.3 build](runs/release_1_3.rst)) | Not signed off. One scan link missed hold (-0.348 ns at slow in every mode), which the ECO's repair round could not mend with one delay cell; e773fce mends it with a chain of delay cells, and its build from an empty folder (final database byte-equal to a second build's) ended SIGNOFF OPEN with 25 checks passed, hold +0.044 ns. Open in it besides the two standing rows: a scan chain head on an early clock branch (port skew 2.007 ns against 1.5 in scan mode) and the setup goal (+0.117 ns in scan mode against +0.15). |
 
 Release 1.3 rebuilds every layer: the 1.2 change is in its RTL, REVISION reads 0x0002, and design review
 E5 is fixed, so that a member without an output slot no longer stops its group. Release 1.2 is a metal-only change on the base, which is the 1.1 RTL built by this release's flow. That flow
