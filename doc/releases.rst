@@ -23,8 +23,10 @@ Build
 ``make signoff THREADS=8 SIGNOFF_JOBS=7`` ran from an empty build folder in a clean
 checkout of 09ff384. Its stages through routing are byte-equal to a second build's. Its ECO
 left one scan link 0.348 ns short of hold at slow, since one delay cell could not cover it;
-e773fce lets the ECO's repair round chain delay cells, and a build of that commit from an
-empty folder had not ended when these notes were written.
+e773fce lets the ECO's repair round chain delay cells. Its build from an empty folder,
+whose final database equals a second build's byte for byte, ended SIGNOFF OPEN with 25
+checks passed and every failed item on a pending row (hold +0.044 ns, worst clock pin
+139.50 ps). It is not signed off.
 
 Open items
 ~~~~~~~~~~
