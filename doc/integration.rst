@@ -352,8 +352,10 @@ Reset and bring-up
 
 Either side can be reset alone from CONTROL: LINE_RESET holds the receiver and the
 output frame generator, CORE_RESET holds the rest of the data path, while the SPI port,
-the registers and the SDRAM refresh go on. What the bus shows after each reset is in
-:doc:`interface` (Output pointers at start, stop and reset).
+the registers and the SDRAM refresh go on. A line reset also stops every group, and
+where LINE_RESET is held until RUNNING reads 0 every slot comes back at pointer 0. What
+the bus shows after each reset is in :doc:`interface` (Output pointers at start, stop
+and reset).
 
 Provisioning and groups
 -----------------------
@@ -407,8 +409,9 @@ ENABLE = 1 and GROUP = 1.
 * A member whose BASE + SQ lies past slot 11, or whose slot a member of lower index
   already takes, gets no output slot. From release 1.3 it does not hold its group back.
   Earlier parts get this wrong (Delay warning and revision).
-* A change of a member's group while the group runs needs a restart of the group
-  (:doc:`specification`, Groups and output order).
+* GROUP of an enabled member must not change. To move a member, write its MEMBER_CFG
+  with ENABLE 0 and then with ENABLE 1 and the new GROUP (:doc:`interface`,
+  Provisioning).
 * GROUP_DELAY above 24,192 bursts (64 ms) raises the group's delay alarm, and the group
   restarts at the first multiframe that all its locked members hold.
 

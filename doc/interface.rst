@@ -150,20 +150,25 @@ The frame of a justification cannot be predicted exactly. It depends on the grou
 (:doc:`specification`, Output pointer justification), and so on the SDRAM's timing. What
 is fixed is the direction over a long run. A group whose members run slower than lin_clk
 makes positive justifications once its fill has fallen to 7, and one that runs faster
-makes negative justifications once its fill has risen to 64. A start leaves the fill
-between 8 and 58, so a group makes no justification after its start until its drift has
-moved the fill that far. A group whose members drift by no more than one VC-3 byte in
-four frames (every legal input) never underflows in steady traffic, so ALARM bit 6
-stays 0.
+makes negative justifications once its fill has risen to 64. A group that starts at its
+slowest member's mark starts with a fill between 8 and 58, so it makes no justification
+after its start until its drift has moved the fill that far. A group whose start is
+released by anything else, such as a member that loses lock before its first mark or the
+loss or disable of a member whose delay kept the group above the alarm limit, starts at
+burst 0 of a multiframe that its slowest member has largely written. Its fill is then up
+to about 800 bursts, and it justifies negatively from the fourth frame after the start,
+in every fourth frame, until the fill is down to 63 (up to about 6 s). A group whose
+members drift by no more than one VC-3 byte in four frames (every legal input) never
+underflows in steady traffic, so ALARM bit 6 stays 0.
 
 Output pointers at start, stop and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A group starts at pointer 0 at the H1 of the frame in which it starts. Its slots
   carried pointer 0 while unequipped, so a start carries no NDF.
-* A group that stops (a restart after an alarm, a change of configuration, its last
-  member disabled) sends no more payload from that moment. Its member slots keep the
-  group's pointer up to the group's next frame boundary (H1 of slot 0). From that H1 on
+* A group that stops (a restart after an alarm, or no member of it left enabled and in
+  lock) sends no more payload from that moment. Its member slots keep the group's
+  pointer up to the group's next frame boundary (H1 of slot 0). From that H1 on
   they take pointer 0, with NDF where the group's pointer for that frame (after a
   justification in the frame before) is not 0, and carry unequipped VC-3s from that
   frame's J1 at pointer 0. The VC-3 that was under way is cut short. The group's next
@@ -179,12 +184,19 @@ Output pointers at start, stop and reset
 * A core reset sets every group's pointer and output MFI to 0. The output generator sends
   filler while the egress stream is empty, and every slot carries pointer 0 until its
   group starts again.
-* A line reset leaves the pointers, justifications and MFI counters of the core running.
-  While the line side is in reset the bus is all zero, and after it the generator sends
-  filler while the stream is out of step. No group justifies in the first eight frames
-  after CONTROL.LINE_RESET is cleared, so that a slot that resumes with NDF is followed
-  by at least three frames without a pointer operation.
+* A line reset takes every member out of lock, so every group stops, and each starts
+  again at pointer 0 at its members' next common mark. The bus is all zero while the
+  line side is in reset and up to the generator's next C1, one frame after the reset
+  ends. Each slot carries filler at pointer 0 until the stream is back in step. No group
+  justifies in the first eight frames after CONTROL.LINE_RESET is cleared.
 * A chip reset does both, and the bus is all zero until a member is enabled.
+* The bus starts at a C1, and its first frame is whole. Rows 0 to 2 of that frame carry
+  every slot's SPE bytes as at pointer 0 (zero, ``lout_spe`` high) after a chip reset,
+  and after a line reset during which RUNNING has read 0. Otherwise they carry the core's
+  stream, so a group that still ran can show its pointer there (its J1 and POH bytes, no
+  payload) and take pointer 0 at that frame's H1, as at a stop. That can happen after a
+  shorter line reset, and when a member is enabled after a time without one if a group
+  still ran at the disable of its last member.
 * Filler is the unequipped content at pointer 0 (H1 0x68, H2 0x00, zero bytes, J1 at
   offset 0). After filler in a slot, the generator takes that slot's stream again at an
   H1 of a frame without a pointer change, and sends that H1 with NDF 1001 where its
@@ -246,6 +258,7 @@ Registers
 ---------
 
 Registers are 16 bits. Unlisted bits read 0 and ignore writes. Unlisted addresses read 0.
+CONTROL, MEMBER_CFG and GROUP_CFG reset to 0 on the chip reset alone.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +280,9 @@ Registers are 16 bits. Unlisted bits read 0 and ignore writes. Unlisted addresse
      - STATUS
      - RO
      - 0 SDRAM_READY, 1 LINE_OPEN (line root gate open), 2 CONFIG_BUSY (line
-       configuration in flight), 3 MBIST_BUSY, 4 MBIST_DONE, 5 SCHEDULER_BUSY
+       configuration in flight), 3 MBIST_BUSY, 4 MBIST_DONE, 5 SCHEDULER_BUSY (1 while a
+       bank queue holds a request, a bank is open, or a write burst or read return is in
+       progress)
    * - 0x03
      - MBIST_RESULT
      - RO
@@ -306,7 +321,8 @@ Registers are 16 bits. Unlisted bits read 0 and ignore writes. Unlisted addresse
    * - 0x40 + m
      - MEMBER_SQ[m]
      - RO
-     - 3:0 SQ of the member's last mark
+     - 3:0 SQ of the member's last mark since the last chip or core reset (0 before
+       it), kept while the member is disabled
 
 Delay warning
 -------------
@@ -374,9 +390,10 @@ Members without an output slot
 ------------------------------
 
 A member owns output slot BASE + SQ of its group while the group runs. It owns no slot
-if BASE + SQ is past slot 11, or if a member of lower index owns that slot, which
-includes a member enabled while its group runs, whose SQ reads 0 until its first mark.
-Such a member is not sent.
+if BASE + SQ is past slot 11, or if a member of lower index owns that slot. Such a
+member is not sent. A member enabled while its group runs keeps the SQ of its last mark,
+0 if it has had none since the last chip or core reset, until its next mark, so it can
+be such a member for a while.
 
 * From release 1.3 the group's other members go on. The read pointer still waits for
   the member's writes, and its differential delay, DELAY_WARN and delay alarm count as
@@ -397,6 +414,30 @@ Provisioning
    is 1 until it has arrived.
 #. Each member starts at its first multiframe mark after lock, and a group starts when
    every locked member holds a common multiframe (see :doc:`specification`).
+
+MEMBER_CFG.GROUP of an enabled member must not change. A member moves by a write with
+ENABLE 0 and then one with ENABLE 1 and its new GROUP, and the new group takes it as a
+member enabled while the group runs.
+
+The enable mask reaches the line domain within the bounds below, counted from the clk
+edge at which the MEMBER_CFG write takes effect. The receiver applies it to each member
+at that member's next bus byte, within 13 more line cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the write
+     - Mask in the line domain
+     - Member updated in the receiver
+   * - line gate open, no transfer in flight
+     - 3 core and 4 line cycles (81 ns)
+     - 3 core and 17 line cycles (0.25 us)
+   * - line gate open, a transfer in flight
+     - 6 core and 8 line cycles (163 ns)
+     - 6 core and 21 line cycles (0.33 us)
+   * - line gate closed (STATUS.LINE_OPEN 0)
+     - 7 core and 7 line cycles (160 ns)
+     - 7 core and 20 line cycles (0.33 us)
 
 Observable outcomes where requests meet
 ---------------------------------------

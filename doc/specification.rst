@@ -109,6 +109,9 @@ Multiframe lock and marks
 * A newly enabled member, and a member after a loss, starts at its first mark. Before
   that mark is accepted, the packer invalidates the member's 64 MFI table entries, so that
   entries of an earlier MFI cycle are never read as valid.
+* After a core reset the packer invalidates the table entries of each enabled member in
+  turn, 65 cycles each (about 7.8 us for twelve). A mark that arrives before its member's
+  entries are invalidated is not taken, and the member starts at its next mark.
 
 Short and missing multiframes
 -----------------------------
@@ -128,7 +131,8 @@ Groups and output order
 -----------------------
 
 * A group has 1 to 12 members, and there are at most four groups. Member ``m`` joins
-  group ``MEMBER_CFG[m].GROUP`` when enabled. The output slot of a member is its group's
+  group ``MEMBER_CFG[m].GROUP`` when enabled, and moves to another group by a disable and
+  an enable (:doc:`interface`, Provisioning). The output slot of a member is its group's
   base slot plus its received SQ.
 * A group starts reading at the first multiframe that every locked member of the group
   has stored in the current MFI cycle, at burst 0.
@@ -156,12 +160,12 @@ Groups and output order
   byte into every member of the group in that column and the members stay aligned.
 * A member whose base plus SQ lies past slot 11, or whose slot is taken by a member of
   lower index, owns no output slot and does not hold its group back. A member enabled
-  while its group runs has SQ 0 until its first mark, so it can be such a member for a
-  while. Releases 1.0 to 1.2 get this wrong (design review E5): the member's slice is
-  never emptied, the group's reads stop after 16 bursts, and its slots carry zero bytes
-  from then on. Where the member has the SQ of the slot's owner in the same group, its
-  reads also overwrite the owner's slice. Release 1.3 fixes both.
-* A change of a member's group while the group runs needs a restart of the group.
+  while its group runs keeps the SQ of its last mark (0 after a chip or core reset) until
+  its next mark, so it can be such a member for a while. Releases 1.0 to 1.2 get this
+  wrong (design review E5): the member's slice is never emptied, the group's reads stop
+  after 16 bursts, and its slots carry zero bytes from then on. Where the member has the
+  SQ of the slot's owner in the same group, its reads also overwrite the owner's slice.
+  Release 1.3 fixes both.
 * Once it runs, a group's output follows its members' rate by pointer justifications
   (Output pointer justification below).
 
@@ -219,13 +223,13 @@ output stage therefore justifies each group's pointer, driven by the group's fil
 Fill and decision
 ~~~~~~~~~~~~~~~~~
 
-* The fill of a group is the lead, in bursts, of its slowest locked member's write
-  position over the burst that the output is sending. It is the sum of the group's burst
-  slots in use (read requested, returned or filler, until the output has sent byte 15 of
-  the slot) and the bursts that the slowest locked member has queued to the SDRAM beyond
-  the group's read pointer. The fill therefore sees payload that waits in the SDRAM
-  behind full slices, and a burst counts from the moment its write is queued. It
-  saturates at 127.
+* The fill of a group counts, in bursts, the payload of its slowest locked member that
+  is buffered ahead of the output. It is the sum of that member's burst slots in use
+  (read requested, returned or filler, until the output has sent byte 15 of the slot)
+  and the bursts that it has closed into the staging SRAM beyond the group's read pointer
+  (none where it is behind the read pointer). The fill therefore sees payload that waits
+  in staging or the SDRAM behind full slices, and a burst counts from the moment the
+  packer closes it. It saturates at 127.
 * The decision for bus frame ``n`` is taken when the output walk reaches H1 of slot 0 in
   that frame, from a fill at most 64 core cycles old.
 
@@ -308,9 +312,9 @@ finishes one, so a sample lies within one burst of the level.
        above it
    * - Start level
      - 8 to 58 bursts
-     - the output waits for the first H1 after slots 0 to 7 are complete: less than 10
-       bursts (8 complete, 2 being read) at the H1 before, 47.25 written in one frame,
-       0.3 from H1 to the first payload byte
+     - for a start at the slowest member's mark. The output waits for the first H1
+       after slots 0 to 7 are complete: less than 10 bursts (8 complete, 2 being read) at
+       the H1 before, 47.25 written in one frame, 0.3 from H1 to the first payload byte
    * - High threshold
      - negative at a fill of 64 or more
      - a full slice and one frame of payload (16 + 47.25), above the start level, so a
@@ -326,17 +330,25 @@ finishes one, so a sample lies within one burst of the level.
 
 The loop thus keeps the drift surplus of a group to about one frame of payload in the
 SDRAM, and the read guard of the member regions covers that and the bursts in flight. A
-start leaves the fill inside the dead band, so a group makes no justification after its
-start until its drift has moved the fill to a threshold. The cost is a delay through the
-chip that depends on the direction of the drift, by up to 57 bursts (150 us). The
-alternative, a fill of the slices alone, cannot see the up to 39 bursts that a start
-leaves in the SDRAM, and would drain them by up to 2,800 frames (0.35 s) of negative
-justifications at the full rate after every start.
+start at the slowest member's mark leaves the fill inside the dead band, so a group makes
+no justification after its start until its drift has moved the fill to a threshold. A
+start that something else releases (:doc:`interface`, Output pointers) comes at burst 0
+of the slowest member's current multiframe, which that member may have largely written.
+That is up to 14.4 frames of it (680 bursts) where a member with lock and no mark yet
+held the start, from H4 of frame 1 to J1 of the next frame 0, and up to all 756 bursts
+where the delay alarm held it. With up to one frame more (47 bursts) before the start's
+H1, the fill starts at up to about 800 bursts. Negative justifications in every fourth
+frame take it down by one burst in 66 frames, so it reaches 63 within about 6 s.
+
+The cost of the loop is a delay through the chip that depends on the direction of the
+drift, by up to 57 bursts (150 us). The alternative, a fill of the slices alone, cannot
+see the up to 39 bursts that a start leaves in the SDRAM, and would drain them by up to
+2,800 frames (0.35 s) of negative justifications at the full rate after every start.
 
 What the bus shows at a group's start and stop and after each reset is given in
 :doc:`interface` (Output pointers). In the core, a core reset clears every group's
-pointer, justification history and output MFI counter, and a line reset leaves them
-running but holds the justifications for eight frames after it.
+pointer, justification history and output MFI counter, and a line reset stops every
+group (Resets) and holds the justifications for eight frames after it.
 
 Output pointer design
 ~~~~~~~~~~~~~~~~~~~~~
@@ -593,12 +605,12 @@ Resets
   in step with its own position (design review R9). It holds a frame-start entry (an H1)
   that arrives early until its own H1 position of that slot, and drops other entries
   whose slot or row-start flag does not match. The stream is in step again within two
-  frames. The pointer processing in the core goes on through a line reset, and each slot
-  whose pointer is not 0 comes back with NDF (:doc:`interface`, Output pointers). The
-  core makes no justification in the first eight frames of its walk after
-  CONTROL.LINE_RESET is cleared: the stream is in step within two frames, a slot resumes
-  at the next H1 without a pointer change, and its NDF must be followed by three frames
-  without a pointer operation.
+  frames.
+* A line reset takes every member out of lock, because the packer gives every enabled
+  member a loss at it. Every group therefore stops and starts again at pointer 0 at its
+  members' next common mark. What the bus shows meanwhile is in :doc:`interface` (Output
+  pointers at start, stop and reset). The core makes no justification in the first eight
+  frames of its walk after CONTROL.LINE_RESET is cleared.
 
 Clock gating and idle
 ---------------------

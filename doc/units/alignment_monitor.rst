@@ -154,8 +154,8 @@ Fill
 ----
 
 The output stage justifies each group's pointer from its fill, which the scan also
-gives (``group_fill``, 7 bits per group). It is the lead of the slowest locked member's
-write position over the burst that the output is sending:
+gives (``group_fill``, 7 bits per group). It counts the slowest locked member's bursts
+ahead of the output as the sum of:
 
 * the slowest member's bursts past the group's read pointer. The multiframe difference is
   classed in the last scan step as the same multiframe, the next one, further ahead
@@ -168,9 +168,9 @@ The sum saturates at 127 and is registered per group in the cycle after the scan
 first delay step, so each group's fill is refreshed every 48 cycles and is at most about
 53 cycles old. The write position is the scan's own count of ``burst_valid`` pulses, so a
 burst counts once the packer has closed it into the staging SRAM. That is up to the
-member's staging backlog earlier than the moment its write is queued, which is what the
-specification describes. We kept the scan's count because a queued count per member would
-add 120 flip-flops. The backlog of the slowest member has not been measured in the bench.
+member's staging backlog earlier than the moment its write is queued. We use the scan's
+count because a queued count per member would add 120 flip-flops. The backlog of the
+slowest member has not been measured in the bench.
 
 Requests on one resource
 ------------------------
