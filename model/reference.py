@@ -1324,12 +1324,18 @@ def scenario_workload():
     scenario.expect(time, REG_STATUS, 0x0002, 0x0002)
     scenario.expect_lock(frames(10.5))
     scenario.poll(frames(19.2), REG_RUNNING, 0xF, 0xF, frames(1.5))
-    scenario.act(frames(19.7), OP_FIGURE, FIGURES["workload_start_ns"])
-    scenario.act(frames(19.7), OP_CAPACITY, 0)
     for member in (0, 2, 6, 9, 11):
         scenario.expect_sq(frames(21) + member * ACTION_SPACING, member)
-    scenario.expect_lock(frames(21.8))
-    scenario.act(frames(22.7), OP_FIGURE, FIGURES["workload_end_ns"])
+    scenario.expect_lock(frames(21.4))
+    # POWER WINDOW
+    # The output starts the groups near bus frame 20.5, and until then the reads stop at full
+    # slices. The window opens a frame later, where both directions run at the full rate, and
+    # closes as soon as the pair count over eight refresh intervals ends (the three actions
+    # run in order). The count starts at the first refresh in the window, under a microsecond
+    # after it opens on the present RTL.
+    scenario.act(frames(21.54), OP_FIGURE, FIGURES["workload_start_ns"])
+    scenario.act(frames(21.54), OP_CAPACITY, 0)
+    scenario.act(frames(21.54), OP_FIGURE, FIGURES["workload_end_ns"])
     scenario.finish(frames(22.8), slot_checks(scenario, WORKLOAD_GROUPS, WORKLOAD_BASES, floor=1000), 0x7F, 0x00)
     scenario.golden = (frames(2), frames(2))
     scenario.output_check = True
@@ -1449,19 +1455,33 @@ def scenario_delay():
 
 def scenario_delay64():
     scenario = Scenario("delay64")
-    # member 1 trails member 0 by 504 frames (63 ms), member 2 by 200 frames
+    # Member 1 trails member 0 by 512 frames (32 multiframes, 24,192 bursts) and its pointer
+    # is two lower, so its bytes reach the chip at least 23 bus bytes ahead of member 0's
+    # bytes of the same index. The delay is then 24,192 bursts except for that moment in
+    # every burst, where it is 24,191, and never above the limit.
     scenario.delayed(0, 0, 111, 0)
-    scenario.delayed(1, 504 % 16, 444, 1, base=200 - 504 // 16)
+    scenario.delayed(1, 0, 109, 1, base=200 - 32)
     scenario.delayed(2, 200 % 16, 20, 2, base=200 - 200 // 16)
     idle_slots(scenario, 3)
     groups = {0: [0, 1, 2]}
     bases = {0: 3}
     scenario.start()
     scenario.provision(PROVISION_TIME, groups, bases)
-    scenario.poll(frames(500), REG_RUNNING, 0x1, 0x1, frames(30))
-    scenario.act(frames(532), OP_DELAY, 0, 0x007, 12)
-    scenario.expect(frames(532.2), REG_ALARM, 0x0F, 0x00)
-    scenario.finish(frames(534), slot_checks(scenario, groups, bases, floor=6000), 0x7F, 0x00)
+    # the group waits for member 1 to store multiframe 202, in bus frame 530
+    scenario.poll(frames(525), REG_RUNNING, 0x1, 0x1, frames(15))
+    scenario.expect_delay(frames(542), 0)
+    scenario.act(frames(542.3), OP_DELAY, 0, 0x007, 12)
+    scenario.expect_alarm(frames(542.6))
+    # Members 0 and 1 store their first burst at offset 0 in bus frame 18, so their writes
+    # wrap the 32,768-burst region in bus frame 712 (member 2's in frame 720). The group's
+    # reads of member 1, which start at its offset 24,192, wrap less than a frame later, and
+    # member 0 then writes 8,576 bursts behind its own reads (the read guard) to the end.
+    scenario.expect_delay(frames(716), 0)
+    scenario.act(frames(716.3), OP_DELAY, 0, 0x007, 12)
+    scenario.expect_alarm(frames(716.6))
+    scenario.expect_lock(frames(718))
+    scenario.expect(frames(718.2), REG_RUNNING, 0x1, 0x1)
+    scenario.finish(frames(724), slot_checks(scenario, groups, bases, floor=140000), 0x7F, 0x00)
     return scenario
 
 

@@ -40,6 +40,7 @@ Slow is 1.08 V, 125 C with 5% OCV, and fast is 1.32 V, -40 C.
 | Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%) | release | closed |
 | Bench on the synthesised and final netlists | all pass | 24 of 24 items | release (gatesim) | closed |
 | Output pointer justification (design review S1) | as specified | pointer run passes, and `make bench-justify` (drift alone, last run at 509785c) made 123 positive and 26 negative justifications | release (bench, gatesim) | closed |
+| Differential delay of a group | 64 ms (24,192 bursts) without alarm | `make bench-delay64` passes at 24,192 bursts with every payload byte checked, past the region wrap (release 1.3 RTL at 3a72c4d, [64 ms differential delay](runs/delay64.rst)) | by hand at each release | closed |
 | Start utilization | 52% | 53.2% at global placement | release, floorplan check | closed |
 | Die | at most 6,964,321 um2 | 2,639 um square | release (goals) | closed |
 | Setup, every mode | 0 ns | +0.154 ns slow (clock gating check, design review C19), scan +0.258 | release | closed |
@@ -124,6 +125,7 @@ make signoff         # from a clean build to the GDS, the views, sign-off and ou
 make model           # Murphi models of the scheduler (about 5 minutes)
 make bench           # the twelve bench runs with Verilator, outside signoff
 make bench-justify   # output pointer justification by drift alone (700 frames)
+make bench-delay64   # a group at the 64 ms limit past the region wrap (724 frames)
 make timing-table    # setup and hold by clock, register and port paths apart, into runs/
 make port-slack PORT_ODB=... CORNER=slow DELAY=max SPEF=...  # worst slack to each output port
 make pinout          # doc/pinout.rst from the final database, held to the planned pad sides
