@@ -1580,6 +1580,11 @@ def scenario_pointer():
     return scenario
 
 
+# J1 of slot 8 in output frame 78 of the h4 run at pointer 0, the VC-3 of group 2 with
+# output MFI1 15 (first output C1 at bus byte 20,633 on the present RTL)
+STOP_J1 = 20633 + 78 * FRAME_BYTES + 3 * ROW_BYTES + 36 + 8
+
+
 def scenario_h4():
     scenario = Scenario("h4")
     groups = {0: [0, 1, 2], 1: [3, 4], 2: [5, 6, 7, 8], 3: [9, 10, 11]}
@@ -1618,6 +1623,15 @@ def scenario_h4():
     scenario.no_writes(frames(19.5), frames(49.8), 9)
     scenario.expect_lock(frames(23.5))
     scenario.poll(frames(24.3), REG_RUNNING, 0xF, 0xF, frames(1.5))
+    # Member 9, out of lock since bus frame 18, leaves group 3 for group 2 and comes back,
+    # each time disabled in one running group and enabled in the other (in group 2 it owns
+    # no slot). It relocks in 203 and marks 204 in bus frame 50, five frames ahead of member
+    # 10, so that slot 9 must carry filler for the rest of 203 and then its bursts of 204 in
+    # step with the group (the filler and data checks of slot 9 below).
+    scenario.write(frames(26.0), REG_MEMBER_CFG + 9, 0)
+    scenario.write(frames(26.3), REG_MEMBER_CFG + 9, 1 | (2 << 1))
+    scenario.write(frames(26.6), REG_MEMBER_CFG + 9, 0)
+    scenario.write(frames(26.9), REG_MEMBER_CFG + 9, 1 | (3 << 1))
     # member 7 keeps lock through two whole frames and part of a third without J1
     scenario.expect_lock(frames(27.6))
     scenario.checked_until(frames(28.0), 7, 7, groups[2], until=frames(27.95))
@@ -1652,11 +1666,30 @@ def scenario_h4():
     scenario.act(frames(58.2), OP_RESTART, 0x8)
     scenario.expect_lock(frames(60.2))
     scenario.expect(frames(60.3), REG_ALARM, 0x7F, 0x40)
-    scenario.act(frames(60.4), OP_END)
-    scenario.end = frames(60.4)
+    # Group 2 stops in a VC-3 whose output MFI1 is 15. Members 5 to 7 leave first, so that
+    # member 8 (SQ 3) is its only member, and member 8 is then disabled about 1,000 bus bytes
+    # after the J1 of that VC-3 in slot 8. The disables cut multiframe 205, which no earlier
+    # check counts. The slot keeps the group's pointer up to the next H1 of slot 0, so that
+    # VC-3 is still a member VC-3, and its H4 must carry SQ 3.
+    for member in (5, 6, 7):
+        scenario.write(frames(79.0) + (member - 5) * ACTION_SPACING, REG_MEMBER_CFG + member, 0)
+        scenario.map_slot(frames(79.0), member, KIND_FREE)
+    for member in (5, 6, 7):
+        scenario.map_slot(frames(80.3), member, KIND_UNEQUIPPED)
+    scenario.act(frames(80.4), OP_RESTART, 0xC)
+    scenario.write(STOP_J1 + 1000, REG_MEMBER_CFG + 8, 0)
+    scenario.map_slot(frames(81.2), 8, KIND_FREE)
+    scenario.expect(frames(81.3), REG_RUNNING, 0x4, 0x0)
+    scenario.act(frames(81.6), OP_END)
+    scenario.end = frames(81.6)
     # line source compared with the model from before the silences to member 7's next J1
     scenario.golden = (frames(25.2), frames(3.35))
     return scenario
+
+
+# H1 of slot 0 in output frame 33 of the groups run (first output C1 at bus byte 20,372 on
+# the present RTL)
+SQ_MOVE = 20372 + 33 * FRAME_BYTES + 3 * ROW_BYTES
 
 
 def scenario_groups():
@@ -1729,7 +1762,22 @@ def scenario_groups():
     scenario.expect_lock(frames(37.5))
     scenario.expect(frames(37.6), REG_RUNNING, 0x7, 0x7)
     scenario.expect_sq(frames(37.7), 3)
+    # Member 1 sends SQ 3 in H4 of frames 14 and 15 of multiframe 202, so that its mark of
+    # 203 in bus frame 35 carries SQ 3 and its slot moves from 1 to 3 while group 0 runs.
+    # Slot 3 takes the group's pointer at the group's next H1 of slot 0 (SQ_MOVE), and from
+    # its J1 every payload byte must be member 1's, in step with slots 0 and 2. The checker
+    # may lose the group's position on the zero bytes before that J1, and judges every byte
+    # again from the middle of the first VC-3 row.
+    scenario.sq_changes[(1, 202)] = 3
+    move = SQ_MOVE
+    scenario.map_slot(move - 400, 1, KIND_FREE)
+    scenario.map_slot(move - 400, 3, KIND_MEMBER, 1, 0, 3)
+    scenario.act(move - 400, OP_RESTART, 0x1)
+    scenario.act(move + 540, OP_RESTART, 0)
+    scenario.expect_sq(frames(36.2), 1)
+    scenario.map_slot(move + frames(1.2), 1, KIND_UNEQUIPPED)
     scenario.finish(frames(37.8), [(0, 0, [0, 1, 2, 3]), (6, 4, [4, 5])] + slot_checks(scenario, {2: [6, 7]}, bases), 0x7F, 0x00)
+    scenario.checked_after_join(frames(37.8) + 250, 3, 1, [0, 1, 2], frames(35.4), floor=200)
     return scenario
 
 
