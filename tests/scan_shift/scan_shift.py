@@ -1,4 +1,5 @@
-"""Shift random bits through every scan chain of a chip netlist in Verilator and check each scan output.
+"""Shift random bits through every scan chain of a chip netlist in Verilator and check each scan output, and that
+no sd_dq pad drives while scan_en is 1.
 
 Standard cells are modelled from their Liberty by Yosys, pads and SRAMs by the kit's Verilog, and the
 clock gates by clock_gates.v. --break-chain N ties one scan input of chain N low in a copy of the netlist,

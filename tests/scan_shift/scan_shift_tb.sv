@@ -59,6 +59,27 @@ module scan_shift_tb;
     .sd_clk    (sd_clk)
   );
 
+  // SD_DQ PADS
+  // The tester drives sd_dq in shift, so the chip must hold all 16 pad enables low while
+  // scan_en is 1, whatever the chains carry. A cycle counts as driven if an enable is high at
+  // its start or rises at any time in it.
+  wire [15:0] dq_enable = {dut.u_pad_sd_dq_15.c2p_en, dut.u_pad_sd_dq_14.c2p_en, dut.u_pad_sd_dq_13.c2p_en,
+                           dut.u_pad_sd_dq_12.c2p_en, dut.u_pad_sd_dq_11.c2p_en, dut.u_pad_sd_dq_10.c2p_en,
+                           dut.u_pad_sd_dq_9.c2p_en, dut.u_pad_sd_dq_8.c2p_en, dut.u_pad_sd_dq_7.c2p_en,
+                           dut.u_pad_sd_dq_6.c2p_en, dut.u_pad_sd_dq_5.c2p_en, dut.u_pad_sd_dq_4.c2p_en,
+                           dut.u_pad_sd_dq_3.c2p_en, dut.u_pad_sd_dq_2.c2p_en, dut.u_pad_sd_dq_1.c2p_en,
+                           dut.u_pad_sd_dq_0.c2p_en};
+  bit          cycle_driven;
+  logic [15:0] enables_seen;
+  int          driven_cycles;
+
+  always @(dq_enable or scan_en) begin
+    if (scan_en && dq_enable !== 16'h0000) begin
+      cycle_driven = 1'b1;
+      enables_seen |= dq_enable;
+    end
+  end
+
   // SHIFT
   // Both shift clocks run together. A bit applied before edge n leaves chain i before edge n + length.
   localparam int MARGIN = 256;
@@ -90,7 +111,10 @@ module scan_shift_tb;
 
     errors = 0;
     checked = 0;
+    driven_cycles = 0;
     for (int cycle = 0; cycle < longest + MARGIN; cycle++) begin
+      cycle_driven = scan_en && dq_enable !== 16'h0000;
+      enables_seen = cycle_driven ? dq_enable : 16'h0000;
       // Outputs before the edge, then new inputs
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= lengths[chain]) begin
@@ -114,10 +138,20 @@ module scan_shift_tb;
       clk = 1'b0;
       lin_clk = 1'b0;
       #15;
+      if (cycle_driven) begin
+        driven_cycles++;
+        if (driven_cycles <= 10) begin
+          $display("shift cycle %0d: sd_dq pad enables %04h with scan_en 1", cycle, enables_seen);
+        end
+      end
     end
 
-    if (errors == 0 && checked > 0) begin
-      $display("SCAN SHIFT PASS: %0d chains, %0d bits checked", CHAINS, checked);
+    if (driven_cycles != 0) begin
+      $display("SCAN SHIFT FAIL: sd_dq driven in %0d of %0d shift cycles (%0d chain bits wrong of %0d)", driven_cycles,
+               longest + MARGIN, errors, checked);
+    end else if (errors == 0 && checked > 0) begin
+      $display("SCAN SHIFT PASS: %0d chains, %0d bits checked, sd_dq undriven in %0d shift cycles", CHAINS, checked,
+               longest + MARGIN);
     end else begin
       $display("SCAN SHIFT FAIL: %0d of %0d bits wrong", errors, checked);
     end
