@@ -532,6 +532,14 @@ the list that the stitching stage writes to ``reports/scan_chains.txt`` of every
 * ``test_mode`` = 1 opens every clock gate, takes every asynchronous reset from the
   ``rst_n`` pad and puts the scan outputs on lout_data. Hold ``rst_n`` high while
   shifting. ``scan_en`` = 1 shifts, 0 captures.
+* sd_dq is an input from the tester during shift. ``scan_en`` = 1 holds the 16 sd_dq
+  pad enables off through one gate between the enable register and the pads, so the
+  chip never drives sd_dq while the chains shift, whatever the enable register holds.
+  The scan mode is timed with the enables off, and sd_dq has no output budget there.
+  In capture the enables follow the register, so the tester must stop driving sd_dq
+  from the fall of ``scan_en`` until it rises again. The delay from the scan_en pin to
+  the drivers off is not timed in any mode, so raise ``scan_en`` at least one period
+  before the first shift edge.
 * Shift runs at 20 MHz on clk and lin_clk (50 ns), so one load of the longest chain
   takes 1,179 cycles, 59.0 us. The chains hold 9,180 scan flops in all.
 * The tester changes lin_data, lin_spe and lin_c1j1 4.15 ns after the shift edge at the

@@ -4,7 +4,8 @@ patience = 3                  # 45,000 cells and a 2.5 mm die: the decks and gat
 # In shift the tester drives the line inputs 4.15 ns after the clock edge at the pads (the middle of the
 # window between a chain head's hold and the 10 ns bound to the line input registers at the slow corner;
 # the scan constraints give the figures), sd_dq 8 ns after it, and strobes the outputs at the end of the
-# 50 ns period.
+# 50 ns period. scan_en holds the sd_dq pad enables off, so sd_dq is an input alone in shift, and its
+# output budget below meets no path through a driver.
 [[timing.port]]
 name = ["lin_data", "lin_spe", "lin_c1j1"]
 modes = ["scan"]
@@ -134,9 +135,18 @@ reason = "chip reset into the core and line reset synchronizers"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.line_ingress_overflow", "u_core.line_rst_n", "u_core.u_line_config.destination_up",
-        "u_core.u_registers.core_rst_n_q", "u_core.u_registers.line_reset_bit"]
-reason = "soft resets and the other side's reset of each FIFO, asserted asynchronously and released through a reset synchronizer"
+from = ["u_core.line_rst_n", "u_core.u_registers.line_reset_bit"]
+reason = "line soft reset into the line reset synchronizer, which clears the whole line domain at once, and the line reset into the reset synchronizers of the FIFOs' core halves, where it asserts from a core register or the chip reset; each releases through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.line_ingress_overflow", "u_core.u_line_config.destination_up"]
+reason = "the receiver's sticky overflow and the line configuration's destination-up flag, levels into two-flop synchronizers on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_registers.core_rst_n_q"]
+reason = "core soft reset as a level into two-flop synchronizers on lin_clk, so that the line halves of both FIFOs reset and release on lin_clk and the line gate opens while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -90,7 +90,9 @@ Rules
 * A member that is disabled writes a loss event at its next visit and returns to its
   reset state. Nothing is written for a member that is not enabled.
 * At most one entry is written per bus byte. An entry that meets ``fifo_full`` is dropped
-  and sets the sticky ``overflow``, which only a line reset clears.
+  and sets the sticky ``overflow``, which only a line reset clears. The ingress FIFO's
+  write half takes the core reset through a two-flop synchronizer on the line clock, so
+  ``fifo_full`` never changes at an instant set by clk.
 * A line reset returns every member to its reset state without a loss event, and the
   ingress FIFO is emptied. The packer takes the reset as a loss of every enabled member
   (see the burst packer notes), and the receiver relocks each member on its next pair

@@ -197,6 +197,14 @@ Output frame generator
   frame structure goes on with filler through it. The first entry after the release is
   the H1 of slot 0, which waits for that slot's H1, and every slot resumes there at
   pointer 0.
+* The egress FIFO's read half takes the core reset through a two-flop synchronizer on
+  the line clock, so its head register clears at a line clock edge and the generator
+  never loads a head that changes at an instant set by clk. While the line gate is open
+  the read half enters reset within three line cycles of the core reset, and an entry
+  that reaches the head before then goes out as usual. The line gate opens while
+  the core is in reset, so that the synchronizer sees a core reset in idle too. A read
+  half that is still in reset when the gate closes again stays there until it reopens,
+  with both pointers at 0.
 
 Decisions
 ---------
