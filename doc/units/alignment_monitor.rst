@@ -31,8 +31,9 @@ Member state
      - 15
      - ``queued_offset + 1`` of the last write taken into a bank queue
    * - credit, slice slot
-     - 5, 4
-     - free reorder slots (0 to 16) and the next slot, rotating 0 to 15
+     - 5, 5
+     - free reorder slots (0 to 16), and the burst count of the next slot modulo 32, whose
+       low four bits are the slot
    * - cache
      - 17
      - lookup done, hit, and the SDRAM offset of the next burst to read
@@ -41,8 +42,8 @@ Member state
      - reads taken by the scheduler and not yet returned (``rtn_done``), and the group of
        the member's latest read
 
-A disabled member is held at 16 credits and slot 0, and extra ``free_valid`` pulses
-never raise a credit past 16.
+A disabled member is held at 16 credits, and extra ``free_valid`` pulses never raise a
+credit past 16.
 
 Members without a slot
 ----------------------
@@ -53,8 +54,8 @@ member) as follows.
 
 * The decision is made as for any member, so the read pointer still waits for its
   queued writes and its lookups. Where the decision is a read request, the member gets
-  ``fill_valid`` instead. Its returns would otherwise land in the slice of a member of
-  the group with the same SQ.
+  ``fill_valid`` instead, because its bursts are not sent, so no SDRAM read is spent on
+  them.
 * The output steps an unsent member's slice with its group's slice pointer and frees
   its slots as it does a sent member's. ``shadow_free[g]`` returns a credit to every
   member of group ``g`` outside ``member_consumed``, the map of the output's current
@@ -74,8 +75,9 @@ Group state
 -----------
 
 Members of group ``g`` are those with ``member_enable`` and ``member_group`` equal to
-``g``, registered once a cycle. Each group has a started flag (``group_running``), a
-read pointer (multiframe, burst 0 to 755), a served and a tried mask, and start and
+``g`` that do not wait to join it (``member_pending``), registered once a cycle. Each
+group has a started flag (``group_running``), a read pointer (multiframe, burst 0 to
+755), a count of its burst indices (5 bits), a served and a tried mask, and start and
 restart requests from the status scan.
 
 Request engine
@@ -103,6 +105,10 @@ state, then decides:
    * - otherwise
      - wait
 
+* A member that joined a running group is first checked against the group's burst count
+  (Members that join a running group below): a slice slot ahead of it marks the member
+  served with no credit and no slot, and one behind it takes filler without serving the
+  member, once it has a credit.
 * A read request or filler takes a credit, advances the slice slot and the cached
   offset, and marks the member served. A wait marks it tried. When every member is
   served, the burst index advances (after 755, the next multiframe, and every member's
@@ -195,12 +201,42 @@ Requests on one resource
      - the burst belongs to the old multiframe and the count restarts at 0
    * - Restart waiting and a read return of the group
      - the restart is applied at the engine's first visit after the last return
+   * - ``member_join`` and the restart of the member's group in one cycle
+     - the restart wins: the member starts at slot 0 with 16 credits
+
+Members that join a running group
+---------------------------------
+
+Each group counts its burst indices since its start, modulo 32, and every member of the
+group takes its burst of an index in the slot of that count. A member joins a group when
+it is enabled or its GROUP changes while it is enabled. The output stage holds it out of
+the group (``member_pending``) until its join, and the engine neither serves it nor scans
+it meanwhile. The output holds the join back while the member has a read that has not
+returned (``member_reading``, the count of outstanding reads or a request still on
+``rd_req``). At ``member_join`` the member gets 16 credits, no lookup, no served or
+tried bit, and the output's ``join_slot`` of its group as its slice slot (0 if the group
+has stopped since). From there:
+
+* a slot behind the count fills the member's slots in use, one ``fill_valid`` per visit,
+  each with a credit, without serving it. That is the usual case, since a group's reads
+  run ahead of its output, and it also covers a join while the group waits for its
+  start margin;
+* a slot ahead of the count, which happens when the output has caught up with the reads,
+  marks the member served for each index before it, with no credit, slot or fill, and
+  moves its cached offset on with the index;
+* at equal counts the member is decided as any other.
+
+The member therefore has filler in the slots that the group had in use at the join, its
+first read or filler of its own lands in the slot that the group is at, and it leaves
+aligned with the group. A member that is disabled in one group and enabled in another
+joins the same way.
 
 Restart
 -------
 
 A restart pulses ``restart_valid`` with the group, clears the started flag and the
-masks, and sets the group's members to 16 credits, slot 0 and no lookup. The output
+masks, and sets the group's members to 16 credits, slot 0 and no lookup, and the group's
+burst count to 0. The output
 stage flushes the group's slices and returns no ``free_valid`` for them.
 
 A read that is already in a bank queue would return into the flushed slice, so the

@@ -34,7 +34,8 @@ Structure
    * - ``output_sequencer``
      - core
      - bus-order walk from H1, AU-3 pointers and justifications per group, slot pointer
-       sources and NDF, POH with B3 and H4, egress FIFO writes
+       sources and NDF, POH with B3 and H4, members that join a running group, egress FIFO
+       writes
    * - ``output_generator``
      - line
      - frame counter, C1 and zero transport overhead, entry check, slot resume, bus
@@ -43,7 +44,12 @@ Structure
 Reorder SRAMs
 -------------
 
-The address is ``{SQ, burst slot, word}``. A read return (``rtn_valid``) writes the SRAM
+The address is ``{member, burst slot, word}``. A member's slice lies in the SRAM of its
+group at its member index, so 12 of the 16 slice positions of each SRAM are used (768 of
+the 1,024 words). The index holds while the member runs, so a new SQ or BASE moves neither
+the bursts in its slice nor the reads in flight, and two members of one group never share
+a slice. The read tag carries the member, group and burst slot. A read return
+(``rtn_valid``) writes the SRAM
 of ``rtn_group`` through one multiplexer from the scheduler's word register, because the
 return path has no cycle to spare after that register. The return always wins. The
 output read waits in its request register while a return writes the same SRAM. All other
@@ -77,9 +83,9 @@ Slices and fetch
   word (``shadow_pop``), and at byte 15 of a burst its slot is freed (``shadow_free``).
   Its slots hold filler from the alignment monitor, so a member that gains a slot finds
   its fetch pointer and buffer at the group's position.
-* A restart of a group, or a member that is not enabled, clears the member's slice bits,
-  pointers and buffer. A restart also empties that group's request register and return
-  pipe.
+* A restart of a group, a member that is not enabled and a member that waits to join its
+  group clear the member's slice bits, pointers and buffer. A restart also empties that
+  group's request register and return pipe.
 
 Output sequencer
 ----------------
@@ -137,7 +143,10 @@ reset that is already low when a simulation starts loads nothing else.
   of the previous column.
 * POH of a member slot: J1 0x00, B3, C2 0x1B, H4, and 0x00 in G1, F2, F3, K3 and N1. H4
   takes MFI1 from the group's output MFI, with MFI2 in frames 0 and 1 and the SQ nibble in
-  frame 15 (frame 14 carries 0). Columns 29 and 58 are zero.
+  frame 15 (frame 14 carries 0). Each slot latches its member's SQ at the frame boundary,
+  with its pointer source, because the live map drops the member at once when its group
+  stops, the member leaves or its SQ or BASE changes, while the slot carries the member
+  VC-3 up to the next boundary. Columns 29 and 58 are zero.
 * B3 is kept per slot as a running BIP-8 of the VC-3 bytes that the sequencer sends (H1,
   H2, an empty H3 and the stuff byte are left out). It is stored at the slot's J1.
 * A stop (``restart_valid`` or ``group_running`` low) ends the group's payload at once.
@@ -167,6 +176,19 @@ Groups and alignment
   stale flag never starts a group.
 * ``free_valid`` pulses when a member sends byte 15 of a burst slot, at that member's own
   slot visit, so two pulses never fall in one cycle.
+* A member joins a group when it is enabled, or its GROUP changes while it is enabled. If
+  the group's output is idle it joins at once, at the group's slice pointer. If the output
+  runs, the member waits (``member_pending``) until the group's slice pointer enters its
+  next burst slot, then skips that slot too and starts at the slot after it. It thus has
+  a whole burst time to fetch its first word. A member that still has a read of its
+  former membership in flight (``member_reading``) waits until it has returned, because
+  its ``rtn_done`` would mark a slot of the new slice. At the join its fetch pointer is loaded
+  with that first slot (``member_join``, ``join_slot``), and until the group reaches the
+  slot the member is consumed by neither its output slot nor the group's step and holds
+  no group decision back. ``join_slot`` is a burst count modulo 32 (the slice pointer's
+  slot with a lap bit), which the alignment monitor compares with its own count of burst
+  indices to give filler in the slots in use and the member's first read at the right
+  slot.
 * ``restart_valid`` clears the group's slice pointer, the pipeline's consume flags for
   the group and the slices of its members, and the group stops. It waits for the frame
   boundary after the one at which the stop takes effect before it can start again.
@@ -229,9 +251,9 @@ The specification leaves these points open, and we decided them as follows.
   beyond 11, or is taken by a lower member index, is not sent and does not hold its group
   back. From release 1.3 the alignment monitor sends it no read and no filler, so
   nothing is written into its slice (design review E5).
-* Slices are flushed on ``restart_valid`` and while the member is not enabled, and not
-  when ``group_running`` falls. The alignment monitor issues a restart before it reads a
-  group again.
+* Slices are flushed on ``restart_valid``, while the member is not enabled and while it
+  waits to join, and not when ``group_running`` falls. The alignment monitor issues a
+  restart before it reads a group again.
 * The root gate is open while any member is enabled, any group is running, a return,
   fill or restart arrives, or a request, return or output pulse is pending. Keeping the
   sequencer running while members are provisioned keeps the egress stream in step with
