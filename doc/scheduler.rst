@@ -50,7 +50,7 @@ Requests
   data. Across banks the order is free.
 
 A queue entry holds {write, row, column, member} and the staging slot of a
-write or {group, SQ, slot} of a read. ``REQ_DEPTH`` entries per bank are
+write or {group, slot} of a read. ``REQ_DEPTH`` entries per bank are
 kept in flops.
 
 Picker
@@ -133,7 +133,7 @@ Edge   Event
 12     word 3 written; ``rtn_done`` high until edge 13
 =====  ======================================================================
 
-``rtn_addr`` is {SQ, slot, word}. The read's tag is taken at edge 0 and moved
+``rtn_addr`` is {member, slot, word}. The read's tag is taken at edge 0 and moved
 to the return stage at edge 4. Reads are at least 8 cycles apart, so these
 two stages hold every tag in flight. The return port is never stalled.
 

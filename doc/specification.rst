@@ -73,7 +73,7 @@ Rates and sizes
      - six regions in each staging SRAM; even members in staging 0, odd in staging 1
    * - Reorder slice
      - 16 bursts (64 words) per member
-     - 16 slices per reorder SRAM, slice index = SQ
+     - 16 slices per reorder SRAM, slice index = member
 
 Words and beats
 ~~~~~~~~~~~~~~~
@@ -142,6 +142,11 @@ Groups and output order
   its bursts are not read. Its slice gets filler instead and is emptied at the pace of
   the group's output, so that a member that gains a slot while the group runs carries
   its own bursts from the first one read after the join.
+* A member enabled into a running group, or moved into it, joins at the group's next
+  burst slot but one. Its slice slots from the group's read position up to that slot
+  take filler, and its first own burst lands in the group's slot, so it leaves aligned
+  with the group. A member's reorder slice is addressed by its index, so a new SQ or
+  BASE while the group runs moves neither its bursts nor its reads in flight.
 * The differential delay of a group is the distance in bursts between its fastest and
   slowest locked members' write positions. Above 24,192 bursts (64 ms) the group's delay
   alarm is raised, and the group restarts at the first multiframe that all its locked
@@ -553,7 +558,7 @@ pulses. Every unit takes the ungated ``clk`` and places its own root clock gate.
      - ``table_write*``, ``mark_*``, ``burst_*``, ``lost_*``
      - the table write has priority over lookups on the MFI table SRAM
    * - alignment to scheduler
-     - ``rd_req_*`` (member, offset, group, SQ, slice slot)
+     - ``rd_req_*`` (member, offset, group, slice slot)
      - a read is requested only for a burst whose write was taken into its bank queue
        (same bank queue, so no read passes its write)
    * - scheduler to reorder
@@ -593,7 +598,12 @@ Resets
 * The ALARM bits, DELAY_WARN included, are cleared by a chip reset alone.
   A core reset drops the delay results and warnings in flight in the alignment monitor,
   and a line reset leaves both.
-* A reset of either side empties both halves of every FIFO between them.
+* A reset of either side empties both halves of every FIFO between them. The core reset
+  reaches the two line-side halves (the egress read half and the ingress write half) as a
+  level through two-flop synchronizers on lin_clk, so that their heads and flags change
+  only at a line clock edge. It must last more than one line clock period, and up to
+  five while the line gate is closed; an SPI write lasts far longer. The line gate
+  opens while the core is in reset, so that those halves see a core reset in idle too.
 * No port accepts a transfer while the logic behind it is in reset: the receiver drops
   the line input, and the output generator sends an all-zero bus with ``lout_spe`` and
   ``lout_c1j1`` low.
@@ -634,8 +644,8 @@ stay under 15% of the full-load figure.
   structure at a C1 once a member is enabled. The "any member enabled" bit crosses to the
   generator in a two-flop synchronizer.
 * In idle only the SPI front end, the refresh and initialization sequencer, the SDRAM pad
-  registers, the line reset synchronizer and line-gate synchronizer, and the clock trunks
-  are clocked.
+  registers, the line reset synchronizer, the line-gate synchronizer and the core reset
+  synchronizer on the ungated lin_clk, and the clock trunks are clocked.
 * ``test_mode`` opens every gate.
 
 Modes
@@ -856,6 +866,24 @@ placed.
 * They are counted apart from the design's logic cells. Sign-off's cell count reads the
   synthesised netlist, which has none, and the other areas in this document come from the
   clean build, which predates them.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is an all-layer revision that mends five faults of the 1.3 RTL. REVISION
+reads 0x0003.
+
+* The reorder slices are addressed by member index at the fetch and at the read return
+  (design review F6). The read tag no longer carries the SQ.
+* A member that joins a running group starts at the group's slice position with filler
+  for the slots in use (design review F8, Groups and output order).
+* Each output slot latches its SQ at the frame boundary, so that the frame-15 H4 of a
+  member VC-3 carries its SQ when the group stops or the member leaves inside it
+  (design review G1).
+* The egress FIFO's read half and the ingress FIFO's write half take the core reset as a
+  level through two-flop synchronizers on lin_clk, and the line gate opens while the
+  core is in reset (Resets, design review G2).
+* One gate holds the sd_dq pad enables off while scan_en is 1 (design review G3).
 
 Release 1.3
 ~~~~~~~~~~~

@@ -121,6 +121,31 @@ for index, (name, iterms) in enumerate(sorted(reset_nets.items())):
         iterm.connect(bypassed)
     print(f"reset bypass {index}: {name}, {len(iterms)} registers")
 
+# SDRAM DATA ENABLES
+# Synthesis merges the 16 sd_dq enables into one register and one scan_en gate. That gate then drove
+# the 16 pads along the east side, and repair strung buffers behind it: -0.157 ns to sd_dq[8] at global
+# route. Each pad gets a copy of the gate, which placement puts beside it, so the buffer tree sits
+# between the register and the gates.
+enable_pads = sorted((i for i in pads if re.fullmatch(r"u_pad_sd_dq_\d+", i.getName())),
+                     key=lambda i: int(i.getName().rsplit("_", 1)[1]))
+enable_nets = {i.findITerm("c2p_en").getNet() for i in enable_pads}
+if len(enable_pads) != 16 or len(enable_nets) != 1 or None in enable_nets:
+    sys.exit(f"floorplan: expected one enable net on 16 sd_dq pads, found {len(enable_nets)} on {len(enable_pads)}")
+enable_net = enable_nets.pop()
+enable_gate = next(t for t in enable_net.getITerms() if t.isOutputSignal()).getInst()
+gate_inputs = [(t.getMTerm().getName(), t.getNet()) for t in enable_gate.getITerms()
+               if t.isInputSignal() and t.getNet() is not None]
+for pad in enable_pads[1:]:
+    index = pad.getName().rsplit("_", 1)[1]
+    copy = odb.dbInst_create(block, enable_gate.getMaster(), f"sd_dq_drive_{index}")
+    for pin, net in gate_inputs:
+        copy.findITerm(pin).connect(net)
+    net = odb.dbNet_create(block, f"sd_dq_drive_{index}")
+    copy.findITerm(next(t.getMTerm().getName() for t in enable_gate.getITerms() if t.isOutputSignal())).connect(net)
+    pad.findITerm("c2p_en").disconnect()
+    pad.findITerm("c2p_en").connect(net)
+print(f"sd_dq enables: {enable_gate.getName()} ({enable_gate.getMaster().getName()}) copied for 15 pads")
+
 # One tie cell for each load, so that a tied SRAM bus gets no long net
 for cell, pin in [words("tie_high"), words("tie_low")]:
     tcl(f"repair_tie_fanout -separation 5 [get_lib_pins */{cell}/{pin}]")

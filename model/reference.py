@@ -508,7 +508,7 @@ REG_GROUP_CFG = 0x20
 REG_GROUP_DELAY = 0x30
 REG_MEMBER_SQ = 0x40
 
-REVISION = 0x0002
+REVISION = 0x0003
 ALARM_BITS = 0x07FF               # delay alarm 3:0, overflows and underflow 6:4, DELAY_WARN 10:7
 
 # DELAY PASS
