@@ -11,7 +11,8 @@ tree stage and before the rebuild, added rows C1 to C12, and the faults that the
 builds found added rows C13 to C19. A review of the release 1.2 metal change and its plan,
 before the change was written, added rows E1 to E4, and its testbench found row E5. Builds of the change found rows E6 and E7. A review of the release 1.3 plan (the 1.2
 change in the RTL, the fix of E5, the transition bound, the clock tree mend and the spares)
-added rows F1 to F7, and a bench case that the review asked for found row F8. Every bench
+added rows F1 to F7, and a bench case that the review asked for found row F8. Faults
+found in the release 1.3 RTL by cases at the ports and by reading it added rows G1 to G3. Every bench
 run named below passed on the final design, on the RTL and on the synthesised and final
 netlists (bench and gatesim in the clean build's sign-off run, record clean_build), and
 every sign-off check named passed there unless the row says otherwise.
@@ -593,12 +594,15 @@ every sign-off check named passed there unless the row says otherwise.
      - ``make spare-cells`` on the release build
    * - F6
      - The fetch address takes the member's live SQ, while the bursts already in the slice
-       were written at the old one: a locked member whose SQ moves from 1 to 2 at a mark
-       reads up to 16 bursts from slice 2.
-     - low
-     - Open: no change in release 1.3. A member's SQ comes with its marks (specification,
-       Input), and the bursts already in its slice are not moved to the new slice
-     - No bench run covers it
+       and the reads in flight were written at the old one. A member of a running group
+       whose SQ moves from 1 to 3 at a mark reads up to 16 bursts from slice 3, which the
+       memory self-test left at 0x55 or another member of the group owns.
+     - high
+     - Fixed in release 1.4 (present in 1.0 to 1.3). The reorder SRAM address is
+       {member, slot, word} at the fetch and at the read return, and the read tag carries
+       no SQ
+     - ``groups`` (member 1 moves from slot 1 to slot 3 at its mark of multiframe 203; on
+       the 1.3 RTL slot 3 fails with "byte 11388 of multiframe 202 is 00, expected cc")
    * - F7
      - The hold target is set at the fast corner alone, while releases 1.1 (row C15) and
        1.2 (row E2) met their worst hold misses at slow.
@@ -617,7 +621,43 @@ every sign-off check named passed there unless the row says otherwise.
        column's third cycle it pops and frees, for each group, the slice of every member
        without a slot at the group's slice pointer, which also returns that member's credit
      - ``delay`` (member 9 gains slot 8 at frame 31.7; slot 8 carries 4,375 checked bytes
-       of member 9 with no justification). Left open: the slots in use at the join carry
-       filler, up to 16 bursts, which can fall after the group's first J1 after the join;
-       a member enabled while its group runs still starts its slice at slot 0, which no
-       run covers
+       of member 9 with no justification). A member enabled while its group runs started
+       its slice at slot 0 on the 1.3 RTL and came out up to 16 bursts ahead ("byte 11856
+       of multiframe 203 is dc where filler is required" in ``h4``, member 9 moved from
+       group 3 to group 2 and back). Release 1.4 joins it at the group's next burst slot
+       but one, with filler for the slots in use, and ``h4`` passes. The join in which the
+       output has caught up with the reads (the skipped slot) ran in no run
+   * - G1
+     - Found in the release 1.3 RTL by a case at the ports: the output takes the H4 SQ
+       nibble from the live slot map, which drops a slot's owner once its group stops or
+       its member leaves, while the slot carries the member VC-3 up to the frame
+       boundary. The frame-15 H4 of such a VC-3 carries SQ 0.
+     - medium
+     - Fixed in release 1.4: each slot latches its SQ with its pointer source at the frame
+       boundary, and H4 takes it from there
+     - ``h4`` (member 8, SQ 3, disabled as the last member of group 2 just after the J1 of
+       the VC-3 with MFI1 15; on the 1.3 RTL "output slot 8: SQ low nibble 0, expected
+       3"). A restart after a delay alarm at that place is not run
+   * - G2
+     - Found in the release 1.3 RTL by reading it: the core reset cleared the egress FIFO's
+       read half through a reset synchronizer that it reset asynchronously, so its head
+       changed at an instant set by clk while the output generator loaded lout_* from it.
+       The ingress FIFO's full flag changed the same way under the receiver's overflow
+       flop. The sign-off crossing entry gave one reason for reset and status bits alike.
+     - high
+     - Fixed in release 1.4: both line-side halves take the core reset as a level through
+       two-flop synchronizers on lin_clk, and the line gate opens while the core is in
+       reset. The crossing entries are split by what each signal is
+     - ``make unit-core-reset-line`` (the head must change only at lin_clk edges, at two
+       core clock phases; on the 1.3 RTL "egress head at the generator changed 0.105 ns
+       after the rising lin_clk edge"); sign-off crossings
+   * - G3
+     - Found in the release 1.3 RTL by reading it: the 16 sd_dq pad enables come from the
+       enable register, which is on a scan chain, so in shift the 30 mA drivers take the
+       chain's bits and drive against the tester in about half the cycles.
+     - high
+     - Fixed in release 1.4: a gate at each pad holds the enable off while scan_en is 1,
+       and in the scan mode sd_dq is the tester's input alone
+     - ``make unit-scan-pads`` (on the 1.3 RTL the pins were driven in 60 of 64 shift
+       cycles) and ``make scan-shift`` on the final netlist (on a 1.3 netlist "sd_dq
+       driven in 1068 of 1450 shift cycles")

@@ -399,7 +399,8 @@ ENABLE = 1 and GROUP = 1.
        delay warning per group (10:7, from release 1.2); write 1 to clear
    * - 0x07
      - REVISION
-     - 0x0002 in release 1.3, 0x0001 in release 1.2, 0 in 1.0 and 1.1
+     - 0x0003 in release 1.4, 0x0002 in release 1.3, 0x0001 in release 1.2, 0 in 1.0
+       and 1.1
 
 * Write GROUP_CFG first and then MEMBER_CFG of each member. A MEMBER_CFG write sends
   the enable mask to the line side once LINE_OPEN is 1, and CONFIG_BUSY is 1 until it
@@ -422,14 +423,19 @@ Release 1.3 is an all-layer revision. Its RTL holds DELAY_WARN and REVISION, whi
 release 1.2 added to release 1.1 by a metal change, and it fixes design review E5
 (:doc:`interface`, Delay warning, Revision and Members without an output slot).
 
-* Read REVISION (0x800700) once after reset. It returns 0x0002 on release 1.3, 0x0001 on
-  release 1.2 and 0 on releases 1.0 and 1.1, where the address is unlisted. Software that
+* Read REVISION (0x800700) once after reset. It returns 0x0003 on release 1.4, 0x0002 on
+  release 1.3, 0x0001 on release 1.2 and 0 on releases 1.0 and 1.1, where the address is
+  unlisted. Software that
   finds 0 must not rely on ALARM bits 10:7, which read 0 there.
 * On 0 and 0x0001, a member that owns no output slot stops its group's reads after 16
   bursts, and the group's slots then carry zero bytes (E5, present in releases 1.0 to
   1.2). Keep BASE + SQ of every member within slots 0 to 11 and unique, and enable every
   member of a group before the group starts. On 0x0002 the group's other members go on,
   and software can rely on that.
+* Up to 0x0002, a member whose SQ changes while its group runs loses up to 16 bursts,
+  and a member enabled into a running group comes out up to 16 bursts ahead of the
+  group (design review F6 and F8). Restart the group (disable and enable its members)
+  after such a change. From 0x0003 both are handled in the running group.
 * ALARM.DELAY_WARN[g] (bit 7 + g) is set by each delay result of group g above 18,144
   bursts (48 ms), 16 ms before the alarm restarts the group at 24,192. The group keeps
   running. A line card can poll ALARM, or GROUP_DELAY[g] as before, and on a warning move

@@ -385,6 +385,10 @@ after reset and takes the value as follows.
      - release 1.3
      - can use DELAY_WARN and rely on a group going on past a member without an output
        slot
+   * - 0x0003
+     - release 1.4
+     - as 0x0002, and can change a member's SQ or enable a member while its group runs
+       (Members without an output slot)
 
 Members without an output slot
 ------------------------------
