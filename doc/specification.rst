@@ -796,7 +796,8 @@ What changed from the first plan, and why:
   (run record *Idle power, electromigration and IR at 1.25 times the workload*).
 * The pad ring needs 2,510 um with the 5 um fillers beside the supply pads, still under
   the die that the utilization sets.
-* The SDRAM pad registers keep within 300 ps at both corners.
+* The SDRAM pad registers keep within 300 ps at both corners, the sd_dq enable register
+  apart (Port registers).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1059,7 +1060,11 @@ Clock tree and port registers
      -
      -
 
-Each group of port registers is balanced within 300 ps.
+Each group of port registers is balanced within 300 ps, except the sd_dq enable register.
+It drives the 16 pads through a gate at each pad that scan_en holds off in shift, and
+aims 0.4 ns earlier than the other SDRAM pad registers to cover that gate and its buffer.
+Its hold at the pads is timed against the edge before (below), so the earlier edge costs
+nothing there.
 
 The output enable of the sd_dq pads is 0.93 ns from its pin to the pad at the fast corner,
 against 1.90 ns for the sd_clk pad. Released at the edge at which the SDRAM takes the last

@@ -177,6 +177,20 @@ foreach pad {u_pad_clk u_pad_lin_clk} {
 }
 estimate_parasitics -placement
 
+# The sd_dq enable registers: port registers that reach a pad's c2p_en
+proc enable_registers {} {
+  set found {}
+  dict for {register pins} [port_register_pads] {
+    if {"c2p_en" in [lmap pin $pins {[$pin getMTerm] getName}]} {
+      lappend found $register
+    }
+  }
+  if {![llength $found]} {
+    error "cts: no register reaches an sd_dq pad enable"
+  }
+  return [lsort -command by_name $found]
+}
+
 # PORT REGISTER OFFSETS
 # The SDRAM pad registers and the line output registers are clocked later than their forwarded clock's pad
 # input, by delay cells on their own branches of the tree. Each leaf net that reaches such registers gets
@@ -196,14 +210,27 @@ dict for {group setting} $targets {
   }
   set branches {}
   set index 0
+  # The sd_dq enable register gets a branch of its own, earlier by the lead of its scan gate
+  set enable_pins [lmap inst [enable_registers] {string cat [$inst getName] /CLK}]
+  if {$group eq "sdram"} {
+    dict for {net leaf_pins} $leaves {
+      dict set leaves $net [lmap pin $leaf_pins {if {$pin in $enable_pins} continue; set pin}]
+    }
+    set name ${group}_clock_enable
+    set centre [pin_centre $enable_pins]
+    set buffer [insert_buffer -load_pins $enable_pins -buffer_cell $offset_leaf_buffer -buffer_name ${name}_leaf \
+      -net_name ${name}_leaf -location $centre]
+    lappend branches [list $name $enable_pins $centre [get_full_name $buffer]/A [expr {$target - $sdram_enable_lead}]]
+  }
   dict for {net leaf_pins} $leaves {
+    if {![llength $leaf_pins]} continue
     # The port registers stand at their pads, so one leaf of the builder's can reach registers far apart
     foreach pins [cluster_pins $leaf_pins 8 $offset_leaf_load] {
       set name ${group}_clock_$index
       set centre [pin_centre $pins]
       set buffer [insert_buffer -load_pins $pins -buffer_cell $offset_leaf_buffer -buffer_name ${name}_leaf \
         -net_name ${name}_leaf -location $centre]
-      lappend branches [list $name $pins $centre [get_full_name $buffer]/A]
+      lappend branches [list $name $pins $centre [get_full_name $buffer]/A $target]
       incr index
     }
   }
@@ -214,9 +241,9 @@ dict for {group setting} $targets {
     set reference [clock_arrival $pad/c2p]
     set next {}
     foreach branch $branches {
-      lassign $branch name pins centre load
+      lassign $branch name pins centre load branch_target
       set offset [expr {[mean_arrival $pins] - $reference}]
-      set missing [expr {$target - $offset}]
+      set missing [expr {$branch_target - $offset}]
       set chosen ""
       foreach cell $delay_cells {
         lassign $cell master delay
@@ -232,7 +259,7 @@ dict for {group setting} $targets {
         set load [get_full_name $buffer]/A
         incr added
       }
-      lappend next [list $name $pins $centre $load]
+      lappend next [list $name $pins $centre $load $branch_target]
     }
     set branches $next
     estimate_parasitics -placement

@@ -260,7 +260,8 @@ dict for {group setting} $targets {
     set next {}
     foreach branch $branches {
       lassign $branch leaf pins centre load before cells
-      set missing [expr {$target - ([mean_arrival $pins] - $reference)}]
+      set branch_target [expr {[string match *_clock_enable_leaf* $leaf] ? $target - $sdram_enable_lead : $target}]
+      set missing [expr {$branch_target - ([mean_arrival $pins] - $reference)}]
       set chosen ""
       foreach cell $delay_cells {
         lassign $cell master delay

@@ -232,6 +232,10 @@ set tap_spacing 300.0
 # registers aim at 3.5 (3.0 to 4.5 slow, 1.2 to 4.2 fast). The line output registers need 1.5 at the fast
 # corner, where delays are about 2.2 times shorter, so they too aim at 3.5 slow.
 set sdram_offset 3.5
+# The sd_dq enable register aims this much earlier (ns, slow corner), for the scan gate and its buffer
+# between the register and each pad (0.42 ns at global route in the first build of release 1.4). Its hold
+# at the pads is timed against the edge before, a cycle of margin (specification, Port registers).
+set sdram_enable_lead 0.4
 set line_output_offset 3.5
 set offset_leaf_buffer sg13g2_buf_4
 # Port registers on one of the builder's leaves are split into branches of this load at most (fF), the
