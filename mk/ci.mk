@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: ci ci-function ci-early four-state
 
-ci: ci-function ci-flow ci-early four-state unit-scheduler unit-core-reset-line unit-scan-pads
+ci: ci-function ci-flow ci-early four-state unit-scheduler unit-core-reset-line unit-scan-pads unit-egress-line-reset
 
 # Bench, mutants and coverage on the RTL
 ci-function:

@@ -227,6 +227,10 @@ Output frame generator
   the core is in reset, so that the synchronizer sees a core reset in idle too. A read
   half that is still in reset when the gate closes again stays there until it reopens,
   with both pointers at 0.
+* The line reset reaches the egress FIFO's write half through a reset synchronizer on
+  clk. It clears the write half at once, so the sequencer finds the FIFO not full from the
+  first clk edge of a line reset and its writes are dropped, and it releases the write
+  half two clk edges after the line reset ends.
 
 Decisions
 ---------

@@ -53,3 +53,20 @@ unit-scan-pads: $(BENCH_RTL) $(BENCH_KIT) tests/unit/scan_pads_tb.sv
 	$(UNIT_BUILD)/scan_pads/unit > $(UNIT_BUILD)/scan_pads.log 2>&1; \
 	grep "scan pads:\|^SCAN PADS" $(UNIT_BUILD)/scan_pads.log | head -12; \
 	[ "$$(grep -v '^- ' $(UNIT_BUILD)/scan_pads.log | tail -n 1)" = "SCAN PADS PASS" ]
+
+# EGRESS FIFO LINE RESET
+# The egress FIFO as the reorder and output stage has it, under 200 line resets set from a clk
+# register, with the FIFO full or running near full: no clk edge in the line reset sees the
+# write half full, and every run read after a reset is consecutive and offered after it.
+UNIT_EGRESS_SOURCES := tests/unit/egress_line_reset_tb.sv rtl/async_fifo.sv rtl/reset_sync.sv rtl/sync_bit.sv
+
+.PHONY: unit-egress-line-reset
+
+unit-egress-line-reset: $(UNIT_EGRESS_SOURCES)
+	mkdir -p $(UNIT_BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY --top-module egress_line_reset_tb \
+	  -Mdir $(UNIT_BUILD)/egress_line_reset -o unit $(UNIT_EGRESS_SOURCES) \
+	  > $(UNIT_BUILD)/egress_line_reset_build.log 2>&1 || (tail -30 $(UNIT_BUILD)/egress_line_reset_build.log; exit 1)
+	$(UNIT_BUILD)/egress_line_reset/unit > $(UNIT_BUILD)/egress_line_reset.log 2>&1; \
+	grep "egress line reset:\|^EGRESS LINE RESET" $(UNIT_BUILD)/egress_line_reset.log | head -12; \
+	[ "$$(grep -v '^- ' $(UNIT_BUILD)/egress_line_reset.log | tail -n 1)" = "EGRESS LINE RESET PASS" ]
