@@ -1036,9 +1036,12 @@ Clock tree and port registers
   (scan_link_*, sg13g2_buf_2) beside the register, so that Q carries the pad's net and
   that buffer alone. Without it the next flop of the chain, up to 330 um along the pad
   ring, loaded the Q of sd_addr_core[8] to 102 fF.
-* Port registers are timed against the forwarded clock at its output pad input. Their
-  offset is their clock arrival minus that of the forwarded clock's pad input. The flow
-  places delay on their clock branch after the tree.
+Port registers
+~~~~~~~~~~~~~~
+
+Port registers are timed against the forwarded clock at its output pad input. Their offset
+is their clock arrival minus that of the forwarded clock's pad input. The flow places
+delay on their clock branch after the tree.
 
 .. list-table::
    :header-rows: 1

@@ -74,3 +74,11 @@ Not covered
 
 The group's reads of member 0 wrap its region only near bus frame 1,225 (153 ms), beyond the run. The run
 was not repeated on a netlist.
+
+Release 1.4 RTL
+---------------
+
+On the RTL of release 1.4 (commit 52aba8d) the run passed in 146 s of wall time beside a
+layout build. Its figures are those of the 1.3 run line for line: GROUP_DELAY 24,192 at
+67.75 and 89.50 ms, ALARM 0080, slots 3 to 5 with 145,647, 145,632 and 145,632 exact bytes,
+99,638 writes and 27,355 reads with no read of an unwritten burst, BENCH PASS.
