@@ -7,6 +7,37 @@ neither release 1.0 nor release 1.1 is. Both ended SIGNOFF OPEN on the same two 
 pad capacitance and sign-off's top_layer tool row. Slow corner is 1.08 V, 125 C with 5% OCV, and fast
 is 1.32 V, -40 C.
 
+Release 1.4
+-----------
+
+Release 1.4 rebuilds every layer from RTL that mends five faults of release 1.3, each with
+a bench case that fails on the 1.3 RTL (run record *Release 1.4 build*). REVISION reads
+0x0003.
+
+* A member whose SQ changes while its group runs keeps its bursts and its reads in flight,
+  since the reorder slices are addressed by member index (design review F6).
+* A member enabled into a running group, or moved into it, starts at the group's slice
+  position with filler for the slots in use, and leaves aligned (F8).
+* The frame-15 H4 of a stopping slot carries its SQ up to the frame boundary (G1).
+* The core reset reaches the line output registers and the ingress full flag only through
+  two-flop synchronizers on lin_clk (G2).
+* The sd_dq pads never drive in scan shift (G3).
+
+The scan gate lengthens the sd_dq enable path, so the flow copies the gate at each pad and
+clocks the enable register 0.4 ns earlier than the other SDRAM pad registers. The workload's
+power window now opens at full rate in both directions (22.11 cycles a pair), and the 64 ms
+run holds a group at 24,192 bursts past the region wrap with its payload checked.
+
+Build
+~~~~~
+
+@@BUILD@@
+
+Open items
+~~~~~~~~~~
+
+@@OPEN@@
+
 Release 1.3
 -----------
 
