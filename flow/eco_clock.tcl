@@ -194,9 +194,14 @@ foreach pin [all_registers -clock_pins] {
   if {[string match sg13g2_buf_* $master] && [llength $loads] > 1 && [span_of $points] > $eco_clock_leaf_span} {
     lappend done_nets [get_full_name $net]
     set parts [split_by_span $points $eco_clock_leaf_span]
+    # The parts of a port register branch keep its name, so that the offsets below find them as branches
+    set part_name eco_clock_leaf
+    if {[regexp {^(sdram|line_output)_clock_\w*_leaf} [get_full_name $cell]]} {
+      set part_name [get_full_name $cell]_part
+    }
     foreach part $parts {
-      insert_buffer -load_pins $part -buffer_cell $offset_leaf_buffer -buffer_name eco_clock_leaf \
-        -net_name eco_clock_leaf -location [pin_centre $part]
+      insert_buffer -load_pins $part -buffer_cell $offset_leaf_buffer -buffer_name $part_name \
+        -net_name $part_name -location [pin_centre $part]
     }
     # The leaf's own buffer now drives the long wire to the parts
     if {$master ne $eco_clock_buffer} {

@@ -83,6 +83,9 @@ trial_1_3_t1 (sign-off, part)      final  +0.246   0        +0.050  0         0 
 trial_1_3_b1 (sign-off, part)      eco    +0.210   0        -0.000  0         0 (drt)  1.141
 release_1_3 09ff384 (sign-off)     final  +0.117   0        -0.348  0         pass     1.163
 release_1_3 e773fce (slack)        final  pass     0        pass    0         pass     not read
+build_1_4_a (killed)               grt    -0.157   -1.283   -0.211  0         not run  not read
+build_1_4_b (killed)               grt    -0.285   -3.364   -0.194  0         not run  not read
+trial_1_4_enable (killed)          grt    -0.074   -0.074   -0.194  0         not run  not read
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -219,6 +222,15 @@ release_1_3 e773fce (slack)        final  pass     0        pass    0         pa
   FAIL, 24 checks passed; runs/signoff.csv holds its figures.
 - release_1_3 e773fce: the same command at e773fce (record release_1_3); the row gives what its sign-off
   log showed before the run ended. A second build's final database is byte-equal.
+- build_1_4_a: the release 1.4 RTL, ``make finish THREADS=8`` from an empty folder, stopped in the ECO
+  once a change of the RTL (the four-state fix) was due. The flow's global routing report: sd_dq[8]
+  from the merged sd_dq enable register through the one scan gate and a chain of repair buffers (record
+  release_1_4).
+- build_1_4_b: the same with the gate copied at each pad, stopped in detailed routing: sd_dq[8] at
+  -0.285 ns, the enable register clocked 0.2 ns later than in build_1_4_a (record release_1_4).
+- trial_1_4_enable: build_1_4_b's placed database with the enable register on an offset branch 0.4 ns
+  earlier, THREADS=4, stopped after global routing: sd_clk +0.194 ns; the clk miss and the hold figure
+  are those that routing and the ECO close (record release_1_4).
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the first release
   1.3 build's figures (release_1_3 09ff384). runs/signoff_1_2.csv keeps release 1.2's (the base, name
   toubkal, and the change, name toubkal_eco).
