@@ -31,12 +31,38 @@ run holds a group at 24,192 bursts past the region wrap with its payload checked
 Build
 ~~~~~
 
-@@BUILD@@
+``make finish THREADS=8`` ran from an empty build folder in a clean checkout of 2dc0429,
+whose clock ECO stopped on a split port register leaf. 1dbcacf mends that, and the build
+went on from the clock ECO in the same folder (the earlier stages' inputs are equal), then
+``make signoff THREADS=8 SIGNOFF_JOBS=12`` ran there. No second build was made for
+byte-equality. @@VERDICT_LONG@@ It is not signed off.
 
 Open items
 ~~~~~~~~~~
 
-@@OPEN@@
+* The two standing rows: the sd_dq pad capacitance, and sign-off's top_layer tool row,
+  which still counts the 68 ports on their bond pads (tried again in this build), with
+  ``make top-layer`` standing in.
+* Scan mode setup at slow, -0.296 ns: the tester's lin_data[0] at 4.15 ns reaches the D
+  pin of u_core.u_receiver.u_framer.data_q[0], the head of chain 0, under the 10 ns bound
+  through five hold delay cells (3.78 ns) that the functional hold of the line input
+  register takes. Shift selects SCD, so the D path carries nothing in shift, but the scan
+  mode times it. The other line inputs leave 0.08 to 0.82 ns, and their chain heads'
+  hold 0.09 to 0.52 ns, so no one tester edge mends it. Hold cells after the fork to D,
+  or a shift-mode exception on the line input registers' D pins with its proof, are the
+  next work.
+@@CLOCKS_OPEN@@
+* The clock network takes @@CLOCK_MW@@ at the workload against release 1.1's 11.88 mW.
+* Sign-off's mutant run keeps survivor 101 (a one-cycle-late line reset of the egress FIFO
+  write half), which ``make unit-egress-line-reset`` kills and the locked top testbench
+  cannot see, and survivors 14 (proved equivalent in release 1.3) and 19 (nothing on the
+  bus).
+* The join in which the output has caught up with the member's reads (the skipped slot)
+  ran in no bench run. A restart after a delay alarm inside a frame-15 VC-3 is not run.
+* The line receiver's slot counter, on the gated line clock, is wrong after the gate has
+  been closed until the next C1, so a member enabled from idle can be read on another
+  slot's bytes for up to one frame. Found by reading the RTL, not mended, not run.
+* No stuck-at fault count was run.
 
 Release 1.3
 -----------

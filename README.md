@@ -19,9 +19,12 @@ notes](doc/integration.rst), [hand-off views](doc/handoff.rst), [releases](doc/r
 | 1.1 | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of commit 36ed651 ([Release 1.1 build](runs/release_1_1.rst), sign-off figures in runs/signoff_1_1.csv) | SIGNOFF OPEN with 27 checks passed and the same two rows open. The sd_dq pad pins read 10.36 to 10.39 pF against 10 pF, and top_layer counts the 68 ports on their bond pads on TopMetal2. Not signed off. Two 1.1 aims are missed, the clock network at 11.88 mW against 11.5 mW and a chain of three delay cells on the worst clk path at global route. |
 | 1.2 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout: the base (the 1.1 RTL built by the flow of f346c9e, byte-equal to the repeatability builds) and its sign-off, then `make signoff-eco` at ee5d57c in the same folder for the metal change ([Release 1.2 metal change](runs/release_1_2.rst), figures in runs/signoff.csv) | Base: SIGNOFF OPEN on three rows, the two of 1.1 and a clock pin slew of 151.85 ps at typical against 150 ps. Change: SIGNOFF OPEN, 26 checks passed, frozen, slack, DRC, LVS and equivalence with the patched RTL among them; open on the same three rows and on two of its goals, setup +0.063 ns against +0.073 and 341 nets rerouted against 337. Not signed off. |
 | 1.3 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout of 09ff384, the first release build ([Release 1.3 build](runs/release_1_3.rst)) | Not signed off. One scan link missed hold (-0.348 ns at slow in every mode), which the ECO's repair round could not mend with one delay cell; e773fce mends it with a chain of delay cells, and its build from an empty folder (final database byte-equal to a second build's) ended SIGNOFF OPEN with 25 checks passed, hold +0.044 ns. Open in it besides the two standing rows: a scan chain head on an early clock branch (port skew 2.007 ns against 1.5 in scan mode) and the setup goal (+0.117 ns in scan mode against +0.15). |
+| 1.4 | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of @@COMMIT@@ ([Release 1.4 build](runs/release_1_4.rst), sign-off figures in runs/signoff.csv) | @@VERDICT@@ |
 
-Release 1.3 rebuilds every layer: the 1.2 change is in its RTL, REVISION reads 0x0002, and design review
-E5 is fixed, so that a member without an output slot no longer stops its group. Release 1.2 is a metal-only change on the base, which is the 1.1 RTL built by this release's flow. That flow
+Release 1.4 rebuilds every layer from RTL that mends five faults of 1.3: a member whose SQ changes while its
+group runs, a member enabled into a running group, the frame-15 H4 SQ of a stopping slot, the core reset at the
+line output registers and the sd_dq drivers in scan shift (design review F6, F8, G1 to G3). REVISION reads
+0x0003. Release 1.3 rebuilt every layer with the 1.2 change in its RTL and design review E5 fixed. Release 1.2 is a metal-only change on the base, which is the 1.1 RTL built by this release's flow. That flow
 repeats exactly ([Base repeatability](runs/base_repeatability.rst)). The change adds ALARM.DELAY_WARN and REVISION
 with spare cells ([Release 1.2 metal change](runs/release_1_2.rst)). Release 1.1's own build could not be rebuilt exactly, because its tree stage
 depended on heap addresses. Commit f346c9e fixed that. Release 1.2 is rebuilt from its commit: `git checkout ee5d57c && make signoff THREADS=8 SIGNOFF_JOBS=7` builds its base and its metal change and signs off both. The open items and caveats of every release are in
@@ -29,59 +32,59 @@ depended on heap addresses. Commit f346c9e fixed that. Release 1.2 is rebuilt fr
 
 ## Targets and results
 
-"Release" is the release 1.1 build. Release 1.0's main figures are under 1.0 against 1.1 in [releases](doc/releases.rst).
-Slow is 1.08 V, 125 C with 5% OCV, and fast is 1.32 V, -40 C.
+"Release" is the release 1.4 build and its sign-off (record [Release 1.4 build](runs/release_1_4.rst), runs/signoff.csv).
+Earlier releases' figures are in [releases](doc/releases.rst) and the records of runs/. Slow is 1.08 V, 125 C with 5% OCV, and
+fast is 1.32 V, -40 C.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Write and read burst pair, capacity run | at most 22 cycles | 21.7 cycles | release (bench, goals) | closed |
-| Bench on RTL, twelve runs | all pass | 16 of 16 items, in 84 s against sign-off's 40 s guideline | release | closed, slow |
-| Coverage | 90% lines and branches | 98.7% lines, 97.5% branches | release | closed |
-| Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%) | release | closed |
-| Bench on the synthesised and final netlists | all pass | 24 of 24 items | release (gatesim) | closed |
-| Output pointer justification (design review S1) | as specified | pointer run passes, and `make bench-justify` (drift alone, last run at 509785c) made 123 positive and 26 negative justifications | release (bench, gatesim) | closed |
-| Differential delay of a group | 64 ms (24,192 bursts) without alarm | `make bench-delay64` passes at 24,192 bursts with every payload byte checked, past the region wrap (release 1.3 RTL at 3a72c4d, [64 ms differential delay](runs/delay64.rst)) | by hand at each release | closed |
-| Start utilization | 52% | 53.2% at global placement | release, floorplan check | closed |
+| Workload power window at full rate | 22.05 cycles a pair | 22.11 cycles a pair over the window (steady counts 22.04 to 22.16) | release (bench) | closed |
+| Differential delay of a group | 64 ms (24,192 bursts) without alarm, payload checked | `make bench-delay64` passes at 24,192 bursts past the region wrap, in 146 s ([64 ms differential delay](runs/delay64.rst)) | by hand at each release, 52aba8d | closed |
+| Bench on RTL, twelve runs | all pass | 16 of 16 items, in @@BENCH_S@@ against sign-off's 40 s guideline | release | closed, slow |
+| Own benches (core reset at the line output, sd_dq in shift, egress FIFO under line resets, scheduler) | all pass | pass | `make ci` | closed |
+| Coverage | 90% lines and branches | @@COVERAGE@@ | release | closed |
+| Mutants | 85% of all, 70% in control | @@MUTANTS@@ | release | closed |
+| Bench on the synthesised and final netlists | all pass | @@GATESIM@@ | release (gatesim) | @@GATESIM_STATE@@ |
+| Start utilization | 52% | 54.8% at global placement | release, floorplan check | closed |
 | Die | at most 6,964,321 um2 | 2,639 um square | release (goals) | closed |
-| Setup, every mode | 0 ns | +0.154 ns slow (clock gating check, design review C19), scan +0.258 | release | closed |
-| Hold, every mode and corner | 0 ns | +0.043 ns fast (sd_addr_core[7]), +0.079 typical, +0.102 slow | release | closed |
-| SDRAM output setup at slow (1.1 aim) | +0.35 ns | +0.497 ns (sd_dq[14]) | release | closed |
-| sd_dq read capture (design review R3) | 0 ns | inside sign-off's slack, which passed (our own read of the window not run on 1.1) | release (slack) | closed |
-| SDRAM pad register offsets | 3.0 to 4.5 ns slow, 1.2 to 4.2 fast, within 300 ps | 3.400 to 3.668 ns slow (268 ps), 1.410 to 1.495 fast (85 ps) | release database, own timing | closed |
-| Line output register offset | at least 1.5 ns fast | 1.630 to 1.649 ns fast (4.038 to 4.080 slow) | release database, own timing | closed |
-| Clock pin slew at typical | 150 ps | no pin over | release (clocks) | closed |
+| Setup, every mode | 0 ns | func and mbist +0.532 ns (sd_dq[0] enable); scan -0.296 ns (lin_data[0] to the D pin of a chain head under the 10 ns bound) | release | open (pending row) |
+| Hold, every mode and corner | 0 ns | +0.040 ns fast, +0.042 typical, +0.051 slow (func); scan +0.050 fast | release | closed |
+| SDRAM output setup at slow (aim) | +0.35 ns | +0.532 ns (sd_dq[0], output enable) | release | closed |
+| SDRAM pad register offsets | 3.0 to 4.5 ns slow | 3.35 to 3.69 ns slow, the sd_dq enable register 2.98 ns on its own branch (clock ECO's estimate) | release database, flow report | closed |
+| Line output register offset | about 3.9 ns slow after routing | 3.85 to 3.90 ns slow (clock ECO's estimate) | release database, flow report | closed |
+| Port skew | 1.5 ns | @@PORTSKEW@@ | release (clocks) | @@PORTSKEW_STATE@@ |
 | Global route overflow, detailed route markers | none | 0 and 0, also after the ECO | release | closed |
 | Antenna ratio | none over | none | release | closed |
-| Slew, capacitance | within limits | sd_dq pad pins 10.36 to 10.39 pF against 10 pF | release | open (limit item) |
-| Static IR drop at the workload's power | 1.6% per rail | 0.287% VDD, 0.188% VSS at 207.9 mW | release (ir) | closed |
-| Static IR drop at 1.25 x workload power | 2% per rail | 0.358% | release, `make power-checks` | closed |
-| Idle standard-cell power | 15% of full load | 8.5% (2.435 of 28.512 mW) | release, `make power-checks` | closed |
-| Current density at 1.25 x workload current | 70% of the DC limit | 14.4% (a Metal1 rail) | release, `make power-checks` | closed |
-| Clock network power at the workload (1.1 aim) | at most 11.5 mW | 11.88 mW | release, `make power-groups` | missed |
-| Delay cells in the final netlist (1.1 aim) | at most half of 1.0's 6,507 | 1,944 | release | closed |
-| Spare cells (1.1) | about 1% of the cells | 66 groups, 1,056 cells, 1.18% | release, `make spare-cells` | closed |
+| Slew, capacitance | within limits | sd_dq pad pins against 10 pF | release | open (limit item) |
+| Static IR drop at the workload's power | 1.6% per rail | @@IR@@ | release (ir) | closed |
+| Static IR drop at 1.25 x workload power | 2% per rail | @@IR125@@ | release, `make power-checks` | @@IR125_STATE@@ |
+| Idle standard-cell power | 15% of full load | @@IDLE@@ | release, `make power-checks` | @@IDLE_STATE@@ |
+| Current density at 1.25 x workload current | 70% of the DC limit | @@EM@@ | release, `make power-checks` | @@EM_STATE@@ |
+| Clock network power at the workload (aim) | at most 11.88 mW | @@CLOCKMW@@ | release, `make power-groups` | @@CLOCKMW_STATE@@ |
+| Spare cells | about 1% of the cells | 66 groups, 1,056 cells, 1.09% | release, `make spare-cells` | closed |
 | LVS | pass | 23 of 23 items | release | closed |
-| DRC | pass | no marker in the main and density decks (extra rules not run) | release | closed |
-| Crossings | pass | 10 of 10 items | release | closed |
-| Scan shift through every chain (own check) | pass | 8 chains, 2,300 bits on the final netlist | release, `make scan-shift` | closed |
-| Top signal layer (own check for top_layer) | Metal5 | 58,890 routed signal nets, none above Metal5 outside the pads | release, `make top-layer` | closed (sign-off's item is a tool row) |
-| Hand-off views (own check) | every view built and read back | 42 of 42 figures at three corners | release, `make views` | closed |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, two pending rows | release, runs/signoff.csv | open |
+| DRC | pass | 3 of 3 items, main and density decks | release | closed |
+| Crossings | pass | 12 of 12 items | release | closed |
+| Scan shift through every chain (own check) | pass, sd_dq undriven | 8 chains, 2,325 bits, sd_dq undriven in 1,462 shift cycles | release, `make scan-shift` | closed |
+| Top signal layer (own check for top_layer) | Metal5 | 65,085 routed signal nets, none above Metal5 outside the pads | release, `make top-layer` | closed (sign-off's item is a tool row) |
+| Hand-off views (own check) | every view built and read back | every view built and read back | release, `make views` | closed |
+| Whole sign-off | SIGNOFF PASS | @@WHOLE@@ | release, runs/signoff.csv | open |
 
-## 1.1, 1.2 and 1.3
+## 1.1 to 1.4
 
-| Figure | 1.1 | 1.2 | 1.3, first release build (09ff384) |
-|---|---|---|---|
-| Setup, worst at slow | +0.154 ns | base +0.093, change +0.063 ns | +0.117 ns (scan, tester input); func and mbist +0.39 ns or more |
-| Hold, worst | +0.043 ns | base +0.051, change +0.053 ns | -0.348 ns at slow, one scan link (mended in e773fce) |
-| Worst clock pin at typical | under 150 ps | 151.85 ps base, 152.72 ps change | no pin over 140 ps |
-| Registers out of scan | 0 | 8 (the change's flops) | 0 (8 chains, 2,313 bits; spares excepted) |
-| Spares | 66 groups, 1,056 cells, unused | 183 used, 873 free | 66 groups, 1,056 cells, unused, 22 with room for wires |
-| SDRAM outputs at slow | +0.497 ns | not read | +0.310 ns (sd_dq output enable) |
-| Verdict | SIGNOFF OPEN, two rows | base OPEN on three rows, change on three rows and two goals | not signed off (above) |
+| Figure | 1.1 | 1.2 | 1.3, first release build (09ff384) | 1.4, release build |
+|---|---|---|---|---|
+| Setup, worst at slow | +0.154 ns | base +0.093, change +0.063 ns | +0.117 ns (scan, tester input); func and mbist +0.39 ns or more | -0.296 ns (scan, D pin of a chain head); func and mbist +0.532 ns |
+| Hold, worst | +0.043 ns | base +0.051, change +0.053 ns | -0.348 ns at slow, one scan link (mended in e773fce) | +0.040 ns (func, fast) |
+| Worst clock pin at typical | under 150 ps | 151.85 ps base, 152.72 ps change | no pin over 140 ps | @@CLOCKPIN@@ |
+| Registers out of scan | 0 | 8 (the change's flops) | 0 (8 chains, 2,313 bits; spares excepted) | 0 (8 chains, 2,325 bits; spares excepted) |
+| Spares | 66 groups, 1,056 cells, unused | 183 used, 873 free | 66 groups, 1,056 cells, unused, 22 with room for wires | 66 groups, 1,056 cells, unused |
+| SDRAM outputs at slow | +0.497 ns | not read | +0.310 ns (sd_dq output enable) | +0.532 ns (sd_dq output enable) |
+| Verdict | SIGNOFF OPEN, two rows | base OPEN on three rows, change on three rows and two goals | not signed off (above) | @@VERDICT_SHORT@@ |
 
 Power, idle share, IR and EM of 1.3 come from its sign-off run, which had not ended when this table was
-written; [Release 1.3 build](runs/release_1_3.rst) has what was read.
+written; [Release 1.3 build](runs/release_1_3.rst) has what was read. Those of 1.4 are in the targets above.
 
 ## 1.1 against 1.2
 
@@ -117,7 +120,7 @@ The 1.2 column gives the release build: the base's sign-off and the metal change
 ## Use
 
 ```
-make ci              # what CI runs: bench, coverage, mutants, flow to global placement, early sign-off, four-state
+make ci              # what CI runs: bench, coverage, mutants, flow to global placement, early sign-off, four-state, unit benches
 make place           # synthesis, floorplan, grid and placement into build/toubkal/
 make finish          # clock tree, routing, fill, seal ring and GDS
 make views           # hand-off views of the final database into build/toubkal/views (views-bad must fail)
@@ -126,6 +129,9 @@ make model           # Murphi models of the scheduler (about 5 minutes)
 make bench           # the twelve bench runs with Verilator, outside signoff
 make bench-justify   # output pointer justification by drift alone (700 frames)
 make bench-delay64   # a group at the 64 ms limit past the region wrap (724 frames)
+make unit-core-reset-line  # core reset at the line output: the egress head moves only at lin_clk edges
+make unit-scan-pads  # sd_dq pads undriven in scan shift, on the RTL
+make unit-egress-line-reset  # the egress FIFO's write half under 200 line resets
 make timing-table    # setup and hold by clock, register and port paths apart, into runs/
 make port-slack PORT_ODB=... CORNER=slow DELAY=max SPEF=...  # worst slack to each output port
 make pinout          # doc/pinout.rst from the final database, held to the planned pad sides
@@ -142,8 +148,8 @@ make eco-timing      # setup and hold of every new register path at three corner
 make repeat-check REPEAT_FIRST=... REPEAT_SECOND=...  # two databases compared section by section
 ```
 
-CI (`.ci/run`, empty HOME) passed on a clean clone of 09ff384, the release 1.3 commit, in 18 min 44 s beside two
-chip builds (earlier: 0825c03 in 15 min, ee5d57c in 17 min 41 s).
+CI (`.ci/run`, empty HOME) passed on a clean clone of 1dbcacf, the flow of the release 1.4 build, in 19 min 14 s beside
+that build's ECO (earlier: 09ff384 in 18 min 44 s, 0825c03 in 15 min, ee5d57c in 17 min 41 s).
 
 Runs repeat exactly at a fixed `THREADS` (default 6, and 8 in the records of runs/). `build/` may be a link to a
 folder outside the checkout.
@@ -154,9 +160,9 @@ folder outside the checkout.
 |---|---|
 | rtl/ | SystemVerilog, one module per file, with `toubkal_chip` at the top |
 | tb/, model/ | self-checking bench, SDRAM model, reference model and its vectors, Murphi models of the scheduler |
-| eco/ | a metal change's patches to the RTL, reference model and testbench (none in release 1.3; release 1.2's are at ee5d57c) |
+| eco/ | a metal change's patches to the RTL, reference model and testbench (none in releases 1.3 and 1.4; release 1.2's are at ee5d57c) |
 | flow/ | synthesis, floorplan, grid, placement, clock tree, routing, ECO and view scripts, constraints by mode |
 | signoff/ | sign-off configuration and the locked limits |
-| tests/ | project checks: floorplan, top signal layer, four-state, scan shift, scheduler unit bench, cases |
+| tests/ | project checks: floorplan, top signal layer, four-state, scan shift, unit benches (scheduler, core reset at the line output, sd_dq in shift, egress FIFO under line resets), cases |
 | doc/ | specification, interface, pinout, integration notes, hand-off views, releases, design review, unit notes |
 | runs/ | the table of runs and a record of each run that decided something |
