@@ -35,7 +35,15 @@ Build
 whose clock ECO stopped on a split port register leaf. 1dbcacf mends that, and the build
 went on from the clock ECO in the same folder (the earlier stages' inputs are equal), then
 ``make signoff THREADS=8 SIGNOFF_JOBS=12`` ran there. No second build was made for
-byte-equality. @@VERDICT_LONG@@ It is not signed off.
+byte-equality. The run ended SIGNOFF FAIL with 23 checks passed. It failed rtl
+(the final netlist against the RTL, 16 outputs and 213 registers' next states unproven or
+different over random cycles, not diagnosed), slack (scan mode, -0.296 ns, below) and
+clocks, where only the 1.3 port skew row failed, since nothing failed under it any more
+(port skew 0.592 ns). It was open on the two standing rows and the setup goal. Functional
+and MBIST setup is +0.532 ns at slow (the sd_dq enable, +0.310 in 1.3), hold +0.040 ns,
+the worst clock pin 137.30 ps at typical, power 220.08 mW and IR drop 0.280%. LVS, DRC,
+equivalence with the synthesised netlist, crossings, the bench on both netlists, coverage
+and mutants passed. It is not signed off.
 
 Open items
 ~~~~~~~~~~
@@ -51,8 +59,11 @@ Open items
   hold 0.09 to 0.52 ns, so no one tester edge mends it. Hold cells after the fork to D,
   or a shift-mode exception on the line input registers' D pins with its proof, are the
   next work.
-@@CLOCKS_OPEN@@
-* The clock network takes @@CLOCK_MW@@ at the workload against release 1.1's 11.88 mW.
+* The rtl check (final netlist against the RTL) is not diagnosed. Its unproven points
+  include the 15 sd_dq outputs behind the copied enable gates and registers whose
+  netlist names differ from the RTL's (u_core.stg_fetch_member); equivalence with the
+  synthesised netlist and the bench on both netlists pass.
+* The clock network takes 12.409 mW (own ``make power-groups``) at the workload against release 1.1's 11.88 mW.
 * Sign-off's mutant run keeps survivor 101 (a one-cycle-late line reset of the egress FIFO
   write half), which ``make unit-egress-line-reset`` kills and the locked top testbench
   cannot see, and survivors 14 (proved equivalent in release 1.3) and 19 (nothing on the

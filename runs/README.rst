@@ -86,6 +86,7 @@ release_1_3 e773fce (slack)        final  pass     0        pass    0         pa
 build_1_4_a (killed)               grt    -0.157   -1.283   -0.211  0         not run  not read
 build_1_4_b (killed)               grt    -0.285   -3.364   -0.194  0         not run  not read
 trial_1_4_enable (killed)          grt    -0.074   -0.074   -0.194  0         not run  not read
+release_1_4 (sign-off)             final  -0.296   -0.296   +0.040  0         pass     1.197
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -231,8 +232,11 @@ trial_1_4_enable (killed)          grt    -0.074   -0.074   -0.194  0         no
 - trial_1_4_enable: build_1_4_b's placed database with the enable register on an offset branch 0.4 ns
   earlier, THREADS=4, stopped after global routing: sd_clk +0.194 ns; the clk miss and the hold figure
   are those that routing and the ECO close (record release_1_4).
-- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the first release
-  1.3 build's figures (release_1_3 09ff384). runs/signoff_1_2.csv keeps release 1.2's (the base, name
+- release_1_4: ``make finish THREADS=8`` from an empty folder at 2dc0429 through routing, then from the clock
+  ECO at 1dbcacf in the same folder, and ``make signoff THREADS=8 SIGNOFF_JOBS=12`` (record release_1_4).
+  Setup is the scan mode's, on the D pin of a chain head (func +0.532 ns). Verdict FAIL, 23 checks passed;
+  runs/signoff.csv holds its figures.
+- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the release 1.4 build's figures (release_1_4), and runs/signoff_1_3.csv the first release 1.3 build's (release_1_3 09ff384). runs/signoff_1_2.csv keeps release 1.2's (the base, name
   toubkal, and the change, name toubkal_eco).
   runs/signoff_1_1.csv holds release 1.1's (release_1_1). runs/signoff_1_0.csv is release 1.0's, the clean build's whole run (record
   clean_build). runs/signoff_1_1_build.csv,

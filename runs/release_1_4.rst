@@ -109,4 +109,84 @@ on sd_clk at global routing.
 The clk and hold figures at global routing are closed by the repair after routing and
 the ECO, as in release 1.3.
 
-@@RELEASE@@
+Release build
+-------------
+
+``make finish THREADS=8`` ran from an empty folder in a clean checkout of 2dc0429. Its clock
+ECO stopped::
+
+  Error: eco_clock.tcl, 295 eco_clock: u_core.u_scheduler.data_in\[10\]$_DFF_PN0_ is clocked by
+  eco_clock_leaf33597, not by an offset branch
+
+The spread-leaf split of the clock ECO had cut the SDRAM branch sdram_clock_13 (two
+registers far apart) and named its parts as ordinary leaves. 1dbcacf names them after
+their branch, and the build went on from the clock ECO in the same folder, whose earlier
+stages have the same inputs at both commits. The clock ECO then placed the enable register
+at 2.983 ns and the other SDRAM branches at 3.35 to 3.69 ns (estimate after routing); the
+routed ECO closed two hold misses in two rounds. ``make signoff THREADS=8 SIGNOFF_JOBS=12``
+followed in the same folder (about 90 minutes for the command).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (09ff384 and e773fce)
+     - Release 1.4
+   * - Verdict
+     - FAIL, then OPEN on pending rows
+     - FAIL, 23 passed: rtl, slack, clocks (a stale row)
+   * - Setup at slow, func and mbist
+     - +0.310 ns (sd_dq enable)
+     - +0.532 ns (sd_dq[0] enable)
+   * - Setup at slow, scan
+     - +0.117 ns (lin_data[1] to data_q[1]/D)
+     - -0.296 ns (lin_data[0] to data_q[0]/D)
+   * - Hold, worst
+     - +0.044 ns
+     - +0.040 ns (func, fast)
+   * - Port skew, scan mode, clk
+     - 2.007 ns (chain 1 head)
+     - 0.592 ns
+   * - Worst clock pin at typical
+     - 139.50 ps
+     - 137.30 ps
+   * - Cells synthesised, placed
+     - 54,656, not read
+     - 56,277, 67,411 (1.197 mm2)
+   * - Power at the workload (sign-off, typical)
+     - 208.67 mW (window at 77% of full rate)
+     - 220.08 mW (window at full rate)
+   * - IR drop at the workload, at 1.25 times
+     - 0.304%, 0.380%
+     - 0.280% VDD and 0.191% VSS, 0.351%
+   * - Current density at 1.25 times
+     - 16.5% of the limit
+     - 15.6%
+   * - Clock network (own power-groups)
+     - 12.311 mW
+     - 12.409 mW (3,680 cells)
+   * - Idle share of standard-cell power
+     - 8.7%
+     - @@IDLE@@
+   * - Scan shift
+     - 8 chains, 2,313 bits
+     - 8 chains, 2,325 bits, sd_dq undriven in 1,462 shift cycles
+
+The scan-mode setup miss is on the D pin of u_core.u_receiver.u_framer.data_q[0], the head
+of chain 0. Its pad net carries five hold delay cells (3.78 ns) for the register's
+functional hold, ahead of the fork to SCD; the tester's edge at 4.15 ns and the 10 ns bound
+leave -0.296 ns. Shift selects SCD, so D carries nothing then. We read the window of every
+line input at the sign-off parasitics (own OpenSTA session, 5% derates): setup 0.08 to
+0.82 ns at slow on the other inputs and hold 0.09 to 0.52 ns at slow on their chain heads,
+so a move of the tester's edge cannot cover lin_data[0] and lin_data[2] together.
+
+The rtl check left 16 outputs, 12 reorder SRAM address bits, 213 registers' next states
+and 30 resets unproven or different over its random cycles, with 262 registers without a
+partner by name (for example the RTL's u_core.u_scheduler.u_write_data.stg_fetch_member,
+which the netlist calls u_core.stg_fetch_member). The outputs are sd_dq[1] to sd_dq[15],
+behind the copied enable gates, and sd_dqm[1]. equiv (the final against the synthesised
+netlist) and gatesim (the bench on both netlists, from three random starts and all ones)
+passed on the same build. The cause was not found in this release.
+
+@@PARTIAL@@
+

@@ -17,9 +17,9 @@ notes](doc/integration.rst), [hand-off views](doc/handoff.rst), [releases](doc/r
 |---|---|---|
 | 1.0 | the clean build of commit a04bbf2 ([Clean build](runs/clean_build.rst), sign-off figures in runs/signoff_1_0.csv) | SIGNOFF OPEN on two pending rows, the sd_dq pad capacitance and sign-off's top_layer tool row. Not signed off. |
 | 1.1 | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of commit 36ed651 ([Release 1.1 build](runs/release_1_1.rst), sign-off figures in runs/signoff_1_1.csv) | SIGNOFF OPEN with 27 checks passed and the same two rows open. The sd_dq pad pins read 10.36 to 10.39 pF against 10 pF, and top_layer counts the 68 ports on their bond pads on TopMetal2. Not signed off. Two 1.1 aims are missed, the clock network at 11.88 mW against 11.5 mW and a chain of three delay cells on the worst clk path at global route. |
-| 1.2 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout: the base (the 1.1 RTL built by the flow of f346c9e, byte-equal to the repeatability builds) and its sign-off, then `make signoff-eco` at ee5d57c in the same folder for the metal change ([Release 1.2 metal change](runs/release_1_2.rst), figures in runs/signoff.csv) | Base: SIGNOFF OPEN on three rows, the two of 1.1 and a clock pin slew of 151.85 ps at typical against 150 ps. Change: SIGNOFF OPEN, 26 checks passed, frozen, slack, DRC, LVS and equivalence with the patched RTL among them; open on the same three rows and on two of its goals, setup +0.063 ns against +0.073 and 341 nets rerouted against 337. Not signed off. |
-| 1.3 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout of 09ff384, the first release build ([Release 1.3 build](runs/release_1_3.rst)) | Not signed off. One scan link missed hold (-0.348 ns at slow in every mode), which the ECO's repair round could not mend with one delay cell; e773fce mends it with a chain of delay cells, and its build from an empty folder (final database byte-equal to a second build's) ended SIGNOFF OPEN with 25 checks passed, hold +0.044 ns. Open in it besides the two standing rows: a scan chain head on an early clock branch (port skew 2.007 ns against 1.5 in scan mode) and the setup goal (+0.117 ns in scan mode against +0.15). |
-| 1.4 | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of @@COMMIT@@ ([Release 1.4 build](runs/release_1_4.rst), sign-off figures in runs/signoff.csv) | @@VERDICT@@ |
+| 1.2 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout: the base (the 1.1 RTL built by the flow of f346c9e, byte-equal to the repeatability builds) and its sign-off, then `make signoff-eco` at ee5d57c in the same folder for the metal change ([Release 1.2 metal change](runs/release_1_2.rst), figures in runs/signoff_1_2.csv) | Base: SIGNOFF OPEN on three rows, the two of 1.1 and a clock pin slew of 151.85 ps at typical against 150 ps. Change: SIGNOFF OPEN, 26 checks passed, frozen, slack, DRC, LVS and equivalence with the patched RTL among them; open on the same three rows and on two of its goals, setup +0.063 ns against +0.073 and 341 nets rerouted against 337. Not signed off. |
+| 1.3 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout of 09ff384, the first release build ([Release 1.3 build](runs/release_1_3.rst), sign-off figures in runs/signoff_1_3.csv) | Not signed off. One scan link missed hold (-0.348 ns at slow in every mode), which the ECO's repair round could not mend with one delay cell; e773fce mends it with a chain of delay cells, and its build from an empty folder (final database byte-equal to a second build's) ended SIGNOFF OPEN with 25 checks passed, hold +0.044 ns. Open in it besides the two standing rows: a scan chain head on an early clock branch (port skew 2.007 ns against 1.5 in scan mode) and the setup goal (+0.117 ns in scan mode against +0.15). |
+| 1.4 | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of 2dc0429 through routing, then from the clock ECO at 1dbcacf in the same folder ([Release 1.4 build](runs/release_1_4.rst), sign-off figures in runs/signoff.csv) | Not signed off. SIGNOFF FAIL with 23 checks passed: rtl (RTL against the final netlist, not diagnosed), slack (scan mode, -0.296 ns on the D pin of a chain head) and clocks (only the 1.3 port skew row, under which nothing failed any more) failed; open on the two standing rows and the setup goal. Pending rows now list the rtl and slack misses, and the clocks, slack and goals checks run again with them are in the record. Functional and MBIST setup +0.532 ns, hold +0.040 ns, worst clock pin 137.30 ps, power 220.08 mW. |
 
 Release 1.4 rebuilds every layer from RTL that mends five faults of 1.3: a member whose SQ changes while its
 group runs, a member enabled into a running group, the frame-15 H4 SQ of a stopping slot, the core reset at the
@@ -41,11 +41,11 @@ fast is 1.32 V, -40 C.
 | Write and read burst pair, capacity run | at most 22 cycles | 21.7 cycles | release (bench, goals) | closed |
 | Workload power window at full rate | 22.05 cycles a pair | 22.11 cycles a pair over the window (steady counts 22.04 to 22.16) | release (bench) | closed |
 | Differential delay of a group | 64 ms (24,192 bursts) without alarm, payload checked | `make bench-delay64` passes at 24,192 bursts past the region wrap, in 146 s ([64 ms differential delay](runs/delay64.rst)) | by hand at each release, 52aba8d | closed |
-| Bench on RTL, twelve runs | all pass | 16 of 16 items, in @@BENCH_S@@ against sign-off's 40 s guideline | release | closed, slow |
+| Bench on RTL, twelve runs | all pass | 16 of 16 items, in 154 s against sign-off's 40 s guideline | release | closed, slow |
 | Own benches (core reset at the line output, sd_dq in shift, egress FIFO under line resets, scheduler) | all pass | pass | `make ci` | closed |
-| Coverage | 90% lines and branches | @@COVERAGE@@ | release | closed |
-| Mutants | 85% of all, 70% in control | @@MUTANTS@@ | release | closed |
-| Bench on the synthesised and final netlists | all pass | @@GATESIM@@ | release (gatesim) | @@GATESIM_STATE@@ |
+| Coverage | 90% lines and branches | 98.7% lines, 97.6% branches | release | closed |
+| Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 14, 19 and 101 (101 killed by `make unit-egress-line-reset`) | release | closed |
+| Bench on the synthesised and final netlists | all pass | 24 of 24 items | release (gatesim) | closed |
 | Start utilization | 52% | 54.8% at global placement | release, floorplan check | closed |
 | Die | at most 6,964,321 um2 | 2,639 um square | release (goals) | closed |
 | Setup, every mode | 0 ns | func and mbist +0.532 ns (sd_dq[0] enable); scan -0.296 ns (lin_data[0] to the D pin of a chain head under the 10 ns bound) | release | open (pending row) |
@@ -53,15 +53,15 @@ fast is 1.32 V, -40 C.
 | SDRAM output setup at slow (aim) | +0.35 ns | +0.532 ns (sd_dq[0], output enable) | release | closed |
 | SDRAM pad register offsets | 3.0 to 4.5 ns slow | 3.35 to 3.69 ns slow, the sd_dq enable register 2.98 ns on its own branch (clock ECO's estimate) | release database, flow report | closed |
 | Line output register offset | about 3.9 ns slow after routing | 3.85 to 3.90 ns slow (clock ECO's estimate) | release database, flow report | closed |
-| Port skew | 1.5 ns | @@PORTSKEW@@ | release (clocks) | @@PORTSKEW_STATE@@ |
+| Port skew | 1.5 ns | 0.592 ns in scan mode (clk), 0.212 ns lin_clk | release (clocks) | closed |
 | Global route overflow, detailed route markers | none | 0 and 0, also after the ECO | release | closed |
 | Antenna ratio | none over | none | release | closed |
-| Slew, capacitance | within limits | sd_dq pad pins against 10 pF | release | open (limit item) |
-| Static IR drop at the workload's power | 1.6% per rail | @@IR@@ | release (ir) | closed |
-| Static IR drop at 1.25 x workload power | 2% per rail | @@IR125@@ | release, `make power-checks` | @@IR125_STATE@@ |
+| Slew, capacitance | within limits | sd_dq pad pins 10.36 to 10.39 pF against 10 pF | release | open (limit item) |
+| Static IR drop at the workload's power | 1.6% per rail | 0.280% VDD, 0.191% VSS at 220.08 mW | release (ir) | closed |
+| Static IR drop at 1.25 x workload power | 2% per rail | 0.351% | release, `make power-checks` | closed |
 | Idle standard-cell power | 15% of full load | @@IDLE@@ | release, `make power-checks` | @@IDLE_STATE@@ |
-| Current density at 1.25 x workload current | 70% of the DC limit | @@EM@@ | release, `make power-checks` | @@EM_STATE@@ |
-| Clock network power at the workload (aim) | at most 11.88 mW | @@CLOCKMW@@ | release, `make power-groups` | @@CLOCKMW_STATE@@ |
+| Current density at 1.25 x workload current | 70% of the DC limit | 15.6% | release, `make power-checks` | closed |
+| Clock network power at the workload (aim) | at most 11.88 mW | 12.409 mW | release, `make power-groups` | missed (pending row) |
 | Spare cells | about 1% of the cells | 66 groups, 1,056 cells, 1.09% | release, `make spare-cells` | closed |
 | LVS | pass | 23 of 23 items | release | closed |
 | DRC | pass | 3 of 3 items, main and density decks | release | closed |
@@ -69,7 +69,7 @@ fast is 1.32 V, -40 C.
 | Scan shift through every chain (own check) | pass, sd_dq undriven | 8 chains, 2,325 bits, sd_dq undriven in 1,462 shift cycles | release, `make scan-shift` | closed |
 | Top signal layer (own check for top_layer) | Metal5 | 65,085 routed signal nets, none above Metal5 outside the pads | release, `make top-layer` | closed (sign-off's item is a tool row) |
 | Hand-off views (own check) | every view built and read back | every view built and read back | release, `make views` | closed |
-| Whole sign-off | SIGNOFF PASS | @@WHOLE@@ | release, runs/signoff.csv | open |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; rtl not diagnosed, scan setup -0.296 ns, both on pending rows now | release, runs/signoff.csv | open |
 
 ## 1.1 to 1.4
 
@@ -77,11 +77,11 @@ fast is 1.32 V, -40 C.
 |---|---|---|---|---|
 | Setup, worst at slow | +0.154 ns | base +0.093, change +0.063 ns | +0.117 ns (scan, tester input); func and mbist +0.39 ns or more | -0.296 ns (scan, D pin of a chain head); func and mbist +0.532 ns |
 | Hold, worst | +0.043 ns | base +0.051, change +0.053 ns | -0.348 ns at slow, one scan link (mended in e773fce) | +0.040 ns (func, fast) |
-| Worst clock pin at typical | under 150 ps | 151.85 ps base, 152.72 ps change | no pin over 140 ps | @@CLOCKPIN@@ |
+| Worst clock pin at typical | under 150 ps | 151.85 ps base, 152.72 ps change | no pin over 140 ps | 137.30 ps |
 | Registers out of scan | 0 | 8 (the change's flops) | 0 (8 chains, 2,313 bits; spares excepted) | 0 (8 chains, 2,325 bits; spares excepted) |
 | Spares | 66 groups, 1,056 cells, unused | 183 used, 873 free | 66 groups, 1,056 cells, unused, 22 with room for wires | 66 groups, 1,056 cells, unused |
 | SDRAM outputs at slow | +0.497 ns | not read | +0.310 ns (sd_dq output enable) | +0.532 ns (sd_dq output enable) |
-| Verdict | SIGNOFF OPEN, two rows | base OPEN on three rows, change on three rows and two goals | not signed off (above) | @@VERDICT_SHORT@@ |
+| Verdict | SIGNOFF OPEN, two rows | base OPEN on three rows, change on three rows and two goals | not signed off (above) | SIGNOFF FAIL: rtl, scan setup, a stale pending row |
 
 Power, idle share, IR and EM of 1.3 come from its sign-off run, which had not ended when this table was
 written; [Release 1.3 build](runs/release_1_3.rst) has what was read. Those of 1.4 are in the targets above.
