@@ -121,15 +121,15 @@ Supplies
   ring and mesh. No other path feeds the core, so every pair must be bonded.
 * The static IR limit is shared with the package and the board. We take the whole 2%
   at 1.25 times the full-load power inside the chip, from the pad to the farthest cell.
-  Sign-off's static drop at the workload's 216.4 mW is 0.312% on VDD and 0.256% on VSS
-  (clean build, whole sign-off run); the drop at 1.25 times is given below. The package
+  Sign-off's static drop at the workload's 220.1 mW is 0.280% on VDD and 0.191% on VSS
+  (release 1.4 build, whole sign-off run); the drop at 1.25 times is given below. The package
   and board must hold their own drop to the system budget.
 * Every supply pad has a 5 um filler on each side, because some of the kit's supply
   pads break its rules where they abut another pad.
 
-The currents at full load (twelve members at full rate) and in idle come from ``make
-power-idle`` on the final database at the typical corner (run record *Idle power,
-electromigration and IR at 1.25 times the workload*). The share per pad pair is an
+The currents at full load (twelve members at full rate in both directions) and in idle
+come from ``make power-idle`` on the final database of the release 1.4 build at the typical
+corner (run record *Release 1.4 build*). The share per pad pair is an
 estimate: the total divided evenly. Sign-off's grid analysis shows the currents highest
 next to the east pair, so the pairs do not share evenly.
 
@@ -141,30 +141,32 @@ next to the east pair, so the pairs do not share evenly.
      - Per core pad pair
      - Pads (IOVDD, 3.3 V)
      - Per I/O pad pair
-   * - Workload, twelve members (gate-level run)
-     - 37.6 mW, 31.3 mA
-     - 6.3 mA
-     - 173.3 mW, 52.5 mA
-     - 13.1 mA
-   * - Full load, propagated activity (estimate)
-     - 53.8 mW, 44.8 mA
-     - 9.0 mA
+   * - Workload, twelve members at full rate (gate-level run)
+     - 30.4 mW, 25.3 mA
+     - 5.1 mA
+     - 184.0 mW, 55.8 mA
+     - 13.9 mA
+   * - Propagated activity (estimate)
+     - 21.3 mW, 17.7 mA
+     - 3.5 mA
      - 28.2 mW, 8.5 mA
      - 2.1 mA
    * - Idle
-     - 2.8 mW, 2.3 mA
-     - 0.5 mA
+     - 2.7 mW, 2.2 mA
+     - 0.4 mA
      - 28.2 mW, 8.5 mA
      - 2.1 mA
 
-These come from ``make power-idle`` in the clean build's ``make signoff`` at the typical
-corner: 36.938 mW of standard cells and 0.675 mW of SRAM on the workload run, 2.779 and
-0.003 mW in idle, and 48.940 and 4.829 mW with the activity propagated from the ports
-(1.32 times the workload's cells). Currents are power over the nominal supply; the SRAM
-figures rest on the kit's typical SRAM model, so they are estimates. Sign-off's own power
-figure on the workload run is 216.4 mW with the pads. At 1.25 times the workload's power the
-static drop is 0.390% (``make power-checks``), and the worst current density is 18.7% of the
-DC limit on a Metal1 rail.
+These come from ``make power-idle`` in the release 1.4 build's ``make signoff`` at the
+typical corner: 29.673 mW of standard cells and 0.739 mW of SRAM on the workload run,
+whose window opens once both directions run at full rate (22.11 cycles a write and read
+burst pair), 2.655 and 0.003 mW in idle, and 16.444 and 4.829 mW with the activity
+propagated from the ports. The propagated estimate lies below the simulated workload, so
+the workload row is the full-load figure. Currents are power over the nominal supply; the
+SRAM figures rest on the kit's typical SRAM model, so they are estimates. Sign-off's own
+power figure on the workload run is 220.1 mW with the pads. At 1.25 times the workload's
+power the static drop is 0.351% (``make power-checks``), and the worst current density is
+15.6% of the DC limit.
 
 Clocks
 ------
@@ -576,9 +578,9 @@ and the unit clock gates close. The SPI front end, the refresh sequencer, the SD
 registers, the two line-gate and reset synchronizers and the clock trunks stay clocked,
 and sd_clk and lout_clk keep running.
 
-In idle the standard cells take 2.779 mW, 7.5% of the workload's 36.938 mW, against the
-specification's 15% (clean build, ``make power-idle`` at the typical corner). The pads take
-28.2 mW in idle.
+In idle the standard cells take 2.655 mW, 8.9% of the workload's 29.673 mW, against the
+specification's 15% (release 1.4 build, ``make power-idle`` at the typical corner). The pads
+take 28.2 mW in idle.
 
 Metal-only changes
 ------------------

@@ -167,7 +167,7 @@ followed in the same folder (about 90 minutes for the command).
      - 12.409 mW (3,680 cells)
    * - Idle share of standard-cell power
      - 8.7%
-     - @@IDLE@@
+     - 8.9% (2.655 of 29.673 mW)
    * - Scan shift
      - 8 chains, 2,313 bits
      - 8 chains, 2,325 bits, sd_dq undriven in 1,462 shift cycles
@@ -188,5 +188,9 @@ behind the copied enable gates, and sd_dqm[1]. equiv (the final against the synt
 netlist) and gatesim (the bench on both netlists, from three random starts and all ones)
 passed on the same build. The cause was not found in this release.
 
-@@PARTIAL@@
+With the pending rows of the next commit, ``signoff run signoff/toubkal.toml --only
+parasitics,slack,clocks,goals -j 4`` on the same database gave slack OPEN (the scan row),
+clocks PASS (18 of 18, the stale row gone) and goals with its setup item open on its row;
+its bench and die figures were not measured in that partial run, so those two goal items
+read as errors there (they passed in the whole run). The rtl check was not run again.
 

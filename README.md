@@ -4,7 +4,7 @@ Toubkal-DDC is an STM-4 VCAT differential delay compensator. It takes up to twel
 virtual concatenation groups from a byte-wide telecom bus at 77.76 MHz, stores their payload in one 64 Mbit x16
 SDR SDRAM, and sends every group back out aligned at its slowest member and in sequence order, with up to 64 ms
 of differential delay. It is one flat chip with its pad ring in IHP SG13G2: a 100 MHz core clock, seven
-1024x32 SRAMs, about 40,000 logic cells and 86 pads.
+1024x32 SRAMs, about 44,000 logic cells and 86 pads.
 
 ![Final layout](runs/toubkal_layout.png)
 
@@ -59,7 +59,7 @@ fast is 1.32 V, -40 C.
 | Slew, capacitance | within limits | sd_dq pad pins 10.36 to 10.39 pF against 10 pF | release | open (limit item) |
 | Static IR drop at the workload's power | 1.6% per rail | 0.280% VDD, 0.191% VSS at 220.08 mW | release (ir) | closed |
 | Static IR drop at 1.25 x workload power | 2% per rail | 0.351% | release, `make power-checks` | closed |
-| Idle standard-cell power | 15% of full load | @@IDLE@@ | release, `make power-checks` | @@IDLE_STATE@@ |
+| Idle standard-cell power | 15% of full load | 8.9% (2.655 of 29.673 mW) | release, `make power-checks` | closed |
 | Current density at 1.25 x workload current | 70% of the DC limit | 15.6% | release, `make power-checks` | closed |
 | Clock network power at the workload (aim) | at most 11.88 mW | 12.409 mW | release, `make power-groups` | missed (pending row) |
 | Spare cells | about 1% of the cells | 66 groups, 1,056 cells, 1.09% | release, `make spare-cells` | closed |
