@@ -1036,6 +1036,7 @@ Clock tree and port registers
   (scan_link_*, sg13g2_buf_2) beside the register, so that Q carries the pad's net and
   that buffer alone. Without it the next flop of the chain, up to 330 um along the pad
   ring, loaded the Q of sd_addr_core[8] to 102 fF.
+
 Port registers
 ~~~~~~~~~~~~~~
 
