@@ -37,7 +37,28 @@ setattr -unset init
 hierarchy -check -top $top
 
 # COARSE
-synth -top $top -flatten -run :fine
+# The coarse steps of Yosys's synth, with each memory kept at its declared word width (-nowiden). Widened,
+# the packer's word_data, return_word and return_limit mapped to registers named by the wide word
+# (word_data[1][0] holding element 4's bit 0), so that sign-off's check of the final netlist against the
+# RTL paired registers of different elements by name; at the declared width every register keeps the
+# RTL's element and bit.
+yosys proc
+yosys check
+yosys flatten
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff
+yosys fsm
+yosys opt
+yosys wreduce
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt
+yosys memory -nomap -nowiden
+yosys opt_clean
 opt -purge
 
 # CLOCK GATES
