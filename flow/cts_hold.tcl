@@ -8,6 +8,9 @@ source flow/report.tcl
 set ::clock_tree_built 1
 load_stage $result_dir/5_2_cts.odb {slow fast}
 set_propagated_clock [all_clocks]
+# The scan tester's input change against clk: hold at the chain heads, and the scan mode's bound on the
+# line inputs, which caps the hold delay put on them here
+source flow/constraints/toubkal_eco_scan.sdc
 
 # Ports timed against the forwarded clocks are left out here: with two corners loaded, a generated clock's
 # latency mixes them (slow data against a fast strobe). The port register offsets set their timing, and

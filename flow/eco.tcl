@@ -9,7 +9,8 @@ source flow/eco_routed.tcl
 set ::clock_tree_built 1
 load_stage $result_dir/6_0_eco_clock.odb {slow fast}
 set_propagated_clock [all_clocks]
-# The scan tester's input change against clk, so that hold repair reaches the scan chain heads
+# The scan tester's input change against clk: hold at the chain heads, and the scan mode's bound on the
+# line inputs, which the repairs below keep
 source flow/constraints/toubkal_eco_scan.sdc
 
 # Ports timed against the forwarded clocks are left out here: with two corners loaded, a generated clock's
@@ -47,7 +48,7 @@ repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports test_mode]
 
 repair_timing -setup -repair_tns 100 -max_passes $cts_repair_passes
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 
 # NEW NETS
 # The repair above judges each net it makes with no wire (EST-0027): on the closure build one sg13g2_buf_1

@@ -303,6 +303,10 @@ set eco_sdram_offset 3.40
 
 # ECO
 set eco_hold_margin 0.05
+# Setup slack that a hold buffer of the ECO must leave. The line inputs' hold delay meets the scan mode's
+# 10 ns bound here (flow/constraints/toubkal_eco_scan.sdc); the margin stands for the difference between
+# the ECO's extraction and sign-off's on those paths, which was not measured.
+set eco_hold_setup_margin 0.1
 # Percent of each slew limit that the ECO's repair keeps free ahead of its reroute. At 15, the repair on the
 # rerouted wires of the closure build found 22 pins inside the margin, four of them over the limit.
 set eco_slew_margin 25

@@ -1,9 +1,12 @@
-# The scan tester's input change against clk, for hold at the chain heads, read by the ECO on top of the
-# flow's constraints. The flow times the line inputs against lin_clk only, and holds no hold relation
-# between lin_clk and clk, so nothing repaired the chain heads' scan inputs: with the lower tree of the
-# 1.1 clock power work, whose registers are clocked later at slow, sign-off's scan mode read hold at
-# three chain heads at -0.335, -0.158 and -0.051 ns at the slow corner. Only the earliest change is
-# given, so no setup is timed from it, and the line input registers, on lin_clk, have no hold relation
-# to clk.
+# The scan tester's input change against clk, read on top of the flow's constraints by the hold repair
+# after the tree (flow/cts_hold.tcl) and by the ECO (flow/eco.tcl). The flow's own constraints time the
+# line inputs against lin_clk alone, at the functional rate.
+# - Earliest change: hold at the chain heads on clk, whose scan inputs are the line inputs. The line input
+#   registers, on lin_clk, have no hold relation to clk.
+# - Latest change: in shift the scan mode bounds every path from a line input to a line input register on
+#   lin_clk by the 10 ns crossing bound between clk and lin_clk, at the D pin as at the scan pin of a chain
+#   head. Given here, it caps the delay that hold repair may put on a line input for the functional hold
+#   of its register (the repair keeps its setup margin), so that the bound holds in the scan mode.
 source flow/constraints/toubkal_tester_scan.sdc
 set_input_delay -clock clk -min $tester_change -add_delay $scan_inputs
+set_input_delay -clock clk -max $tester_change -add_delay $scan_inputs
