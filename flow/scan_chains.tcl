@@ -68,7 +68,8 @@ foreach inst $flops {
       lappend nets [$pin getNet]
     }
   }
-  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+  # Through that inverter and the buffers that timing-driven placement may put between the stages
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach iterm [$net getITerms] {

@@ -139,13 +139,20 @@ make top-layer       # no signal wire above Metal5 outside the pads (stands in f
 make spare-cells     # the spare cell groups on the final database (spare-cells-bad must fail)
 make layout-pictures # runs/toubkal_placement.png and runs/toubkal_congestion.png
 make power-groups    # power by group from sign-off's table; fails a clock network over 11.88 mW
+make repeat-check REPEAT_FIRST=... REPEAT_SECOND=...  # two databases compared section by section
+```
+
+The metal change of release 1.2 (flow/metal_eco.py, flow/metal_eco_*.tcl, flow/eco_fill.py, mk/eco.mk, mk/eco_gds.mk)
+stays in the tree, outside the build and CI. It runs at ee5d57c, where eco/ holds its patches and
+signoff/ its configuration; no later layout needs it.
+
+```
 make eco-source      # a metal change: copy of RTL, testbench and model with eco/*.patch applied
 make eco-synth       # synthesis of the patched copy
 make eco-bench       # the bench runs on the patched copy
 make eco-finish      # the change of flow/metal_eco.py on the final database into build/eco/toubkal
 make eco-gds         # GDS of the metal change, with the fill cleared round its new wires
 make eco-timing      # setup and hold of every new register path at three corners
-make repeat-check REPEAT_FIRST=... REPEAT_SECOND=...  # two databases compared section by section
 ```
 
 CI (`.ci/run`, empty HOME) passed on a clean clone of 1dbcacf, the flow of the release 1.4 build, in 19 min 14 s beside
