@@ -12,7 +12,8 @@ builds found added rows C13 to C19. A review of the release 1.2 metal change and
 before the change was written, added rows E1 to E4, and its testbench found row E5. Builds of the change found rows E6 and E7. A review of the release 1.3 plan (the 1.2
 change in the RTL, the fix of E5, the transition bound, the clock tree mend and the spares)
 added rows F1 to F7, and a bench case that the review asked for found row F8. Faults
-found in the release 1.3 RTL by cases at the ports and by reading it added rows G1 to G3. Every bench
+found in the release 1.3 RTL by cases at the ports and by reading it added rows G1 to G3, and
+the sign-off of the first release 1.4 layout found rows G4 and G5. Every bench
 run named below passed on the final design, on the RTL and on the synthesised and final
 netlists (bench and gatesim in the clean build's sign-off run, record clean_build), and
 every sign-off check named passed there unless the row says otherwise.
@@ -661,3 +662,26 @@ every sign-off check named passed there unless the row says otherwise.
      - ``make unit-scan-pads`` (on the 1.3 RTL the pins were driven in 60 of 64 shift
        cycles) and ``make scan-shift`` on the final netlist (on a 1.3 netlist "sd_dq
        driven in 1068 of 1450 shift cycles")
+   * - G4
+     - Found by sign-off on the first 1.4 layout: the scan mode bounds each line input's
+       path to its line input register by the 10 ns crossing bound from the tester's change
+       at 4.15 ns, but the flow timed the line inputs against lin_clk alone, so the hold
+       repair after the tree, at the tree's clock latency, put more delay on them than
+       their functional hold needed. lin_data[0] reached the D pin of data_q[0] at -0.296 ns
+       in the scan mode at slow.
+     - medium
+     - Fixed in the release 1.4 second layout: the tester's latest change stands in the
+       constraints of both hold repairs, which keep setup margin against the bound
+     - Sign-off slack, scan mode (release 1.4 second layout); ``make scan-window`` gives
+       every line input's setup and hold and the tester's window
+   * - G5
+     - Found by sign-off on the first 1.4 layout: synthesis widened the packer's word_data,
+       return_word and return_limit memories and named their registers by the wide word,
+       so the check of the final netlist against the RTL paired registers of different
+       elements by name and failed to prove 16 outputs, 213 next states, 30 resets and 12
+       SRAM address bits. The names were widened in release 1.3 as well, where the check's
+       own pairing closed.
+     - medium
+     - Fixed in the release 1.4 second layout: synthesis keeps each memory at its declared
+       word width, and every register keeps the RTL's element and bit
+     - Sign-off rtl (every point proved on the release 1.4 second layout)

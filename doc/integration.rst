@@ -558,10 +558,11 @@ the list that the stitching stage writes to ``reports/scan_chains.txt`` of every
   constraints). The line inputs' window is narrow at the slow corner: a scan input feeds a
   chain head on clk, whose clock arrives about 4 ns after the pad, and a line input
   register on lin_clk, held to the 10 ns bound between the clocks, behind the line inputs'
-  hold delay. On the closure build's database a change at 4.0 ns left 0.27 ns of hold and
-  0.56 ns of setup at slow, so the tester's edge must fall between 3.73 and 4.56 ns after
-  the clock edge at the pads (own timing with sign-off's parasitics; at 5 ns the bound was
-  missed by 0.443 ns).
+  hold delay. On the release 1.4 second layout the change at 4.15 ns leaves 0.077 ns of
+  hold at a chain head and 0.362 ns of setup at a line input register's D pin at slow, so
+  the tester's edge must fall between 4.07 and 4.51 ns after the clock edge at the pads
+  (1.58 to 6.88 ns at fast; own timing with sign-off's parasitics and the flow's Liberty,
+  ``make scan-window``, runs/scan_window.txt).
 * The CONTROL soft resets are held off while test_mode is 1, so a shift through the
   register file never resets the other units.
 * ``make scan-shift`` shifts random bits through all eight chains of a netlist and
@@ -665,8 +666,8 @@ pads). Each stands in the sign-off pending list with its figure.
 * The SDRAM port registers spread 178 ps at the slow corner and 90 ps at the fast one in
   our own timing, inside the 300 ps of the specification; the line output registers sit
   1.56 to 1.63 ns after the lout_clk pad at fast, over the 1.5 ns planned.
-* The scan window on the line inputs is 3.73 to 4.56 ns after the shift edge at the slow
-  corner (Scan test above).
+* The scan window on the line inputs is 4.07 to 4.51 ns after the shift edge at the slow
+  corner on the release 1.4 second layout (Scan test above).
 * The Liberty views carry the 16 sd_dq ports, the forwarded clocks and the supplies, and
   ``make views`` finds each corner's model in agreement with the database on the clean
   build. Each model holds late delays only, as the timer writes it, so hold at the board

@@ -680,9 +680,11 @@ Shift runs at 20 MHz. The tester changes the scan inputs (the line inputs) 4.15 
 the shift clock's edge at the pads and strobes the outputs at the end of the period. Each
 line input is both a chain head's scan_in on clk and the data of a line input register
 on lin_clk, held to the 10 ns bound between the two clocks behind the line inputs' hold
-delay, so its window at the slow corner is 3.73 to 4.56 ns after the edge (run record
-*Scan: the tester's edge on the line inputs*). At 5 ns, the first choice, the bound was
-missed by 0.443 ns.
+delay. The flow's hold repair keeps that bound, at the D pins of the line input registers
+as at the chain heads, so the delay that a line input register's functional hold takes is
+capped by it. On the release 1.4 second layout the window at the slow corner is 4.07 to
+4.51 ns after the edge (1.58 to 6.88 ns at fast; ``make scan-window``, run record *Release
+1.4 second layout*).
 
 The memory test runs in the functional setup at 100 MHz, so the mbist mode reads the
 functional constraints unchanged. Nothing in the func mode holds an engine idle, so the

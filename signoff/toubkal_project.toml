@@ -1,9 +1,9 @@
 patience = 3                  # 45,000 cells and a 2.5 mm die: the decks and gate simulation take long
 
 # SCAN PORTS
-# In shift the tester drives the line inputs 4.15 ns after the clock edge at the pads (the middle of the
-# window between a chain head's hold and the 10 ns bound to the line input registers at the slow corner;
-# the scan constraints give the figures), sd_dq 8 ns after it, and strobes the outputs at the end of the
+# In shift the tester drives the line inputs 4.15 ns after the clock edge at the pads (inside the window
+# between a chain head's hold and the 10 ns bound to the line input registers at the slow corner; the scan
+# constraints give the figures), sd_dq 8 ns after it, and strobes the outputs at the end of the
 # 50 ns period. scan_en holds the sd_dq pad enables off, so sd_dq is an input alone in shift, and its
 # output budget below meets no path through a driver.
 [[timing.port]]
