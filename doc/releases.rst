@@ -28,42 +28,50 @@ clocks the enable register 0.4 ns earlier than the other SDRAM pad registers. Th
 power window now opens at full rate in both directions (22.11 cycles a pair), and the 64 ms
 run holds a group at 24,192 bursts past the region wrap with its payload checked.
 
-Build
-~~~~~
+Second layout
+~~~~~~~~~~~~~
 
-``make finish THREADS=8`` ran from an empty build folder in a clean checkout of 2dc0429,
-whose clock ECO stopped on a split port register leaf. 1dbcacf mends that, and the build
-went on from the clock ECO in the same folder (the earlier stages' inputs are equal), then
-``make signoff THREADS=8 SIGNOFF_JOBS=12`` ran there. No second build was made for
-byte-equality. The run ended SIGNOFF FAIL with 23 checks passed. It failed rtl
-(the final netlist against the RTL, 16 outputs and 213 registers' next states unproven or
-different over random cycles, not diagnosed), slack (scan mode, -0.296 ns, below) and
-clocks, where only the 1.3 port skew row failed, since nothing failed under it any more
-(port skew 0.592 ns). It was open on the two standing rows and the setup goal. Functional
-and MBIST setup is +0.532 ns at slow (the sd_dq enable, +0.310 in 1.3), hold +0.040 ns,
-the worst clock pin 137.30 ps at typical, power 220.08 mW and IR drop 0.280%. LVS, DRC,
-equivalence with the synthesised netlist, crossings, the bench on both netlists, coverage
-and mutants passed. It is not signed off.
+The first layout of the 1.4 RTL failed two sign-off checks that release 1.3 passed, and
+the second layout mends both at their cause (run record *Release 1.4 second layout*,
+design review G4 and G5):
+
+* The final netlist against the RTL (rtl): synthesis widened three of the packer's
+  memories and named their registers by the wide word, so that the check paired registers
+  of different elements by name. Synthesis now keeps each memory at its declared word
+  width, and the check proves every point.
+* Scan-mode setup: the hold repair after the tree put more delay on the line inputs than
+  their functional hold needed, unaware of the scan mode's 10 ns bound from the tester's
+  change. Both hold repairs now read the tester's latest change and keep setup margin
+  against that bound.
+
+``make signoff THREADS=8 SIGNOFF_JOBS=12`` ran from an empty build folder in a clean
+checkout of b8dbf9d. It ended SIGNOFF FAIL with 26 checks passed: only goals failed, on
+hold +0.036 ns at fast against the project's goal of +0.04 ns, with hold met in every mode
+and corner; it was open on the two standing rows. rtl passed with every point proved,
+setup is +0.327 ns at slow (the sd_dq enable; scan mode +0.370 ns), the worst clock pin
+139.28 ps at typical, power 220.12 mW and IR drop 0.279%. LVS, DRC, equivalence,
+crossings, the bench on both netlists, coverage and mutants passed. The hold goal then went
+onto the pending list. It is not signed off.
+
+The first layout (2dc0429 through routing, then 1dbcacf from the clock ECO in the same
+folder; record *Release 1.4 build*, figures in runs/signoff_1_4.csv) ended SIGNOFF FAIL
+with 23 checks passed, failing rtl and scan-mode setup (-0.296 ns at slow).
 
 Open items
 ~~~~~~~~~~
 
 * The two standing rows: the sd_dq pad capacitance, and sign-off's top_layer tool row,
-  which still counts the 68 ports on their bond pads (tried again in this build), with
-  ``make top-layer`` standing in.
-* Scan mode setup at slow, -0.296 ns: the tester's lin_data[0] at 4.15 ns reaches the D
-  pin of u_core.u_receiver.u_framer.data_q[0], the head of chain 0, under the 10 ns bound
-  through five hold delay cells (3.78 ns) that the functional hold of the line input
-  register takes. Shift selects SCD, so the D path carries nothing in shift, but the scan
-  mode times it. The other line inputs leave 0.08 to 0.82 ns, and their chain heads'
-  hold 0.09 to 0.52 ns, so no one tester edge mends it. Hold cells after the fork to D,
-  or a shift-mode exception on the line input registers' D pins with its proof, are the
-  next work.
-* The rtl check (final netlist against the RTL) is not diagnosed. Its unproven points
-  include the 15 sd_dq outputs behind the copied enable gates and registers whose
-  netlist names differ from the RTL's (u_core.stg_fetch_member); equivalence with the
-  synthesised netlist and the bench on both netlists pass.
-* The clock network takes 12.409 mW (own ``make power-groups``) at the workload against release 1.1's 11.88 mW.
+  which still counts the 68 ports on their bond pads, with ``make top-layer`` standing in.
+* The hold goal: +0.036 ns against +0.04 ns (u_core.mark_mfi[0] to
+  u_core.u_alignment.write_mf[24] at fast). The ECO's round on the rerouted wires mends
+  hold under 0 only.
+* The SDRAM output aim of +0.35 ns at slow is missed: +0.327 ns on the sd_dq[0] enable
+  (+0.532 ns on the first layout).
+* The clock network takes 12.515 mW (own ``make power-groups``) at the workload against
+  release 1.1's 11.88 mW.
+* The scan tester's change on the line inputs at 4.15 ns leaves 0.077 ns of hold at a
+  chain head at slow; its window is 4.07 to 4.51 ns (``make scan-window``).
+* No second build was made for byte-equality.
 * Sign-off's mutant run keeps survivor 101 (a one-cycle-late line reset of the egress FIFO
   write half), which ``make unit-egress-line-reset`` kills and the locked top testbench
   cannot see, and survivors 14 (proved equivalent in release 1.3) and 19 (nothing on the

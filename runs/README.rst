@@ -87,6 +87,9 @@ build_1_4_a (killed)               grt    -0.157   -1.283   -0.211  0         no
 build_1_4_b (killed)               grt    -0.285   -3.364   -0.194  0         not run  not read
 trial_1_4_enable (killed)          grt    -0.074   -0.074   -0.194  0         not run  not read
 release_1_4 (sign-off)             final  -0.296   -0.296   +0.040  0         pass     1.197
+trial_1_4_tree_hold (trial)        cts    +0.35    0        -1.272  not run   not run  not read
+build_1_4_second_a (stopped)       place  not run  not run  -       not run   not run  not read
+release_1_4_second (sign-off)      final  +0.327   0        +0.036  0         pass     1.187
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -236,7 +239,18 @@ release_1_4 (sign-off)             final  -0.296   -0.296   +0.040  0         pa
   ECO at 1dbcacf in the same folder, and ``make signoff THREADS=8 SIGNOFF_JOBS=12`` (record release_1_4).
   Setup is the scan mode's, on the D pin of a chain head (func +0.532 ns). Verdict FAIL, 23 checks passed;
   runs/signoff.csv holds its figures.
-- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the release 1.4 build's figures (release_1_4), and runs/signoff_1_3.csv the first release 1.3 build's (release_1_3 09ff384). runs/signoff_1_2.csv keeps release 1.2's (the base, name
+- trial_1_4_tree_hold: the hold repair after the tree alone, with the tester's latest change in its
+  constraints, on release_1_4's 5_2_cts.odb, THREADS=4 (record release_1_4_second_layout). Setup and hold
+  are the flow's after it, on the placement estimate: the line input registers' functional hold left to
+  the ECO.
+- build_1_4_second_a: ``make signoff THREADS=8 SIGNOFF_JOBS=12`` from an empty folder at 53fe135, stopped
+  at global placement by the scan chain script (a synchronizer's second stage behind two buffers; record
+  release_1_4_second_layout).
+- release_1_4_second: ``make signoff THREADS=8 SIGNOFF_JOBS=12`` from an empty folder in a clean checkout
+  of b8dbf9d (record release_1_4_second_layout). Setup is the func mode's on the sd_dq[0] enable (scan
+  +0.370 ns); hold is at fast. Verdict FAIL on the hold goal alone, 26 checks passed; runs/signoff.csv
+  holds its figures.
+- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the release 1.4 second layout's figures (release_1_4_second), runs/signoff_1_4.csv the first 1.4 layout's (release_1_4), and runs/signoff_1_3.csv the first release 1.3 build's (release_1_3 09ff384). runs/signoff_1_2.csv keeps release 1.2's (the base, name
   toubkal, and the change, name toubkal_eco).
   runs/signoff_1_1.csv holds release 1.1's (release_1_1). runs/signoff_1_0.csv is release 1.0's, the clean build's whole run (record
   clean_build). runs/signoff_1_1_build.csv,

@@ -186,7 +186,8 @@ partner by name (for example the RTL's u_core.u_scheduler.u_write_data.stg_fetch
 which the netlist calls u_core.stg_fetch_member). The outputs are sd_dq[1] to sd_dq[15],
 behind the copied enable gates, and sd_dqm[1]. equiv (the final against the synthesised
 netlist) and gatesim (the bench on both netlists, from three random starts and all ones)
-passed on the same build. The cause was not found in this release.
+passed on the same build. The cause was not found in this release; record *Release 1.4
+second layout* gives it and its mend.
 
 With the pending rows of the next commit, ``signoff run signoff/toubkal.toml --only
 parasitics,slack,clocks,goals -j 4`` on the same database gave slack OPEN (the scan row),

@@ -19,12 +19,15 @@ notes](doc/integration.rst), [hand-off views](doc/handoff.rst), [releases](doc/r
 | 1.1 | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of commit 36ed651 ([Release 1.1 build](runs/release_1_1.rst), sign-off figures in runs/signoff_1_1.csv) | SIGNOFF OPEN with 27 checks passed and the same two rows open. The sd_dq pad pins read 10.36 to 10.39 pF against 10 pF, and top_layer counts the 68 ports on their bond pads on TopMetal2. Not signed off. Two 1.1 aims are missed, the clock network at 11.88 mW against 11.5 mW and a chain of three delay cells on the worst clk path at global route. |
 | 1.2 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout: the base (the 1.1 RTL built by the flow of f346c9e, byte-equal to the repeatability builds) and its sign-off, then `make signoff-eco` at ee5d57c in the same folder for the metal change ([Release 1.2 metal change](runs/release_1_2.rst), figures in runs/signoff_1_2.csv) | Base: SIGNOFF OPEN on three rows, the two of 1.1 and a clock pin slew of 151.85 ps at typical against 150 ps. Change: SIGNOFF OPEN, 26 checks passed, frozen, slack, DRC, LVS and equivalence with the patched RTL among them; open on the same three rows and on two of its goals, setup +0.063 ns against +0.073 and 341 nets rerouted against 337. Not signed off. |
 | 1.3 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout of 09ff384, the first release build ([Release 1.3 build](runs/release_1_3.rst), sign-off figures in runs/signoff_1_3.csv) | Not signed off. One scan link missed hold (-0.348 ns at slow in every mode), which the ECO's repair round could not mend with one delay cell; e773fce mends it with a chain of delay cells, and its build from an empty folder (final database byte-equal to a second build's) ended SIGNOFF OPEN with 25 checks passed, hold +0.044 ns. Open in it besides the two standing rows: a scan chain head on an early clock branch (port skew 2.007 ns against 1.5 in scan mode) and the setup goal (+0.117 ns in scan mode against +0.15). |
-| 1.4 | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of 2dc0429 through routing, then from the clock ECO at 1dbcacf in the same folder ([Release 1.4 build](runs/release_1_4.rst), sign-off figures in runs/signoff.csv) | Not signed off. SIGNOFF FAIL with 23 checks passed: rtl (RTL against the final netlist, not diagnosed), slack (scan mode, -0.296 ns on the D pin of a chain head) and clocks (only the 1.3 port skew row, under which nothing failed any more) failed; open on the two standing rows and the setup goal. Pending rows now list the rtl and slack misses, and the clocks, slack and goals checks run again with them are in the record. Functional and MBIST setup +0.532 ns, hold +0.040 ns, worst clock pin 137.30 ps, power 220.08 mW. |
+| 1.4 | second layout: `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of b8dbf9d ([Release 1.4 second layout](runs/release_1_4_second_layout.rst), sign-off figures in runs/signoff.csv) | Not signed off. SIGNOFF FAIL with 26 checks passed: only goals failed, on hold +0.036 ns against the project's goal of +0.04 (hold met in every mode and corner); open on the two standing rows. rtl passes, every point proved, and scan-mode setup is +0.370 ns at slow. The hold goal now stands on the pending list; a sign-off run with that list on the same database has no verdict recorded here. Functional and MBIST setup +0.327 ns, worst clock pin 139.28 ps, power 220.12 mW. The first layout (2dc0429 through routing, then 1dbcacf from the clock ECO; [Release 1.4 build](runs/release_1_4.rst), runs/signoff_1_4.csv) failed rtl and scan-mode setup (-0.296 ns). |
 
 Release 1.4 rebuilds every layer from RTL that mends five faults of 1.3: a member whose SQ changes while its
 group runs, a member enabled into a running group, the frame-15 H4 SQ of a stopping slot, the core reset at the
 line output registers and the sd_dq drivers in scan shift (design review F6, F8, G1 to G3). REVISION reads
-0x0003. Release 1.3 rebuilt every layer with the 1.2 change in its RTL and design review E5 fixed. Release 1.2 is a metal-only change on the base, which is the 1.1 RTL built by this release's flow. That flow
+0x0003. Its second layout mends the two sign-off failures of the first: synthesis keeps
+each memory at its declared word width, so that every register keeps the RTL's name and the
+check of the final netlist against the RTL proves every point, and the hold repairs keep the
+scan mode's bound on the line inputs (design review G4 and G5). Release 1.3 rebuilt every layer with the 1.2 change in its RTL and design review E5 fixed. Release 1.2 is a metal-only change on the base, which is the 1.1 RTL built by this release's flow. That flow
 repeats exactly ([Base repeatability](runs/base_repeatability.rst)). The change adds ALARM.DELAY_WARN and REVISION
 with spare cells ([Release 1.2 metal change](runs/release_1_2.rst)). Release 1.1's own build could not be rebuilt exactly, because its tree stage
 depended on heap addresses. Commit f346c9e fixed that. Release 1.2 is rebuilt from its commit: `git checkout ee5d57c && make signoff THREADS=8 SIGNOFF_JOBS=7` builds its base and its metal change and signs off both. The open items and caveats of every release are in
@@ -32,7 +35,7 @@ depended on heap addresses. Commit f346c9e fixed that. Release 1.2 is rebuilt fr
 
 ## Targets and results
 
-"Release" is the release 1.4 build and its sign-off (record [Release 1.4 build](runs/release_1_4.rst), runs/signoff.csv).
+"Release" is the release 1.4 second layout and its sign-off (record [Release 1.4 second layout](runs/release_1_4_second_layout.rst), runs/signoff.csv).
 Earlier releases' figures are in [releases](doc/releases.rst) and the records of runs/. Slow is 1.08 V, 125 C with 5% OCV, and
 fast is 1.32 V, -40 C.
 
@@ -41,50 +44,53 @@ fast is 1.32 V, -40 C.
 | Write and read burst pair, capacity run | at most 22 cycles | 21.7 cycles | release (bench, goals) | closed |
 | Workload power window at full rate | 22.05 cycles a pair | 22.11 cycles a pair over the window (steady counts 22.04 to 22.16) | release (bench) | closed |
 | Differential delay of a group | 64 ms (24,192 bursts) without alarm, payload checked | `make bench-delay64` passes at 24,192 bursts past the region wrap, in 146 s ([64 ms differential delay](runs/delay64.rst)) | by hand at each release, 52aba8d | closed |
-| Bench on RTL, twelve runs | all pass | 16 of 16 items, in 154 s against sign-off's 40 s guideline | release | closed, slow |
+| Bench on RTL, twelve runs | all pass | 16 of 16 items; the runs took 129 s against sign-off's 40 s guideline | release | closed, slow |
 | Own benches (core reset at the line output, sd_dq in shift, egress FIFO under line resets, scheduler) | all pass | pass | `make ci` | closed |
 | Coverage | 90% lines and branches | 98.7% lines, 97.6% branches | release | closed |
 | Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 14, 19 and 101 (101 killed by `make unit-egress-line-reset`) | release | closed |
 | Bench on the synthesised and final netlists | all pass | 24 of 24 items | release (gatesim) | closed |
-| Start utilization | 52% | 54.8% at global placement | release, floorplan check | closed |
+| Start utilization | 52% | 54.8% at global placement (1.073 mm2 of cells, 55,844 cells) | release, `openroad -python -exit tests/check_floorplan.py` on 4_1_global_place.odb | closed |
 | Die | at most 6,964,321 um2 | 2,639 um square | release (goals) | closed |
-| Setup, every mode | 0 ns | func and mbist +0.532 ns (sd_dq[0] enable); scan -0.296 ns (lin_data[0] to the D pin of a chain head under the 10 ns bound) | release | open (pending row) |
-| Hold, every mode and corner | 0 ns | +0.040 ns fast, +0.042 typical, +0.051 slow (func); scan +0.050 fast | release | closed |
-| SDRAM output setup at slow (aim) | +0.35 ns | +0.532 ns (sd_dq[0], output enable) | release | closed |
+| Setup, every mode | 0 ns | func and mbist +0.327 ns (sd_dq[0] enable); scan +0.370 ns (lin_data[3] to the D pin of its line input register under the 10 ns bound) | release | closed |
+| Hold, every mode and corner | 0 ns | +0.036 ns fast, +0.054 typical, +0.061 slow, the same in every mode | release | closed |
+| Hold goal (project's margin) | +0.04 ns | +0.036 ns | release (goals) | missed (pending row) |
+| Scan tester's window on the line inputs at slow | contains 4.15 ns | 4.07 to 4.51 ns (1.58 to 6.88 ns at fast) | release, `make scan-window` | closed |
+| SDRAM output setup at slow (aim) | +0.35 ns | +0.327 ns (sd_dq[0], output enable) | release | missed by 0.023 ns |
 | SDRAM pad register offsets | 3.0 to 4.5 ns slow | 3.35 to 3.69 ns slow, the sd_dq enable register 2.98 ns on its own branch (clock ECO's estimate) | release database, flow report | closed |
 | Line output register offset | about 3.9 ns slow after routing | 3.85 to 3.90 ns slow (clock ECO's estimate) | release database, flow report | closed |
-| Port skew | 1.5 ns | 0.592 ns in scan mode (clk), 0.212 ns lin_clk | release (clocks) | closed |
+| Port skew | 1.5 ns | 0.448 ns in scan mode (clk), 0.128 ns lin_clk | release (clocks) | closed |
 | Global route overflow, detailed route markers | none | 0 and 0, also after the ECO | release | closed |
 | Antenna ratio | none over | none | release | closed |
 | Slew, capacitance | within limits | sd_dq pad pins 10.36 to 10.39 pF against 10 pF | release | open (limit item) |
-| Static IR drop at the workload's power | 1.6% per rail | 0.280% VDD, 0.191% VSS at 220.08 mW | release (ir) | closed |
-| Static IR drop at 1.25 x workload power | 2% per rail | 0.351% | release, `make power-checks` | closed |
-| Idle standard-cell power | 15% of full load | 8.9% (2.655 of 29.673 mW) | release, `make power-checks` | closed |
-| Current density at 1.25 x workload current | 70% of the DC limit | 15.6% | release, `make power-checks` | closed |
-| Clock network power at the workload (aim) | at most 11.88 mW | 12.409 mW | release, `make power-groups` | missed (pending row) |
-| Spare cells | about 1% of the cells | 66 groups, 1,056 cells, 1.09% | release, `make spare-cells` | closed |
+| Static IR drop at the workload's power | 1.6% per rail | 0.279% VDD, 0.202% VSS at 220.12 mW | release (ir) | closed |
+| Static IR drop at 1.25 x workload power | 2% per rail | 0.349% | release, `make power-checks` | closed |
+| Idle standard-cell power | 15% of full load | 8.6% (2.549 of 29.696 mW) | release, `make power-checks` | closed |
+| Current density at 1.25 x workload current | 70% of the DC limit | 15.3% | release, `make power-checks` | closed |
+| Clock network power at the workload (aim) | at most 11.88 mW | 12.515 mW | release, `make power-groups` | missed (pending row) |
+| Spare cells | about 1% of the cells | 66 groups, 1,056 cells, 1.10% | release, `make spare-cells` | closed |
+| Final netlist against the RTL (rtl) | pass | 6 of 6 items, every point proved | release | closed |
 | LVS | pass | 23 of 23 items | release | closed |
 | DRC | pass | 3 of 3 items, main and density decks | release | closed |
 | Crossings | pass | 12 of 12 items | release | closed |
 | Scan shift through every chain (own check) | pass, sd_dq undriven | 8 chains, 2,325 bits, sd_dq undriven in 1,462 shift cycles | release, `make scan-shift` | closed |
-| Top signal layer (own check for top_layer) | Metal5 | 65,085 routed signal nets, none above Metal5 outside the pads | release, `make top-layer` | closed (sign-off's item is a tool row) |
+| Top signal layer (own check for top_layer) | Metal5 | 64,600 routed signal nets, none above Metal5 outside the pads | release, `make top-layer` | closed (sign-off's item is a tool row) |
 | Hand-off views (own check) | every view built and read back | every view built and read back | release, `make views` | closed |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; rtl not diagnosed, scan setup -0.296 ns, both on pending rows now | release, runs/signoff.csv | open |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; only the hold goal failed (+0.036 against +0.04), now a pending row | release, runs/signoff.csv | open |
 
 ## 1.1 to 1.4
 
-| Figure | 1.1 | 1.2 | 1.3, first release build (09ff384) | 1.4, release build |
-|---|---|---|---|---|
-| Setup, worst at slow | +0.154 ns | base +0.093, change +0.063 ns | +0.117 ns (scan, tester input); func and mbist +0.39 ns or more | -0.296 ns (scan, D pin of a chain head); func and mbist +0.532 ns |
-| Hold, worst | +0.043 ns | base +0.051, change +0.053 ns | -0.348 ns at slow, one scan link (mended in e773fce) | +0.040 ns (func, fast) |
-| Worst clock pin at typical | under 150 ps | 151.85 ps base, 152.72 ps change | no pin over 140 ps | 137.30 ps |
-| Registers out of scan | 0 | 8 (the change's flops) | 0 (8 chains, 2,313 bits; spares excepted) | 0 (8 chains, 2,325 bits; spares excepted) |
-| Spares | 66 groups, 1,056 cells, unused | 183 used, 873 free | 66 groups, 1,056 cells, unused, 22 with room for wires | 66 groups, 1,056 cells, unused |
-| SDRAM outputs at slow | +0.497 ns | not read | +0.310 ns (sd_dq output enable) | +0.532 ns (sd_dq output enable) |
-| Verdict | SIGNOFF OPEN, two rows | base OPEN on three rows, change on three rows and two goals | not signed off (above) | SIGNOFF FAIL: rtl, scan setup, a stale pending row |
+| Figure | 1.1 | 1.2 | 1.3, first release build (09ff384) | 1.4, first layout | 1.4, second layout (b8dbf9d) |
+|---|---|---|---|---|---|
+| Setup, worst at slow | +0.154 ns | base +0.093, change +0.063 ns | +0.117 ns (scan, tester input); func and mbist +0.39 ns or more | -0.296 ns (scan, D pin of a chain head); func and mbist +0.532 ns | +0.327 ns (func and mbist, sd_dq[0] enable); scan +0.370 ns |
+| Hold, worst | +0.043 ns | base +0.051, change +0.053 ns | -0.348 ns at slow, one scan link (mended in e773fce) | +0.040 ns (func, fast) | +0.036 ns (fast, every mode) |
+| Worst clock pin at typical | under 150 ps | 151.85 ps base, 152.72 ps change | no pin over 140 ps | 137.30 ps | 139.28 ps |
+| Registers out of scan | 0 | 8 (the change's flops) | 0 (8 chains, 2,313 bits; spares excepted) | 0 (8 chains, 2,325 bits; spares excepted) | 0 (8 chains, 2,325 bits; spares excepted) |
+| Spares | 66 groups, 1,056 cells, unused | 183 used, 873 free | 66 groups, 1,056 cells, unused, 22 with room for wires | 66 groups, 1,056 cells, unused | 66 groups, 1,056 cells, unused |
+| SDRAM outputs at slow | +0.497 ns | not read | +0.310 ns (sd_dq output enable) | +0.532 ns (sd_dq output enable) | +0.327 ns (sd_dq output enable) |
+| Verdict | SIGNOFF OPEN, two rows | base OPEN on three rows, change on three rows and two goals | not signed off (above) | SIGNOFF FAIL: rtl, scan setup, a stale pending row | SIGNOFF FAIL: the hold goal (+0.036 against +0.04), now a pending row |
 
 Power, idle share, IR and EM of 1.3 come from its sign-off run, which had not ended when this table was
-written; [Release 1.3 build](runs/release_1_3.rst) has what was read. Those of 1.4 are in the targets above.
+written; [Release 1.3 build](runs/release_1_3.rst) has what was read. Those of the 1.4 second layout are in the targets above, and the first layout's in [Release 1.4 build](runs/release_1_4.rst).
 
 ## 1.1 against 1.2
 
@@ -133,6 +139,7 @@ make unit-core-reset-line  # core reset at the line output: the egress head move
 make unit-scan-pads  # sd_dq pads undriven in scan shift, on the RTL
 make unit-egress-line-reset  # the egress FIFO's write half under 200 line resets
 make timing-table    # setup and hold by clock, register and port paths apart, into runs/
+make scan-window     # the line inputs' setup and hold in the scan and func modes, and the tester's window, into runs/
 make port-slack PORT_ODB=... CORNER=slow DELAY=max SPEF=...  # worst slack to each output port
 make pinout          # doc/pinout.rst from the final database, held to the planned pad sides
 make top-layer       # no signal wire above Metal5 outside the pads (stands in for top_layer)
@@ -155,8 +162,8 @@ make eco-gds         # GDS of the metal change, with the fill cleared round its 
 make eco-timing      # setup and hold of every new register path at three corners
 ```
 
-CI (`.ci/run`, empty HOME) passed on a clean clone of 1dbcacf, the flow of the release 1.4 build, in 19 min 14 s beside
-that build's ECO (earlier: 09ff384 in 18 min 44 s, 0825c03 in 15 min, ee5d57c in 17 min 41 s).
+CI (`.ci/run`, empty HOME) passed on a clean clone of b8dbf9d, the commit of the release 1.4 second layout, in 17 min 52 s
+beside that build (earlier: 1dbcacf in 19 min 14 s, 09ff384 in 18 min 44 s, 0825c03 in 15 min, ee5d57c in 17 min 41 s).
 
 Runs repeat exactly at a fixed `THREADS` (default 6, and 8 in the records of runs/). `build/` may be a link to a
 folder outside the checkout.
