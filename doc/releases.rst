@@ -51,7 +51,7 @@ and corner; it was open on the two standing rows. rtl passed with every point pr
 setup is +0.327 ns at slow (the sd_dq enable; scan mode +0.370 ns), the worst clock pin
 139.28 ps at typical, power 220.12 mW and IR drop 0.279%. LVS, DRC, equivalence,
 crossings, the bench on both netlists, coverage and mutants passed. The hold goal then went
-onto the pending list. It is not signed off.
+onto the pending list, and sign-off run again with it on the same database ended SIGNOFF OPEN with 27 checks passed (open: routing, electrical, goals; not applicable: frozen, rebuilt, levels, faults). It is not signed off.
 
 The first layout (2dc0429 through routing, then 1dbcacf from the clock ECO in the same
 folder; record *Release 1.4 build*, figures in runs/signoff_1_4.csv) ended SIGNOFF FAIL

@@ -176,7 +176,7 @@ The ECO's hold repair works to 0.05 ns on its extraction before the reroute, and
 on the rerouted wires mends hold under 0 only; the flow's timing read +0.001 ns at worst
 after it, so nothing in the flow held the goal's 0.04 ns. The sign-off run again on the same
 database with that list (``signoff run signoff/toubkal.toml -j 10 --out
-build/signoff/toubkal_pending``) was started; its verdict is not recorded here.
+build/signoff/toubkal_pending``) ended SIGNOFF OPEN with 27 checks passed (open: routing, electrical, goals; not applicable: frozen, rebuilt, levels, faults).
 
 Own checks of the same ``make signoff``:
 

@@ -19,7 +19,7 @@ notes](doc/integration.rst), [hand-off views](doc/handoff.rst), [releases](doc/r
 | 1.1 | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of commit 36ed651 ([Release 1.1 build](runs/release_1_1.rst), sign-off figures in runs/signoff_1_1.csv) | SIGNOFF OPEN with 27 checks passed and the same two rows open. The sd_dq pad pins read 10.36 to 10.39 pF against 10 pF, and top_layer counts the 68 ports on their bond pads on TopMetal2. Not signed off. Two 1.1 aims are missed, the clock network at 11.88 mW against 11.5 mW and a chain of three delay cells on the worst clk path at global route. |
 | 1.2 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout: the base (the 1.1 RTL built by the flow of f346c9e, byte-equal to the repeatability builds) and its sign-off, then `make signoff-eco` at ee5d57c in the same folder for the metal change ([Release 1.2 metal change](runs/release_1_2.rst), figures in runs/signoff_1_2.csv) | Base: SIGNOFF OPEN on three rows, the two of 1.1 and a clock pin slew of 151.85 ps at typical against 150 ps. Change: SIGNOFF OPEN, 26 checks passed, frozen, slack, DRC, LVS and equivalence with the patched RTL among them; open on the same three rows and on two of its goals, setup +0.063 ns against +0.073 and 341 nets rerouted against 337. Not signed off. |
 | 1.3 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout of 09ff384, the first release build ([Release 1.3 build](runs/release_1_3.rst), sign-off figures in runs/signoff_1_3.csv) | Not signed off. One scan link missed hold (-0.348 ns at slow in every mode), which the ECO's repair round could not mend with one delay cell; e773fce mends it with a chain of delay cells, and its build from an empty folder (final database byte-equal to a second build's) ended SIGNOFF OPEN with 25 checks passed, hold +0.044 ns. Open in it besides the two standing rows: a scan chain head on an early clock branch (port skew 2.007 ns against 1.5 in scan mode) and the setup goal (+0.117 ns in scan mode against +0.15). |
-| 1.4 | second layout: `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of b8dbf9d ([Release 1.4 second layout](runs/release_1_4_second_layout.rst), sign-off figures in runs/signoff.csv) | Not signed off. SIGNOFF FAIL with 26 checks passed: only goals failed, on hold +0.036 ns against the project's goal of +0.04 (hold met in every mode and corner); open on the two standing rows. rtl passes, every point proved, and scan-mode setup is +0.370 ns at slow. The hold goal now stands on the pending list; a sign-off run with that list on the same database has no verdict recorded here. Functional and MBIST setup +0.327 ns, worst clock pin 139.28 ps, power 220.12 mW. The first layout (2dc0429 through routing, then 1dbcacf from the clock ECO; [Release 1.4 build](runs/release_1_4.rst), runs/signoff_1_4.csv) failed rtl and scan-mode setup (-0.296 ns). |
+| 1.4 | second layout: `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of b8dbf9d ([Release 1.4 second layout](runs/release_1_4_second_layout.rst), sign-off figures in runs/signoff.csv) | Not signed off. SIGNOFF FAIL with 26 checks passed: only goals failed, on hold +0.036 ns against the project's goal of +0.04 (hold met in every mode and corner); open on the two standing rows. rtl passes, every point proved, and scan-mode setup is +0.370 ns at slow. The hold goal now stands on the pending list; sign-off run again with that list on the same database ended SIGNOFF OPEN with 27 checks passed (open: routing, electrical, goals; not applicable: frozen, rebuilt, levels, faults). Functional and MBIST setup +0.327 ns, worst clock pin 139.28 ps, power 220.12 mW. The first layout (2dc0429 through routing, then 1dbcacf from the clock ECO; [Release 1.4 build](runs/release_1_4.rst), runs/signoff_1_4.csv) failed rtl and scan-mode setup (-0.296 ns). |
 
 Release 1.4 rebuilds every layer from RTL that mends five faults of 1.3: a member whose SQ changes while its
 group runs, a member enabled into a running group, the frame-15 H4 SQ of a stopping slot, the core reset at the
@@ -75,7 +75,7 @@ fast is 1.32 V, -40 C.
 | Scan shift through every chain (own check) | pass, sd_dq undriven | 8 chains, 2,325 bits, sd_dq undriven in 1,462 shift cycles | release, `make scan-shift` | closed |
 | Top signal layer (own check for top_layer) | Metal5 | 64,600 routed signal nets, none above Metal5 outside the pads | release, `make top-layer` | closed (sign-off's item is a tool row) |
 | Hand-off views (own check) | every view built and read back | every view built and read back | release, `make views` | closed |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; only the hold goal failed (+0.036 against +0.04), now a pending row | release, runs/signoff.csv | open |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; only the hold goal failed (+0.036 against +0.04), now a pending row, and run again with that row SIGNOFF OPEN with 27 checks passed (open: routing, electrical, goals; not applicable: frozen, rebuilt, levels, faults) | release, runs/signoff.csv | open |
 
 ## 1.1 to 1.4
 
@@ -162,8 +162,8 @@ make eco-gds         # GDS of the metal change, with the fill cleared round its 
 make eco-timing      # setup and hold of every new register path at three corners
 ```
 
-CI (`.ci/run`, empty HOME) passed on a clean clone of b8dbf9d, the commit of the release 1.4 second layout, in 17 min 52 s
-beside that build (earlier: 1dbcacf in 19 min 14 s, 09ff384 in 18 min 44 s, 0825c03 in 15 min, ee5d57c in 17 min 41 s).
+CI (`.ci/run`, empty HOME) passed on a clean clone of 9ae9e13, the records of the release 1.4 second layout, in 18 min 39 s,
+and on b8dbf9d, the commit of that layout, in 17 min 52 s beside its build (earlier: 1dbcacf in 19 min 14 s, 09ff384 in 18 min 44 s, 0825c03 in 15 min, ee5d57c in 17 min 41 s).
 
 Runs repeat exactly at a fixed `THREADS` (default 6, and 8 in the records of runs/). `build/` may be a link to a
 folder outside the checkout.
