@@ -1985,8 +1985,46 @@ def scenario_idle():
     scenario.poll(time, REG_STATUS, 0x0006, 0x0002, frames(0.3))
     scenario.expect_lock(frames(8.5))
     scenario.poll(frames(21.2), REG_RUNNING, 0x7, 0x7, frames(1.5))
-    scenario.finish(frames(23.4), slot_checks(scenario, groups, bases), 0x7F, 0x00)
+    # the disables below cut the multiframe that the slots carry here
+    scenario.expect(frames(23.4), REG_ALARM, 0x7F, 0x00)
+    for slot, member, members, _, floor in slot_checks(scenario, groups, bases):
+        scenario.checked_until(frames(23.4) + 200, slot, member, members, until=frames(23.4) + 200, floor=floor)
+    enable_after_closed_gate(scenario)
     return scenario
+
+
+def enable_after_closed_gate(scenario):
+    """Every member is disabled, so the line gate closes, and group 1 (members 4 to 7) is
+    enabled again 3.2 frames later, a few microseconds after the C1 of the bus frame that
+    carries the J1 and H4 of the members' frame 0. The gate stays closed for a number of
+    line cycles that is not a multiple of 12 (about 3 frames and 0.2 of a row), and every
+    other slot carries its frame 0 in the same bus frame with another MFI2 high nibble. The
+    members must lock at their frame 1 with their own MFI2, keep the lock through the next
+    frame 0, and their group must start at that mark (specification, Interface:
+    Provisioning; Line receiver notes)."""
+    group = [4, 5, 6, 7]
+    disable = frames(23.6)
+    scenario.act(disable, OP_RESYNC, 1)
+    scenario.act(disable, OP_RESTART, 0x7)
+    for member in range(MEMBERS):
+        scenario.write(disable + member * ACTION_SPACING, REG_MEMBER_CFG + member, 0)
+    # all zero once no member is enabled, and from the provisioning until the next C1
+    scenario.act(disable + MEMBERS * ACTION_SPACING + ACTION_LATENCY, OP_LOUT_ZERO, 1)
+    scenario.expect(frames(24.5), REG_STATUS, 0x0026, 0x0000)
+    scenario.expect_lock(frames(24.6))
+    enable_frame = 27
+    for slot in range(MEMBERS):
+        multiframe, frame = label_at(scenario, slot, enable_frame - 1)
+        shift = 0 if slot in group else 16 * (slot + 1)
+        scenario.jumps[(slot, multiframe, frame)] = (multiframe + 1 + shift, 0)
+    scenario.idle_bus = True
+    time = scenario.provision(frames(enable_frame) + 40, {1: group}, {1: 4})
+    scenario.poll(time, REG_STATUS, 0x0006, 0x0002, frames(0.3))
+    scenario.act(frames(enable_frame + 1.5), OP_RESYNC, 0)
+    scenario.expect_lock(frames(enable_frame + 2.3))
+    scenario.expect_lock(frames(enable_frame + 17.3))
+    scenario.poll(frames(enable_frame + 17.35), REG_RUNNING, 0x7, 0x2, frames(1.5))
+    scenario.finish(frames(enable_frame + 19.4), slot_checks(scenario, {1: group}, {1: 4}, after=frames(enable_frame)), 0x7F, 0x00)
 
 
 def scenario_mbist():
