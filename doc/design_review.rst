@@ -13,7 +13,8 @@ before the change was written, added rows E1 to E4, and its testbench found row 
 change in the RTL, the fix of E5, the transition bound, the clock tree mend and the spares)
 added rows F1 to F7, and a bench case that the review asked for found row F8. Faults
 found in the release 1.3 RTL by cases at the ports and by reading it added rows G1 to G3, and
-the sign-off of the first release 1.4 layout found rows G4 and G5. Every bench
+the sign-off of the first release 1.4 layout found rows G4 and G5, and a case at the
+ports on the release 1.4 RTL found row G6. Every bench
 run named below passed on the final design, on the RTL and on the synthesised and final
 netlists (bench and gatesim in the clean build's sign-off run, record clean_build), and
 every sign-off check named passed there unless the row says otherwise.
@@ -685,3 +686,23 @@ every sign-off check named passed there unless the row says otherwise.
      - Fixed in the release 1.4 second layout: synthesis keeps each memory at its declared
        word width, and every register keeps the RTL's element and bit
      - Sign-off rtl (every point proved on the release 1.4 second layout)
+   * - G6
+     - Found in the release 1.4 RTL by reading it, then by a case at the ports: the line
+       receiver's framer (port registers, slot counter and bus frame counter) ran on the
+       gated line clock, so its counters stopped while the line gate was closed and came
+       back off by the closed cycles modulo 12 until the next C1. A member enabled from
+       idle a few microseconds before the J1 of its frame 0 took its candidate from
+       another slot's H4, locked at frame 1 with that slot's MFI2 nibble and lost lock at
+       its next frame 0.
+     - high
+     - Fixed in the release 1.4 third layout: the framer runs on the ungated lin_clk, so
+       the slot and bus frame counters keep the bus position across a closed gate; the
+       member state and the stages after it stay on the gated clock. The output frame
+       generator's position counter stays on the gated clock: it places the output bus
+       from its own egress stream, which stops with it, and it resumes frames at its own
+       C1
+     - ``idle`` (its second part: every member disabled, the gate closed for about 3.2
+       frames, group 1 enabled again just after the C1 of its frame 0 with the other slots'
+       frame 0 in the same bus frame under another MFI2; on the unmended RTL "register 05
+       reads 0030, expected 00f0"). The output generator after a resume: ``idle`` checks
+       group 1's output from its restart

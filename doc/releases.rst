@@ -78,9 +78,6 @@ Open items
   bus).
 * The join in which the output has caught up with the member's reads (the skipped slot)
   ran in no bench run. A restart after a delay alarm inside a frame-15 VC-3 is not run.
-* The line receiver's slot counter, on the gated line clock, is wrong after the gate has
-  been closed until the next C1, so a member enabled from idle can be read on another
-  slot's bytes for up to one frame. Found by reading the RTL, not mended, not run.
 * No stuck-at fault count was run.
 
 Release 1.3

@@ -504,7 +504,8 @@ Units
      - Job
    * - line_receiver
      - lin_clk
-     - slot counter, J1 and POH tracking, H4 extraction, lock, ingress entries
+     - slot counter (on the ungated lin_clk), J1 and POH tracking, H4 extraction, lock,
+       ingress entries
    * - burst_packer
      - clk
      - word assembly, staging SRAMs 0 and 1, write requests, marks, MFI table writes
@@ -645,7 +646,10 @@ stay under 15% of the full-load figure.
   generator in a two-flop synchronizer.
 * In idle only the SPI front end, the refresh and initialization sequencer, the SDRAM pad
   registers, the line reset synchronizer, the line-gate synchronizer and the core reset
-  synchronizer on the ungated lin_clk, and the clock trunks are clocked.
+  synchronizer on the ungated lin_clk, the line receiver's framer (line input registers,
+  slot counter and bus frame counter) on the ungated lin_clk, and the clock trunks are
+  clocked. The framer keeps the bus position through idle, so the receiver applies a
+  member's enable at that member's next bus byte however long the gate was closed.
 * ``test_mode`` opens every gate.
 
 Modes

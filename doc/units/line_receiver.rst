@@ -1,7 +1,10 @@
 Line receiver
 =============
 
-The line receiver runs on the gated line clock. It registers the STM-4 bus at the port,
+The line receiver's framer (stages 0 and 1 below) runs on the ungated line clock, so that
+its slot and bus frame counters keep the bus position while the line gate is closed, and
+a member enabled from idle is read on its own bytes from its next bus byte. The member
+state file and stages 2 and 3 run on the gated line clock. The receiver registers the STM-4 bus at the port,
 counts the AU-3 slots, follows J1 and the path overhead of every enabled member, checks
 the H4 multiframe indicator and writes payload bytes, multiframe marks and loss events
 into the ingress FIFO. Member ``m`` is input slot ``m``.

@@ -4,7 +4,9 @@ Reorder and output stage
 The reorder and output stage holds the four reorder SRAMs (one per group), brings every
 member's payload back in byte order, and builds the output STM-4 bus. The core part runs
 on the unit's gated core clock. The output frame generator runs on the gated line clock,
-behind the egress FIFO (17-bit entries, 16 deep).
+behind the egress FIFO (17-bit entries, 16 deep). Its frame position stops with the
+gate, as does its egress stream, so the two stay in step across a closed gate, and the
+bus carries frames again from the generator's next C1 once a member is enabled.
 
 Structure
 ---------
