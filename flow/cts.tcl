@@ -84,6 +84,29 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -distance_between_buffers $cts_buffer_distance -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# UNIT GATE OUTPUTS
+# The builder places a tree's root buffer at the centre of the tree, wherever its unit gate stands. A unit
+# gate (sg13g2_slgcp_1, the kit's one size) cannot drive hundreds of um of wire within the flow's 0.64 ns
+# edge, and repair cannot size it up, so a root buffer further than cts_buffer_distance from its gate moves
+# beside the gate and drives the long wire itself.
+foreach gate [lsort -command by_name [$block getInsts]] {
+  if {[[$gate getMaster] getName] ni $clock_gate_masters || ![string match *.u_cell [$gate getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  lassign [[$gate findITerm GCLK] getAvgXY] status gate_x gate_y
+  foreach iterm [$output getITerms] {
+    set buffer [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match clkbuf_0_* [$buffer getName]]} continue
+    lassign [$iterm getAvgXY] status x y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+    if {$distance <= $cts_buffer_distance} continue
+    lassign [$gate getLocation] gate_left gate_bottom
+    set width [[$gate getMaster] getWidth]
+    lassign [inside_core [expr {$gate_left + $width}] $gate_bottom] x y
+    $buffer setLocation $x $y
+    puts [format "cts: %s moved beside %s, %.0f um from it" [$buffer getName] [$gate getName] $distance]
+  }
+}
+
 # FORWARDED CLOCKS
 # sd_clk and lout_clk leave from the clock pads' nets, ahead of the root buffers, the tree and every gate. Their pads lie far from the
 # clock pads, so the tap is a chain of buffers placed along the straight line between the two pads, moved off
