@@ -43,3 +43,19 @@ proc pin_centre {pins} {
   set count [llength $pins]
   return [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
 }
+
+# Offset for the line input registers: the mean arrival of lin_clk's registers other than the port
+# registers (names in skip), after the lin_clk pad's output, in ns
+proc line_input_target {skip} {
+  set skip [lmap name $skip {string map {\\ {}} $name}]
+  set pins {}
+  foreach pin [get_full_name [all_registers -clock lin_clk -clock_pins]] {
+    if {[string map {\\ {}} [file dirname $pin]] in $skip} continue
+    lappend pins $pin
+  }
+  if {![llength $pins]} {
+    error "line_input_target: no lin_clk register outside the port registers"
+  }
+  puts "line_input_target: mean of [llength $pins] lin_clk registers"
+  return [expr {[mean_arrival $pins] - [clock_arrival u_pad_lin_clk/p2c]}]
+}

@@ -212,8 +212,7 @@ proc balance_clock {root_pad skip tolerance} {
     lassign $point at depth pins skipped
     set missing [expr {$target - [mean_of $arrival $pins]}]
     if {$missing <= $tolerance} continue
-    # Delay above skipped registers would move them too: the line input registers have no offset of
-    # their own, and the scan tester's window is set by their clock
+    # Delay above skipped registers would move them too, and they take their own offsets after this
     if {$skipped} {
       puts [format "cts: %s %d registers %.3f ns early, left: it also clocks port registers" $at \
               [llength $pins] $missing]

@@ -216,15 +216,20 @@ proc enable_registers {} {
 
 # PORT REGISTER OFFSETS
 # The SDRAM pad registers and the line output registers are clocked later than their forwarded clock's pad
-# input, by delay cells on their own branches of the tree. Each leaf net that reaches such registers gets
-# a buffer for them alone, then delay cells ahead of it until the group's offset is reached.
+# input, by delay cells on their own branches of the tree. The line input registers (the line receiver's
+# framer, on the ungated lin_clk trunk) take the mean arrival of lin_clk's other registers after the lin_clk
+# pad's output, so that they stand with the registers that they feed. Each leaf net that reaches such
+# registers gets a buffer for them alone, then delay cells ahead of it until the group's offset is reached.
 set groups [port_register_groups]
-set targets [dict create sdram [list u_pad_sd_clk $sdram_offset] line_output [list u_pad_lout_clk $line_output_offset]]
+set line_input_offset [line_input_target $port_registers]
+puts [format "cts: line input registers aim at %.3f ns after u_pad_lin_clk/p2c" $line_input_offset]
+set targets [dict create sdram [list u_pad_sd_clk/c2p $sdram_offset] line_output [list u_pad_lout_clk/c2p $line_output_offset] \
+  line_input [list u_pad_lin_clk/p2c $line_input_offset]]
 set delay_cells [lsort -real -decreasing -index 1 $offset_delay_cells]
 
 dict for {group setting} $targets {
-  lassign $setting pad target
-  set reference [clock_arrival $pad/c2p]
+  lassign $setting reference_pin target
+  set reference [clock_arrival $reference_pin]
   # Registers by leaf net
   set leaves [dict create]
   foreach inst [dict get $groups $group] {
@@ -261,7 +266,7 @@ dict for {group setting} $targets {
   # One delay cell per branch and round, the largest that does not overshoot by more than half the smallest
   for {set round 0} {$round < 20} {incr round} {
     set added 0
-    set reference [clock_arrival $pad/c2p]
+    set reference [clock_arrival $reference_pin]
     set next {}
     foreach branch $branches {
       lassign $branch name pins centre load branch_target
@@ -288,7 +293,7 @@ dict for {group setting} $targets {
     estimate_parasitics -placement
     if {!$added} break
   }
-  set reference [clock_arrival $pad/c2p]
+  set reference [clock_arrival $reference_pin]
   foreach branch $branches {
     lassign $branch name pins
     puts [format "cts: %s %s %d registers, offset %.3f ns" $group $name [llength $pins] \

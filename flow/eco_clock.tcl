@@ -128,7 +128,7 @@ proc split_leaf {leaf master fork_master} {
 
 set split 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(sdram|line_output)_clock_\d+_leaf\d+$} [$inst getName]]} continue
+  if {![regexp {^(sdram|line_output|line_input)_clock_\d+_leaf\d+$} [$inst getName]]} continue
   set points {}
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
     if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
@@ -196,7 +196,7 @@ foreach pin [all_registers -clock_pins] {
     set parts [split_by_span $points $eco_clock_leaf_span]
     # The parts of a port register branch keep its name, so that the offsets below find them as branches
     set part_name eco_clock_leaf
-    if {[regexp {^(sdram|line_output)_clock_\w*_leaf} [get_full_name $cell]]} {
+    if {[regexp {^(sdram|line_output|line_input)_clock_\w*_leaf} [get_full_name $cell]]} {
       set part_name [get_full_name $cell]_part
     }
     foreach part $parts {
@@ -236,13 +236,21 @@ if {$split || $spread_leaves} {
 # does not overshoot by more than that, one a round. The nets that kept their wires take the extracted
 # parasitics again, and the estimate is left for the new cells' short nets.
 set groups [port_register_groups]
-set targets [dict create sdram [list u_pad_sd_clk $eco_sdram_offset] line_output [list u_pad_lout_clk $eco_line_output_offset]]
+# The line input registers aim at the mean arrival of lin_clk's other registers, as in the tree stage
+set port_registers {}
+dict for {group insts} $groups {
+  lappend port_registers {*}[lmap inst $insts {$inst getName}]
+}
+set line_input_offset [line_input_target $port_registers]
+puts [format "eco_clock: line input registers aim at %.3f ns after u_pad_lin_clk/p2c" $line_input_offset]
+set targets [dict create sdram [list u_pad_sd_clk/c2p $eco_sdram_offset] \
+  line_output [list u_pad_lout_clk/c2p $eco_line_output_offset] line_input [list u_pad_lin_clk/p2c $line_input_offset]]
 set delay_cells [lsort -real -decreasing -index 1 $offset_delay_cells]
 set report [open $result_dir/reports/eco_clock_offsets.txt w]
 puts $report "group        branch                     registers  before_ns  after_ns  cells"
 
 dict for {group setting} $targets {
-  lassign $setting pad target
+  lassign $setting reference_pin target
   set leaves [dict create]
   foreach inst [dict get $groups $group] {
     set pin [$inst findITerm CLK]
@@ -252,7 +260,7 @@ dict for {group setting} $targets {
     }
     dict lappend leaves [$leaf getName] [$inst getName]/CLK
   }
-  set reference [clock_arrival $pad/c2p]
+  set reference [clock_arrival $reference_pin]
   set branches {}
   dict for {leaf pins} $leaves {
     lappend branches [list $leaf $pins [pin_centre $pins] $leaf/A [expr {[mean_arrival $pins] - $reference}] {}]
@@ -261,7 +269,7 @@ dict for {group setting} $targets {
   # One delay cell per branch and round, then the routed parasitics again for the nets that kept their wires
   for {set round 0} {$round < 6} {incr round} {
     set added 0
-    set reference [clock_arrival $pad/c2p]
+    set reference [clock_arrival $reference_pin]
     set next {}
     foreach branch $branches {
       lassign $branch leaf pins centre load before cells
@@ -291,7 +299,7 @@ dict for {group setting} $targets {
     read_spef $result_dir/6_route.spef
   }
 
-  set reference [clock_arrival $pad/c2p]
+  set reference [clock_arrival $reference_pin]
   foreach branch $branches {
     lassign $branch leaf pins centre load before cells
     puts $report [format "%-12s %-26s %9d  %9.3f  %8.3f  %s" $group $leaf [llength $pins] $before \
