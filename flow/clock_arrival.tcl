@@ -49,7 +49,7 @@ proc pin_centre {pins} {
 proc line_input_target {skip} {
   set skip [lmap name $skip {string map {\\ {}} $name}]
   set pins {}
-  foreach pin [get_full_name [all_registers -clock lin_clk -clock_pins]] {
+  foreach pin [lmap object [all_registers -clock lin_clk -clock_pins] {get_full_name $object}] {
     if {[string map {\\ {}} [file dirname $pin]] in $skip} continue
     lappend pins $pin
   }
