@@ -13,8 +13,8 @@ before the change was written, added rows E1 to E4, and its testbench found row 
 change in the RTL, the fix of E5, the transition bound, the clock tree mend and the spares)
 added rows F1 to F7, and a bench case that the review asked for found row F8. Faults
 found in the release 1.3 RTL by cases at the ports and by reading it added rows G1 to G3, and
-the sign-off of the first release 1.4 layout found rows G4 and G5, and a case at the
-ports on the release 1.4 RTL found row G6. Every bench
+the sign-off of the first release 1.4 layout found rows G4 and G5, a case at the
+ports on the release 1.4 RTL found row G6, and the first build of its mend found row G7. Every bench
 run named below passed on the final design, on the RTL and on the synthesised and final
 netlists (bench and gatesim in the clean build's sign-off run, record clean_build), and
 every sign-off check named passed there unless the row says otherwise.
@@ -706,3 +706,15 @@ every sign-off check named passed there unless the row says otherwise.
        frame 0 in the same bus frame under another MFI2; on the unmended RTL "register 05
        reads 0030, expected 00f0"). The output generator after a resume: ``idle`` checks
        group 1's output from its restart
+   * - G7
+     - Found by sign-off on the first build of the G6 mend: the line input registers, now
+       on the ungated lin_clk trunk with the framer, hung on the tree builder's trunk
+       leaves beside the west pads and reached lin_clk's edge 2.0 ns before the clock's
+       mean at slow, over the port skew limit. The gated tree had brought them to the mean
+       before, and the flow gave offsets to the SDRAM and line output registers alone.
+     - medium
+     - Fixed in the release 1.4 third layout: the line input registers are a port register
+       group with clock branches of their own, aimed at the mean arrival of lin_clk's other
+       registers, which the tree stage and the clock ECO each read
+     - Sign-off clocks (port skew) on the release 1.4 third layout; the flow's offset report
+       (line_input group)

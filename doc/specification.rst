@@ -1014,8 +1014,11 @@ Clock tree and port registers
   more than 0.1 ns before the clock's target gets delay cells ahead of it, from the root
   down. The target is the latest mean arrival among the branches of 100 registers or more
   that hang from no other branch. Port registers are left out, and a branch that also
-  clocks port registers gets no delay, since the line input registers have no offset of
-  their own and the scan tester's window on the line inputs follows their clock.
+  clocks port registers gets no delay; the port registers take their own offsets after
+  this (Port registers).
+* A unit gate (sg13g2_slgcp_1, the kit's one clock gate size) drives its tree's root
+  buffer. Where the builder places that buffer more than 200 um from the gate, at the
+  centre of the tree, the buffer moves beside the gate and drives the long wire itself.
 * The SRAM clock pins hang on the root's tree, about 2 ns before the register target at
   slow and 0.9 ns at fast. Data into an SRAM loses that much setup and gains it in hold,
   which the SRAM paths have to spare (tree stage of the first trial of this tree: setup
@@ -1047,8 +1050,12 @@ Port registers
 ~~~~~~~~~~~~~~
 
 Port registers are timed against the forwarded clock at its output pad input. Their offset
-is their clock arrival minus that of the forwarded clock's pad input. The flow places
-delay on their clock branch after the tree.
+is their clock arrival minus that of the forwarded clock's pad input. The line input
+registers, with the rest of the line receiver's framer on the ungated lin_clk trunk, are
+measured from the lin_clk pad's output instead, and aim at the mean arrival of lin_clk's
+other registers, which the tree stage and the clock ECO each read anew, so that they
+stand with the gated registers that they feed. The flow places delay on each group's
+clock branches after the tree and again after routing.
 
 .. list-table::
    :header-rows: 1
@@ -1068,7 +1075,8 @@ delay on their clock branch after the tree.
    * - line input registers
      - hold closed by delay on the data path
      -
-     -
+     - the mean of lin_clk's other registers after the lin_clk pad's output, read at
+       each stage
 
 Each group of port registers is balanced within 300 ps, except the sd_dq enable register.
 It drives the 16 pads through a gate at each pad that scan_en holds off in shift, and
