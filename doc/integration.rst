@@ -128,8 +128,8 @@ Supplies
   pads break its rules where they abut another pad.
 
 The currents at full load (twelve members at full rate in both directions) and in idle
-come from ``make power-idle`` on the final database of the release 1.4 build at the typical
-corner (run record *Release 1.4 build*). The share per pad pair is an
+come from ``make power-idle`` on the final database of the release 1.4 third layout at the
+typical corner (run record *Release 1.4 third layout*). The share per pad pair is an
 estimate: the total divided evenly. Sign-off's grid analysis shows the currents highest
 next to the east pair, so the pairs do not share evenly.
 
@@ -142,31 +142,31 @@ next to the east pair, so the pairs do not share evenly.
      - Pads (IOVDD, 3.3 V)
      - Per I/O pad pair
    * - Workload, twelve members at full rate (gate-level run)
-     - 30.4 mW, 25.3 mA
+     - 30.6 mW, 25.5 mA
      - 5.1 mA
      - 184.0 mW, 55.8 mA
      - 13.9 mA
    * - Propagated activity (estimate)
-     - 21.3 mW, 17.7 mA
-     - 3.5 mA
+     - 21.4 mW, 17.8 mA
+     - 3.6 mA
      - 28.2 mW, 8.5 mA
      - 2.1 mA
    * - Idle
-     - 2.7 mW, 2.2 mA
-     - 0.4 mA
-     - 28.2 mW, 8.5 mA
+     - 3.0 mW, 2.5 mA
+     - 0.5 mA
+     - 28.2 mW, 8.6 mA
      - 2.1 mA
 
-These come from ``make power-idle`` in the release 1.4 build's ``make signoff`` at the
-typical corner: 29.673 mW of standard cells and 0.739 mW of SRAM on the workload run,
+These come from ``make power-idle`` on the release 1.4 third layout at the typical corner:
+29.826 mW of standard cells and 0.739 mW of SRAM on the workload run,
 whose window opens once both directions run at full rate (22.11 cycles a write and read
-burst pair), 2.655 and 0.003 mW in idle, and 16.444 and 4.829 mW with the activity
+burst pair), 3.038 and 0.003 mW in idle, and 16.521 and 4.829 mW with the activity
 propagated from the ports. The propagated estimate lies below the simulated workload, so
 the workload row is the full-load figure. Currents are power over the nominal supply; the
 SRAM figures rest on the kit's typical SRAM model, so they are estimates. Sign-off's own
-power figure on the workload run is 220.1 mW with the pads. At 1.25 times the workload's
-power the static drop is 0.351% (``make power-checks``), and the worst current density is
-15.6% of the DC limit.
+power figure on the workload run is 220.3 mW with the pads. At 1.25 times the workload's
+power the static drop is 0.366% (``make power-checks``), and the worst current density is
+18.3% of the DC limit.
 
 Clocks
 ------
@@ -576,12 +576,13 @@ Idle
 Idle means no member enabled (every MEMBER_CFG.ENABLE at 0) while the SDRAM refreshes.
 The output generator then sends an all-zero bus with ``lout_spe`` and ``lout_c1j1`` low,
 and the unit clock gates close. The SPI front end, the refresh sequencer, the SDRAM pad
-registers, the two line-gate and reset synchronizers and the clock trunks stay clocked,
-and sd_clk and lout_clk keep running.
+registers, the two line-gate and reset synchronizers, the line receiver's framer (line
+input registers, slot and bus frame counters) and the clock trunks stay clocked, and
+sd_clk and lout_clk keep running.
 
-In idle the standard cells take 2.655 mW, 8.9% of the workload's 29.673 mW, against the
-specification's 15% (release 1.4 build, ``make power-idle`` at the typical corner). The pads
-take 28.2 mW in idle.
+In idle the standard cells take 3.038 mW, 10.2% of the workload's 29.826 mW, against the
+specification's 15% (release 1.4 third layout, ``make power-idle`` at the typical corner).
+The pads take 28.2 mW in idle.
 
 Metal-only changes
 ------------------

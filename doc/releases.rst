@@ -57,21 +57,58 @@ The first layout (2dc0429 through routing, then 1dbcacf from the clock ECO in th
 folder; record *Release 1.4 build*, figures in runs/signoff_1_4.csv) ended SIGNOFF FAIL
 with 23 checks passed, failing rtl and scan-mode setup (-0.296 ns at slow).
 
+Third layout
+~~~~~~~~~~~~
+
+The third layout carries one RTL change and the two flow changes that its first build
+asked for (run record *Release 1.4 third layout*, design review G6 and G7). REVISION still
+reads 0x0003.
+
+* The line receiver's framer (line input registers, slot counter and bus frame counter)
+  runs on the ungated lin_clk, so that a member enabled from idle is read on its own bytes
+  from its next bus byte however long the line gate was closed (G6). The bench's idle run
+  now enables a group again after the gate was closed for about 3.2 frames; on the
+  earlier RTL its members locked on other slots' MFI2 and lost lock at their next frame 0.
+* The line input registers, now on the ungated trunk, take clock branches of their own
+  aimed at the mean arrival of lin_clk's other registers (G7); on the first build of the
+  change they came 2.0 ns early at slow and sign-off's port skew failed.
+* A unit gate's tree root buffer more than 200 um from its gate moves beside it; on the
+  first build the line gate drove 696 um of wire with a 0.66 ns edge at slow.
+
+Its stages through placement come from the first build of the change (1d239f0, from an
+empty folder), whose inputs to them equal those of ec427bc; ``make signoff THREADS=8
+SIGNOFF_JOBS=12`` in a clean checkout of ec427bc built the rest in that folder and signed
+off. It ended SIGNOFF FAIL with 25 checks passed. rtl failed:
+16 outputs (sd_dq[1] to sd_dq[15], sd_dqm[1]), 131 register next states, 37 resets and 26
+SRAM inputs were not proved equal to the RTL, and 164 RTL registers had no partner by
+name, among them the 15 sd_dq enables that synthesis merges into one; the cause was not
+found in this session. equiv (6 of 6) and gatesim (the twelve runs on both netlists, 24 of
+24) pass on the same database. Open: the two standing rows and the hold goal (+0.026 ns at
+fast against +0.04; hold is met in every mode and corner). Port skew, which failed on the
+first build of the change, passes (lin_clk 0.043 ns at slow); setup is +0.431 ns at slow
+(the sd_dq[0] enable; scan mode +0.533 ns), the worst clock pin 133.57 ps, power
+220.26 mW and IR drop 0.293%. It is not signed off.
+
 Open items
 ~~~~~~~~~~
 
 * The two standing rows: the sd_dq pad capacitance, and sign-off's top_layer tool row,
   which still counts the 68 ports on their bond pads, with ``make top-layer`` standing in.
-* The hold goal: +0.036 ns against +0.04 ns (u_core.mark_mfi[0] to
-  u_core.u_alignment.write_mf[24] at fast). The ECO's round on the rerouted wires mends
-  hold under 0 only.
-* The SDRAM output aim of +0.35 ns at slow is missed: +0.327 ns on the sd_dq[0] enable
-  (+0.532 ns on the first layout).
-* The clock network takes 12.515 mW (own ``make power-groups``) at the workload against
+* rtl fails on the third layout (above); not diagnosed. The second layout's synthesis
+  proved every point with the same script.
+* The hold goal: +0.026 ns against +0.04 ns (a scan shift path into
+  u_core.u_reorder.u_reorder_2.dout_q[7] at fast). The ECO's round on the rerouted wires
+  mends hold under 0 only.
+* The clock network takes 12.621 mW (own ``make power-groups``) at the workload against
   release 1.1's 11.88 mW.
-* The scan tester's change on the line inputs at 4.15 ns leaves 0.077 ns of hold at a
-  chain head at slow; its window is 4.07 to 4.51 ns (``make scan-window``).
-* No second build was made for byte-equality.
+* The idle share of standard-cell power rose to 10.2% (8.6% on the second layout), within
+  the 15%: the framer's slot counter now also drives the state file's read multiplexers
+  in idle, whose registers are gated.
+* The scan tester's change on the line inputs at 4.15 ns leaves 0.131 ns of hold at a
+  chain head at slow; its window is 4.02 to 4.68 ns (``make scan-window``).
+* The third layout was not built from an empty folder at ec427bc (its stages through
+  placement come from 1d239f0's build, with equal inputs), and no second build was made
+  for byte-equality.
 * Sign-off's mutant run keeps survivor 101 (a one-cycle-late line reset of the egress FIFO
   write half), which ``make unit-egress-line-reset`` kills and the locked top testbench
   cannot see, and survivors 14 (proved equivalent in release 1.3) and 19 (nothing on the

@@ -90,6 +90,10 @@ release_1_4 (sign-off)             final  -0.296   -0.296   +0.040  0         pa
 trial_1_4_tree_hold (trial)        cts    +0.35    0        -1.272  not run   not run  not read
 build_1_4_second_a (stopped)       place  not run  not run  -       not run   not run  not read
 release_1_4_second (sign-off)      final  +0.327   0        +0.036  0         pass     1.187
+build_1_4_third_a (extracted)      eco    +0.766   0        +0.001  0         0 (drt)  not read
+build_1_4_third_a (sign-off, part) final  pass     0        pass    0         pass     not read
+release_1_4_third (extracted)      eco    +0.781   0        +0.004  0         0 (drt)  not read
+release_1_4_third (sign-off)       final  +0.431   0        +0.026  0         pass     1.187
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -223,7 +227,7 @@ release_1_4_second (sign-off)      final  +0.327   0        +0.036  0         pa
   126.66 ps; the hold figure is one of the five misses that the stopped round was to mend.
 - release_1_3 09ff384: ``make signoff THREADS=8 SIGNOFF_JOBS=7`` from an empty folder in a clean checkout
   (record release_1_3). Setup is the scan mode's (func +0.310 ns); hold is one scan link at slow. Verdict
-  FAIL, 24 checks passed; runs/signoff.csv holds its figures.
+  FAIL, 24 checks passed; runs/signoff_1_3.csv holds its figures.
 - release_1_3 e773fce: the same command at e773fce (record release_1_3); the row gives what its sign-off
   log showed before the run ended. A second build's final database is byte-equal.
 - build_1_4_a: the release 1.4 RTL, ``make finish THREADS=8`` from an empty folder, stopped in the ECO
@@ -238,7 +242,7 @@ release_1_4_second (sign-off)      final  +0.327   0        +0.036  0         pa
 - release_1_4: ``make finish THREADS=8`` from an empty folder at 2dc0429 through routing, then from the clock
   ECO at 1dbcacf in the same folder, and ``make signoff THREADS=8 SIGNOFF_JOBS=12`` (record release_1_4).
   Setup is the scan mode's, on the D pin of a chain head (func +0.532 ns). Verdict FAIL, 23 checks passed;
-  runs/signoff.csv holds its figures.
+  runs/signoff_1_4.csv holds its figures.
 - trial_1_4_tree_hold: the hold repair after the tree alone, with the tester's latest change in its
   constraints, on release_1_4's 5_2_cts.odb, THREADS=4 (record release_1_4_second_layout). Setup and hold
   are the flow's after it, on the placement estimate: the line input registers' functional hold left to
@@ -248,9 +252,19 @@ release_1_4_second (sign-off)      final  +0.327   0        +0.036  0         pa
   release_1_4_second_layout).
 - release_1_4_second: ``make signoff THREADS=8 SIGNOFF_JOBS=12`` from an empty folder in a clean checkout
   of b8dbf9d (record release_1_4_second_layout). Setup is the func mode's on the sd_dq[0] enable (scan
-  +0.370 ns); hold is at fast. Verdict FAIL on the hold goal alone, 26 checks passed; runs/signoff.csv
+  +0.370 ns); hold is at fast. Verdict FAIL on the hold goal alone, 26 checks passed; runs/signoff_1_4_second.csv
   holds its figures.
-- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the release 1.4 second layout's figures (release_1_4_second), runs/signoff_1_4.csv the first 1.4 layout's (release_1_4), and runs/signoff_1_3.csv the first release 1.3 build's (release_1_3 09ff384). runs/signoff_1_2.csv keeps release 1.2's (the base, name
+- build_1_4_third_a: ``make signoff THREADS=8 SIGNOFF_JOBS=12`` from an empty folder in a clean checkout
+  of 1d239f0 (the framer on the ungated line clock; record release_1_4_third_layout), stopped at the views;
+  its sign-off then ran in the same folder (``make signoff THREADS=8 SIGNOFF_JOBS=6``) and was stopped after
+  25 checks had reported: clocks failed on the line input registers' port skew (2.0018 ns at slow), slack
+  passed 60 of 60. The extracted row is the flow's timing after the ECO.
+- release_1_4_third: the stages through placement of build_1_4_third_a, then ``make signoff THREADS=8
+  SIGNOFF_JOBS=12`` in a clean checkout of ec427bc in that folder (record release_1_4_third_layout). The
+  extracted row is the flow's timing after the ECO (clk). Setup is the func mode's on the sd_dq[0] enable
+  (scan +0.533 ns); hold is at fast. Verdict FAIL on rtl, 25 checks passed; runs/signoff.csv holds its
+  figures.
+- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the release 1.4 third layout's figures (release_1_4_third), runs/signoff_1_4_second.csv the second 1.4 layout's (release_1_4_second), runs/signoff_1_4.csv the first 1.4 layout's (release_1_4), and runs/signoff_1_3.csv the first release 1.3 build's (release_1_3 09ff384). runs/signoff_1_2.csv keeps release 1.2's (the base, name
   toubkal, and the change, name toubkal_eco).
   runs/signoff_1_1.csv holds release 1.1's (release_1_1). runs/signoff_1_0.csv is release 1.0's, the clean build's whole run (record
   clean_build). runs/signoff_1_1_build.csv,

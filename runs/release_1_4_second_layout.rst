@@ -121,8 +121,8 @@ The sign-off of ``make signoff`` above, with the pending list of 8d0ae23 (the rt
 setup and setup goal rows gone), ended SIGNOFF FAIL with 26 checks passed. Its only failed
 check was goals: hold_slack_ns +0.036 ns against the project's goal of +0.04 ns. Open on
 the two standing rows: electrical (the sd_dq pad pins at 10.36 to 10.39 pF against 10 pF)
-and routing (top_layer, the 68 ports on their bond pads). runs/signoff.csv holds its
-figures; the first layout's are kept in runs/signoff_1_4.csv.
+and routing (top_layer, the 68 ports on their bond pads). runs/signoff_1_4_second.csv holds
+its figures; the first layout's are kept in runs/signoff_1_4.csv.
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,7 @@ notes](doc/integration.rst), [hand-off views](doc/handoff.rst), [releases](doc/r
 | 1.1 | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of commit 36ed651 ([Release 1.1 build](runs/release_1_1.rst), sign-off figures in runs/signoff_1_1.csv) | SIGNOFF OPEN with 27 checks passed and the same two rows open. The sd_dq pad pins read 10.36 to 10.39 pF against 10 pF, and top_layer counts the 68 ports on their bond pads on TopMetal2. Not signed off. Two 1.1 aims are missed, the clock network at 11.88 mW against 11.5 mW and a chain of three delay cells on the worst clk path at global route. |
 | 1.2 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout: the base (the 1.1 RTL built by the flow of f346c9e, byte-equal to the repeatability builds) and its sign-off, then `make signoff-eco` at ee5d57c in the same folder for the metal change ([Release 1.2 metal change](runs/release_1_2.rst), figures in runs/signoff_1_2.csv) | Base: SIGNOFF OPEN on three rows, the two of 1.1 and a clock pin slew of 151.85 ps at typical against 150 ps. Change: SIGNOFF OPEN, 26 checks passed, frozen, slack, DRC, LVS and equivalence with the patched RTL among them; open on the same three rows and on two of its goals, setup +0.063 ns against +0.073 and 341 nets rerouted against 337. Not signed off. |
 | 1.3 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout of 09ff384, the first release build ([Release 1.3 build](runs/release_1_3.rst), sign-off figures in runs/signoff_1_3.csv) | Not signed off. One scan link missed hold (-0.348 ns at slow in every mode), which the ECO's repair round could not mend with one delay cell; e773fce mends it with a chain of delay cells, and its build from an empty folder (final database byte-equal to a second build's) ended SIGNOFF OPEN with 25 checks passed, hold +0.044 ns. Open in it besides the two standing rows: a scan chain head on an early clock branch (port skew 2.007 ns against 1.5 in scan mode) and the setup goal (+0.117 ns in scan mode against +0.15). |
-| 1.4 | second layout: `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of b8dbf9d ([Release 1.4 second layout](runs/release_1_4_second_layout.rst), sign-off figures in runs/signoff.csv) | Not signed off. SIGNOFF FAIL with 26 checks passed: only goals failed, on hold +0.036 ns against the project's goal of +0.04 (hold met in every mode and corner); open on the two standing rows. rtl passes, every point proved, and scan-mode setup is +0.370 ns at slow. The hold goal now stands on the pending list; sign-off run again with that list on the same database ended SIGNOFF OPEN with 27 checks passed (open: routing, electrical, goals; not applicable: frozen, rebuilt, levels, faults). Functional and MBIST setup +0.327 ns, worst clock pin 139.28 ps, power 220.12 mW. The first layout (2dc0429 through routing, then 1dbcacf from the clock ECO; [Release 1.4 build](runs/release_1_4.rst), runs/signoff_1_4.csv) failed rtl and scan-mode setup (-0.296 ns). |
+| 1.4 | third layout: stages through placement from the build of 1d239f0 from an empty folder, then `make signoff THREADS=8 SIGNOFF_JOBS=12` in a clean checkout of ec427bc in that folder ([Release 1.4 third layout](runs/release_1_4_third_layout.rst), sign-off figures in runs/signoff.csv) | Not signed off. SIGNOFF FAIL with 25 checks passed: rtl failed (16 outputs, 131 register next states, 37 resets and 26 SRAM inputs not proved equal to the RTL, 164 RTL registers without a partner by name, among them the 15 sd_dq enables that synthesis merges; not diagnosed, equiv and gatesim pass); open on the two standing rows and on the hold goal (+0.026 ns against +0.04; hold met in every mode and corner). Port skew, the first build's failure, passes (lin_clk 0.043 ns at slow). Setup +0.431 ns (func and mbist, sd_dq[0] enable), scan +0.533 ns; worst clock pin 133.57 ps; power 220.26 mW. The second layout (b8dbf9d, [Release 1.4 second layout](runs/release_1_4_second_layout.rst), runs/signoff_1_4_second.csv) ended SIGNOFF FAIL on the hold goal alone (+0.036 ns); the first (2dc0429 and 1dbcacf, [Release 1.4 build](runs/release_1_4.rst), runs/signoff_1_4.csv) failed rtl and scan-mode setup. |
 
 Release 1.4 rebuilds every layer from RTL that mends five faults of 1.3: a member whose SQ changes while its
 group runs, a member enabled into a running group, the frame-15 H4 SQ of a stopping slot, the core reset at the
@@ -27,7 +27,9 @@ line output registers and the sd_dq drivers in scan shift (design review F6, F8,
 0x0003. Its second layout mends the two sign-off failures of the first: synthesis keeps
 each memory at its declared word width, so that every register keeps the RTL's name and the
 check of the final netlist against the RTL proves every point, and the hold repairs keep the
-scan mode's bound on the line inputs (design review G4 and G5). Release 1.3 rebuilt every layer with the 1.2 change in its RTL and design review E5 fixed. Release 1.2 is a metal-only change on the base, which is the 1.1 RTL built by this release's flow. That flow
+scan mode's bound on the line inputs (design review G4 and G5). Its third layout runs the line receiver's
+framer on the ungated line clock, so that a member enabled from idle is read on its own bytes from its next bus
+byte (design review G6), with the line input registers on clock branches of their own (G7). Release 1.3 rebuilt every layer with the 1.2 change in its RTL and design review E5 fixed. Release 1.2 is a metal-only change on the base, which is the 1.1 RTL built by this release's flow. That flow
 repeats exactly ([Base repeatability](runs/base_repeatability.rst)). The change adds ALARM.DELAY_WARN and REVISION
 with spare cells ([Release 1.2 metal change](runs/release_1_2.rst)). Release 1.1's own build could not be rebuilt exactly, because its tree stage
 depended on heap addresses. Commit f346c9e fixed that. Release 1.2 is rebuilt from its commit: `git checkout ee5d57c && make signoff THREADS=8 SIGNOFF_JOBS=7` builds its base and its metal change and signs off both. The open items and caveats of every release are in
@@ -35,7 +37,7 @@ depended on heap addresses. Commit f346c9e fixed that. Release 1.2 is rebuilt fr
 
 ## Targets and results
 
-"Release" is the release 1.4 second layout and its sign-off (record [Release 1.4 second layout](runs/release_1_4_second_layout.rst), runs/signoff.csv).
+"Release" is the release 1.4 third layout and its sign-off (record [Release 1.4 third layout](runs/release_1_4_third_layout.rst), runs/signoff.csv).
 Earlier releases' figures are in [releases](doc/releases.rst) and the records of runs/. Slow is 1.08 V, 125 C with 5% OCV, and
 fast is 1.32 V, -40 C.
 
@@ -44,53 +46,54 @@ fast is 1.32 V, -40 C.
 | Write and read burst pair, capacity run | at most 22 cycles | 21.7 cycles | release (bench, goals) | closed |
 | Workload power window at full rate | 22.05 cycles a pair | 22.11 cycles a pair over the window (steady counts 22.04 to 22.16) | release (bench) | closed |
 | Differential delay of a group | 64 ms (24,192 bursts) without alarm, payload checked | `make bench-delay64` passes at 24,192 bursts past the region wrap, in 146 s ([64 ms differential delay](runs/delay64.rst)) | by hand at each release, 52aba8d | closed |
-| Bench on RTL, twelve runs | all pass | 16 of 16 items; the runs took 129 s against sign-off's 40 s guideline | release | closed, slow |
+| Bench on RTL, twelve runs | all pass | 16 of 16 items; the runs took 112 s against sign-off's 40 s guideline | release | closed, slow |
 | Own benches (core reset at the line output, sd_dq in shift, egress FIFO under line resets, scheduler) | all pass | pass | `make ci` | closed |
 | Coverage | 90% lines and branches | 98.7% lines, 97.6% branches | release | closed |
 | Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 14, 19 and 101 (101 killed by `make unit-egress-line-reset`) | release | closed |
 | Bench on the synthesised and final netlists | all pass | 24 of 24 items | release (gatesim) | closed |
-| Start utilization | 52% | 54.8% at global placement (1.073 mm2 of cells, 55,844 cells) | release, `openroad -python -exit tests/check_floorplan.py` on 4_1_global_place.odb | closed |
+| Start utilization | 52% | 54.8% at global placement (1.074 mm2 of cells, 55,958 cells) | release, `openroad -python -exit tests/check_floorplan.py` on 4_1_global_place.odb | closed |
 | Die | at most 6,964,321 um2 | 2,639 um square | release (goals) | closed |
-| Setup, every mode | 0 ns | func and mbist +0.327 ns (sd_dq[0] enable); scan +0.370 ns (lin_data[3] to the D pin of its line input register under the 10 ns bound) | release | closed |
-| Hold, every mode and corner | 0 ns | +0.036 ns fast, +0.054 typical, +0.061 slow, the same in every mode | release | closed |
-| Hold goal (project's margin) | +0.04 ns | +0.036 ns | release (goals) | missed (pending row) |
-| Scan tester's window on the line inputs at slow | contains 4.15 ns | 4.07 to 4.51 ns (1.58 to 6.88 ns at fast) | release, `make scan-window` | closed |
-| SDRAM output setup at slow (aim) | +0.35 ns | +0.327 ns (sd_dq[0], output enable) | release | missed by 0.023 ns |
-| SDRAM pad register offsets | 3.0 to 4.5 ns slow | 3.35 to 3.69 ns slow, the sd_dq enable register 2.98 ns on its own branch (clock ECO's estimate) | release database, flow report | closed |
-| Line output register offset | about 3.9 ns slow after routing | 3.85 to 3.90 ns slow (clock ECO's estimate) | release database, flow report | closed |
-| Port skew | 1.5 ns | 0.448 ns in scan mode (clk), 0.128 ns lin_clk | release (clocks) | closed |
+| Setup, every mode | 0 ns | func and mbist +0.431 ns (sd_dq[0] enable); scan +0.533 ns (lin_data[7] to the D pin of its line input register under the 10 ns bound) | release | closed |
+| Hold, every mode and corner | 0 ns | +0.026 ns fast, +0.076 typical, +0.083 slow, the same in every mode | release | closed |
+| Hold goal (project's margin) | +0.04 ns | +0.026 ns (a scan shift path into u_core.u_reorder.u_reorder_2.dout_q[7]) | release (goals) | missed (pending row) |
+| Scan tester's window on the line inputs at slow | contains 4.15 ns | 4.02 to 4.68 ns (1.57 to 6.95 ns at fast) | release, `make scan-window` | closed |
+| SDRAM output setup at slow (aim) | +0.35 ns | +0.431 ns (sd_dq[0], output enable) | release | closed |
+| SDRAM pad register offsets | 3.0 to 4.5 ns slow | 3.34 to 3.44 ns slow, the sd_dq enable register 3.00 ns on its own branch (clock ECO's estimate) | release database, flow report | closed |
+| Line output register offset | about 3.9 ns slow after routing | 3.84 to 3.92 ns slow (clock ECO's estimate) | release database, flow report | closed |
+| Line input register offset | the mean of lin_clk's other registers (2.45 ns slow after routing) | 2.57 to 2.64 ns slow (clock ECO's estimate; the ECO only adds delay) | release database, flow report | closed |
+| Port skew | 1.5 ns | 0.043 ns lin_clk (func, slow), 0.513 ns clk in scan mode | release (clocks) | closed |
 | Global route overflow, detailed route markers | none | 0 and 0, also after the ECO | release | closed |
 | Antenna ratio | none over | none | release | closed |
 | Slew, capacitance | within limits | sd_dq pad pins 10.36 to 10.39 pF against 10 pF | release | open (limit item) |
-| Static IR drop at the workload's power | 1.6% per rail | 0.279% VDD, 0.202% VSS at 220.12 mW | release (ir) | closed |
-| Static IR drop at 1.25 x workload power | 2% per rail | 0.349% | release, `make power-checks` | closed |
-| Idle standard-cell power | 15% of full load | 8.6% (2.549 of 29.696 mW) | release, `make power-checks` | closed |
-| Current density at 1.25 x workload current | 70% of the DC limit | 15.3% | release, `make power-checks` | closed |
-| Clock network power at the workload (aim) | at most 11.88 mW | 12.515 mW | release, `make power-groups` | missed (pending row) |
+| Static IR drop at the workload's power | 1.6% per rail | 0.293% VDD, 0.200% VSS at 220.26 mW | release (ir) | closed |
+| Static IR drop at 1.25 x workload power | 2% per rail | 0.366% | release, `make power-checks` | closed |
+| Idle standard-cell power | 15% of full load | 10.2% (3.038 of 29.826 mW) | release, `make power-checks` | closed |
+| Current density at 1.25 x workload current | 70% of the DC limit | 18.3% | release, `make power-checks` | closed |
+| Clock network power at the workload (aim) | at most 11.88 mW | 12.621 mW | release, `make power-groups` | missed (pending row) |
 | Spare cells | about 1% of the cells | 66 groups, 1,056 cells, 1.10% | release, `make spare-cells` | closed |
-| Final netlist against the RTL (rtl) | pass | 6 of 6 items, every point proved | release | closed |
+| Final netlist against the RTL (rtl) | pass | 2 of 6 items: 16 outputs, 131 register next states, 37 resets and 26 SRAM inputs not proved; 164 RTL registers without a partner by name | release | failed (not diagnosed) |
 | LVS | pass | 23 of 23 items | release | closed |
 | DRC | pass | 3 of 3 items, main and density decks | release | closed |
 | Crossings | pass | 12 of 12 items | release | closed |
 | Scan shift through every chain (own check) | pass, sd_dq undriven | 8 chains, 2,325 bits, sd_dq undriven in 1,462 shift cycles | release, `make scan-shift` | closed |
-| Top signal layer (own check for top_layer) | Metal5 | 64,600 routed signal nets, none above Metal5 outside the pads | release, `make top-layer` | closed (sign-off's item is a tool row) |
+| Top signal layer (own check for top_layer) | Metal5 | 64,944 routed signal nets, none above Metal5 outside the pads | release, `make top-layer` | closed (sign-off's item is a tool row) |
 | Hand-off views (own check) | every view built and read back | every view built and read back | release, `make views` | closed |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; only the hold goal failed (+0.036 against +0.04), now a pending row, and run again with that row SIGNOFF OPEN with 27 checks passed (open: routing, electrical, goals; not applicable: frozen, rebuilt, levels, faults) | release, runs/signoff.csv | open |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; rtl failed; open on routing and electrical (the two standing rows) and goals (the hold goal's pending row, +0.026 ns against +0.04) | release, runs/signoff.csv | open |
 
 ## 1.1 to 1.4
 
-| Figure | 1.1 | 1.2 | 1.3, first release build (09ff384) | 1.4, first layout | 1.4, second layout (b8dbf9d) |
-|---|---|---|---|---|---|
-| Setup, worst at slow | +0.154 ns | base +0.093, change +0.063 ns | +0.117 ns (scan, tester input); func and mbist +0.39 ns or more | -0.296 ns (scan, D pin of a chain head); func and mbist +0.532 ns | +0.327 ns (func and mbist, sd_dq[0] enable); scan +0.370 ns |
-| Hold, worst | +0.043 ns | base +0.051, change +0.053 ns | -0.348 ns at slow, one scan link (mended in e773fce) | +0.040 ns (func, fast) | +0.036 ns (fast, every mode) |
-| Worst clock pin at typical | under 150 ps | 151.85 ps base, 152.72 ps change | no pin over 140 ps | 137.30 ps | 139.28 ps |
-| Registers out of scan | 0 | 8 (the change's flops) | 0 (8 chains, 2,313 bits; spares excepted) | 0 (8 chains, 2,325 bits; spares excepted) | 0 (8 chains, 2,325 bits; spares excepted) |
-| Spares | 66 groups, 1,056 cells, unused | 183 used, 873 free | 66 groups, 1,056 cells, unused, 22 with room for wires | 66 groups, 1,056 cells, unused | 66 groups, 1,056 cells, unused |
-| SDRAM outputs at slow | +0.497 ns | not read | +0.310 ns (sd_dq output enable) | +0.532 ns (sd_dq output enable) | +0.327 ns (sd_dq output enable) |
-| Verdict | SIGNOFF OPEN, two rows | base OPEN on three rows, change on three rows and two goals | not signed off (above) | SIGNOFF FAIL: rtl, scan setup, a stale pending row | SIGNOFF FAIL: the hold goal (+0.036 against +0.04), now a pending row |
+| Figure | 1.1 | 1.2 | 1.3, first release build (09ff384) | 1.4, first layout | 1.4, second layout (b8dbf9d) | 1.4, third layout (ec427bc) |
+|---|---|---|---|---|---|---|
+| Setup, worst at slow | +0.154 ns | base +0.093, change +0.063 ns | +0.117 ns (scan, tester input); func and mbist +0.39 ns or more | -0.296 ns (scan, D pin of a chain head); func and mbist +0.532 ns | +0.327 ns (func and mbist, sd_dq[0] enable); scan +0.370 ns | +0.431 ns (func and mbist, sd_dq[0] enable); scan +0.533 ns |
+| Hold, worst | +0.043 ns | base +0.051, change +0.053 ns | -0.348 ns at slow, one scan link (mended in e773fce) | +0.040 ns (func, fast) | +0.036 ns (fast, every mode) | +0.026 ns (fast, every mode) |
+| Worst clock pin at typical | under 150 ps | 151.85 ps base, 152.72 ps change | no pin over 140 ps | 137.30 ps | 139.28 ps | 133.57 ps |
+| Registers out of scan | 0 | 8 (the change's flops) | 0 (8 chains, 2,313 bits; spares excepted) | 0 (8 chains, 2,325 bits; spares excepted) | 0 (8 chains, 2,325 bits; spares excepted) | 0 (8 chains, 2,325 bits; spares excepted) |
+| Spares | 66 groups, 1,056 cells, unused | 183 used, 873 free | 66 groups, 1,056 cells, unused, 22 with room for wires | 66 groups, 1,056 cells, unused | 66 groups, 1,056 cells, unused | 66 groups, 1,056 cells, unused |
+| SDRAM outputs at slow | +0.497 ns | not read | +0.310 ns (sd_dq output enable) | +0.532 ns (sd_dq output enable) | +0.327 ns (sd_dq output enable) | +0.431 ns (sd_dq output enable) |
+| Verdict | SIGNOFF OPEN, two rows | base OPEN on three rows, change on three rows and two goals | not signed off (above) | SIGNOFF FAIL: rtl, scan setup, a stale pending row | SIGNOFF FAIL: the hold goal (+0.036 against +0.04), now a pending row | SIGNOFF FAIL: rtl (not diagnosed); the hold goal (+0.026) open on its pending row |
 
 Power, idle share, IR and EM of 1.3 come from its sign-off run, which had not ended when this table was
-written; [Release 1.3 build](runs/release_1_3.rst) has what was read. Those of the 1.4 second layout are in the targets above, and the first layout's in [Release 1.4 build](runs/release_1_4.rst).
+written; [Release 1.3 build](runs/release_1_3.rst) has what was read. Those of the 1.4 third layout are in the targets above, the second layout's in [Release 1.4 second layout](runs/release_1_4_second_layout.rst) and the first layout's in [Release 1.4 build](runs/release_1_4.rst).
 
 ## 1.1 against 1.2
 
