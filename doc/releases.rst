@@ -81,8 +81,9 @@ SIGNOFF_JOBS=12`` in a clean checkout of ec427bc built the rest in that folder a
 off. It ended SIGNOFF FAIL with 25 checks passed. rtl failed:
 16 outputs (sd_dq[1] to sd_dq[15], sd_dqm[1]), 131 register next states, 37 resets and 26
 SRAM inputs were not proved equal to the RTL, and 164 RTL registers had no partner by
-name, among them the 15 sd_dq enables that synthesis merges into one; the cause was not
-found in this session. equiv (6 of 6) and gatesim (the twelve runs on both netlists, 24 of
+name, among them the 15 sd_dq enables that synthesis merges into one. The same check on
+the build's synthesised netlist alone proves every point, so the cause lies in the layout
+stages' netlist; it was not found in this session. equiv (6 of 6) and gatesim (the twelve runs on both netlists, 24 of
 24) pass on the same database. Open: the two standing rows and the hold goal (+0.026 ns at
 fast against +0.04; hold is met in every mode and corner). Port skew, which failed on the
 first build of the change, passes (lin_clk 0.043 ns at slow); setup is +0.431 ns at slow
@@ -94,8 +95,8 @@ Open items
 
 * The two standing rows: the sd_dq pad capacitance, and sign-off's top_layer tool row,
   which still counts the 68 ports on their bond pads, with ``make top-layer`` standing in.
-* rtl fails on the third layout (above); not diagnosed. The second layout's synthesis
-  proved every point with the same script.
+* rtl fails on the third layout (above), though it proves every point on the same build's
+  synthesised netlist; not diagnosed.
 * The hold goal: +0.026 ns against +0.04 ns (a scan shift path into
   u_core.u_reorder.u_reorder_2.dout_q[7] at fast). The ECO's round on the rerouted wires
   mends hold under 0 only.

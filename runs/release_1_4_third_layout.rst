@@ -116,12 +116,17 @@ group_fill, 8 of delay_2_coarse and the scheduler queues' storage. The note of t
 says every difference comes through those registers. This is the same class of failure as
 the first 1.4 layout's, whose cause was the widened memories; synthesis keeps every
 memory at its width here, and the second layout's synthesised netlist, from the same
-script with the framer on the gated clock, proved every point. Which merge keeps the
-check's own pairing from closing was not found in this session, and the check on this
-build's synthesised netlist alone (linked into a database, scratch configuration, ``--only
-rtl``) had not ended when this record was written. equiv (final against synthesised
+script with the framer on the gated clock, proved every point. The check on this
+build's synthesised netlist alone (linked into a database by OpenROAD, a scratch
+configuration naming it as the final database, ``--only rtl``) proved every point, 6 of 6
+items, in 238 s. So synthesis is not the cause this time: the check did not close on the
+netlist that the layout stages made from it, while equiv (final against synthesised
 netlist, 6 of 6) and gatesim (the twelve runs on both netlists from three random starts
-and all ones, 24 of 24) pass on the same database.
+and all ones, 24 of 24) pass on the same database. Which layout step's change (scan
+insertion, the reset multiplexers, the tree, hold and ECO cells) keeps the check's own
+pairing from closing was not found in this session; the same check on the databases after
+global placement and after the tree stage was started and had not ended when this record
+was written.
 
 .. list-table::
    :header-rows: 1
