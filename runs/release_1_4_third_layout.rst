@@ -124,9 +124,10 @@ netlist that the layout stages made from it, while equiv (final against synthesi
 netlist, 6 of 6) and gatesim (the twelve runs on both netlists from three random starts
 and all ones, 24 of 24) pass on the same database. Which layout step's change (scan
 insertion, the reset multiplexers, the tree, hold and ECO cells) keeps the check's own
-pairing from closing was not found in this session; the same check on the databases after
-global placement and after the tree stage was started and had not ended when this record
-was written.
+pairing from closing was not found in this session. The same check on the databases after
+global placement and after the tree stage (same scratch configuration) stopped at once:
+its netlist reader refused a cell and a net that both bear the name scan_link_0_0 in those
+databases, so those runs decide nothing.
 
 .. list-table::
    :header-rows: 1
