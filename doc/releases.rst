@@ -77,7 +77,7 @@ reads 0x0003.
 
 Its stages through placement come from the first build of the change (1d239f0, from an
 empty folder), whose inputs to them equal those of ec427bc; ``make signoff THREADS=8
-SIGNOFF_JOBS=12`` in a clean checkout of ec427bc built the rest in that folder and signed
+SIGNOFF_JOBS=12`` in a clean checkout of ec427bc built the rest in a copy of that folder and signed
 off. It ended SIGNOFF FAIL with 25 checks passed. rtl failed:
 16 outputs (sd_dq[1] to sd_dq[15], sd_dqm[1]), 131 register next states, 37 resets and 26
 SRAM inputs were not proved equal to the RTL, and 164 RTL registers had no partner by

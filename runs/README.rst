@@ -260,7 +260,7 @@ release_1_4_third (sign-off)       final  +0.431   0        +0.026  0         pa
   25 checks had reported: clocks failed on the line input registers' port skew (2.0018 ns at slow), slack
   passed 60 of 60. The extracted row is the flow's timing after the ECO.
 - release_1_4_third: the stages through placement of build_1_4_third_a, then ``make signoff THREADS=8
-  SIGNOFF_JOBS=12`` in a clean checkout of ec427bc in that folder (record release_1_4_third_layout). The
+  SIGNOFF_JOBS=12`` in a clean checkout of ec427bc in a copy of that folder (record release_1_4_third_layout). The
   extracted row is the flow's timing after the ECO (clk). Setup is the func mode's on the sd_dq[0] enable
   (scan +0.533 ns); hold is at fast. Verdict FAIL on rtl, 25 checks passed; runs/signoff.csv holds its
   figures.

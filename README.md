@@ -19,7 +19,7 @@ notes](doc/integration.rst), [hand-off views](doc/handoff.rst), [releases](doc/r
 | 1.1 | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of commit 36ed651 ([Release 1.1 build](runs/release_1_1.rst), sign-off figures in runs/signoff_1_1.csv) | SIGNOFF OPEN with 27 checks passed and the same two rows open. The sd_dq pad pins read 10.36 to 10.39 pF against 10 pF, and top_layer counts the 68 ports on their bond pads on TopMetal2. Not signed off. Two 1.1 aims are missed, the clock network at 11.88 mW against 11.5 mW and a chain of three delay cells on the worst clk path at global route. |
 | 1.2 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout: the base (the 1.1 RTL built by the flow of f346c9e, byte-equal to the repeatability builds) and its sign-off, then `make signoff-eco` at ee5d57c in the same folder for the metal change ([Release 1.2 metal change](runs/release_1_2.rst), figures in runs/signoff_1_2.csv) | Base: SIGNOFF OPEN on three rows, the two of 1.1 and a clock pin slew of 151.85 ps at typical against 150 ps. Change: SIGNOFF OPEN, 26 checks passed, frozen, slack, DRC, LVS and equivalence with the patched RTL among them; open on the same three rows and on two of its goals, setup +0.063 ns against +0.073 and 341 nets rerouted against 337. Not signed off. |
 | 1.3 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout of 09ff384, the first release build ([Release 1.3 build](runs/release_1_3.rst), sign-off figures in runs/signoff_1_3.csv) | Not signed off. One scan link missed hold (-0.348 ns at slow in every mode), which the ECO's repair round could not mend with one delay cell; e773fce mends it with a chain of delay cells, and its build from an empty folder (final database byte-equal to a second build's) ended SIGNOFF OPEN with 25 checks passed, hold +0.044 ns. Open in it besides the two standing rows: a scan chain head on an early clock branch (port skew 2.007 ns against 1.5 in scan mode) and the setup goal (+0.117 ns in scan mode against +0.15). |
-| 1.4 | third layout: stages through placement from the build of 1d239f0 from an empty folder, then `make signoff THREADS=8 SIGNOFF_JOBS=12` in a clean checkout of ec427bc in that folder ([Release 1.4 third layout](runs/release_1_4_third_layout.rst), sign-off figures in runs/signoff.csv) | Not signed off. SIGNOFF FAIL with 25 checks passed: rtl failed (16 outputs, 131 register next states, 37 resets and 26 SRAM inputs not proved equal to the RTL, 164 RTL registers without a partner by name, among them the 15 sd_dq enables that synthesis merges; not diagnosed: the same check proves every point on the build's synthesised netlist alone, and equiv, final against synthesised netlist, and gatesim pass); open on the two standing rows and on the hold goal (+0.026 ns against +0.04; hold met in every mode and corner). Port skew, the first build's failure, passes (lin_clk 0.043 ns at slow). Setup +0.431 ns (func and mbist, sd_dq[0] enable), scan +0.533 ns; worst clock pin 133.57 ps; power 220.26 mW. The second layout (b8dbf9d, [Release 1.4 second layout](runs/release_1_4_second_layout.rst), runs/signoff_1_4_second.csv) ended SIGNOFF FAIL on the hold goal alone (+0.036 ns); the first (2dc0429 and 1dbcacf, [Release 1.4 build](runs/release_1_4.rst), runs/signoff_1_4.csv) failed rtl and scan-mode setup. |
+| 1.4 | third layout: stages through placement from the build of 1d239f0 from an empty folder, then `make signoff THREADS=8 SIGNOFF_JOBS=12` in a clean checkout of ec427bc in a copy of that folder ([Release 1.4 third layout](runs/release_1_4_third_layout.rst), sign-off figures in runs/signoff.csv) | Not signed off. SIGNOFF FAIL with 25 checks passed: rtl failed (16 outputs, 131 register next states, 37 resets and 26 SRAM inputs not proved equal to the RTL, 164 RTL registers without a partner by name, among them the 15 sd_dq enables that synthesis merges; not diagnosed: the same check proves every point on the build's synthesised netlist alone, and equiv, final against synthesised netlist, and gatesim pass); open on the two standing rows and on the hold goal (+0.026 ns against +0.04; hold met in every mode and corner). Port skew, the first build's failure, passes (lin_clk 0.043 ns at slow). Setup +0.431 ns (func and mbist, sd_dq[0] enable), scan +0.533 ns; worst clock pin 133.57 ps; power 220.26 mW. The second layout (b8dbf9d, [Release 1.4 second layout](runs/release_1_4_second_layout.rst), runs/signoff_1_4_second.csv) ended SIGNOFF FAIL on the hold goal alone (+0.036 ns); the first (2dc0429 and 1dbcacf, [Release 1.4 build](runs/release_1_4.rst), runs/signoff_1_4.csv) failed rtl and scan-mode setup. |
 
 Release 1.4 rebuilds every layer from RTL that mends five faults of 1.3: a member whose SQ changes while its
 group runs, a member enabled into a running group, the frame-15 H4 SQ of a stopping slot, the core reset at the
