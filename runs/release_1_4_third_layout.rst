@@ -185,8 +185,9 @@ Own checks of the same build, on its final database:
   standard-cell power; 8.6% on the second layout), IR 0.366% at 1.25 times the workload's
   power, current density 18.3% of the limit; the clock network 12.621 mW at the workload
   against 11.88 mW (3,729 cells; 12.515 mW on the second layout), a pending row.
-  ``make signoff``'s own power step ran after the sign-off; its result is in the closing
-  lines of the build log, not in this record.
+  ``make signoff``'s own power step, after the sign-off, read the same four figures
+  (power-checks PASS, power-groups FAIL), so the build's make signoff ended with a failed
+  step (the sign-off command and power-groups) after 3 h 06 min.
 * ``make scan-window``: scan mode at slow, setup at the line input registers +0.526 ns at
   worst (lin_data[7] at its D pin), hold at the chain heads +0.131 ns, so the tester's change
   may fall 4.02 to 4.68 ns after the shift edge at slow (1.57 to 6.95 ns at fast); func
