@@ -165,8 +165,8 @@ make eco-gds         # GDS of the metal change, with the fill cleared round its 
 make eco-timing      # setup and hold of every new register path at three corners
 ```
 
-CI (`.ci/run`, empty HOME) passed on a clean clone of 9ae9e13, the records of the release 1.4 second layout, in 18 min 39 s,
-and on b8dbf9d, the commit of that layout, in 17 min 52 s beside its build (earlier: 1dbcacf in 19 min 14 s, 09ff384 in 18 min 44 s, 0825c03 in 15 min, ee5d57c in 17 min 41 s).
+CI (`.ci/run`, empty HOME) passed on a clean clone of e6e8bc6, the records of the release 1.4 third layout (flow of ec427bc), in 20 min 12 s,
+and on b78bb17, the framer mend with its bench case, in 19 min 30 s beside its build (earlier: 9ae9e13 in 18 min 39 s, b8dbf9d in 17 min 52 s, 1dbcacf in 19 min 14 s, 09ff384 in 18 min 44 s, 0825c03 in 15 min, ee5d57c in 17 min 41 s).
 
 Runs repeat exactly at a fixed `THREADS` (default 6, and 8 in the records of runs/). `build/` may be a link to a
 folder outside the checkout.
