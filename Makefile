@@ -91,8 +91,8 @@ offsets:
 	done
 
 route: cts
-	$(STAGE) route --settings DESIGN KIT PLACEMENT TREE ROUTING TIMING \
-	  --inputs flow/route.tcl flow/kit.tcl flow/report.tcl $(CONSTRAINTS) $(RESULTS)/5_cts.odb \
+	$(STAGE) route --settings DESIGN KIT MACROS POWER PLACEMENT TREE ROUTING TIMING \
+	  --inputs flow/route.tcl flow/macro_diodes.tcl flow/kit.tcl flow/report.tcl $(CONSTRAINTS) $(RESULTS)/5_cts.odb \
 	  --outputs $(RESULTS)/6_route.odb -- openroad -exit flow/route.tcl
 
 eco_clock: route
@@ -102,8 +102,8 @@ eco_clock: route
 	  --outputs $(RESULTS)/6_0_eco_clock.odb -- openroad -exit flow/eco_clock.tcl
 
 eco: eco_clock
-	$(STAGE) eco --settings DESIGN KIT PLACEMENT TREE ROUTING TIMING ECO \
-	  --inputs flow/eco.tcl flow/eco_routed.tcl flow/eco_extract.tcl flow/kit.tcl flow/report.tcl $(CONSTRAINTS) \
+	$(STAGE) eco --settings DESIGN KIT MACROS POWER PLACEMENT TREE ROUTING TIMING ECO \
+	  --inputs flow/eco.tcl flow/eco_routed.tcl flow/macro_diodes.tcl flow/eco_extract.tcl flow/kit.tcl flow/report.tcl $(CONSTRAINTS) \
 	  flow/constraints/toubkal_eco_scan.sdc flow/constraints/toubkal_tester_scan.sdc $(RESULTS)/6_0_eco_clock.odb \
 	  --outputs $(RESULTS)/6_1_eco.odb -- openroad -exit flow/eco.tcl
 

@@ -2,6 +2,7 @@ source flow/kit.tcl
 source flow/report.tcl
 source flow/clock_arrival.tcl
 source flow/eco_routed.tcl
+source flow/macro_diodes.tcl
 
 # ECO ON THE ROUTED DATABASE
 # Setup, hold, slew and capacitance repair with extracted parasitics at the slow and fast corners, then the
@@ -62,6 +63,8 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports test_mode]
 
+# A repair's buffer on a macro pin's net takes its own diode
+macro_diodes eco
 global_connect
 detailed_placement
 

@@ -192,6 +192,12 @@ proc mend_routed_misses {round} {
     dict set changed $name $inst
     puts "eco: routed round $round: $name sized from $master to $bigger for $pin"
   }
+  # A delay cell ahead of a macro pin puts the pin on a new net, which takes its own diode
+  if {[dict size $changed]} {
+    dict for {name inst} [macro_diodes eco_routed_$round] {
+      dict set changed $name $inst
+    }
+  }
   return $changed
 }
 

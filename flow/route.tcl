@@ -1,8 +1,16 @@
 source flow/kit.tcl
 source flow/report.tcl
+source flow/macro_diodes.tcl
 set ::clock_tree_built 1
 load_stage $result_dir/5_cts.odb slow
 set_propagated_clock [all_clocks]
+
+# MACRO DIODES
+# A diode beside each SRAM input and beside each gate that an SRAM output drives, legalized with the rest
+macro_diodes route
+detailed_placement
+global_connect
+check_placement
 
 # GLOBAL ROUTE
 # Metal2 and Metal3 are held back so that the detailed router finds room for pin access and vias; the

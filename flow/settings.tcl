@@ -67,7 +67,7 @@ set supply_gaps_per_side 6
 set die_from_pads [expr {2 * ($sealring_offset + $bondpad_size + $pad_length) + $pads_per_side * $pad_width \
   + $supply_gaps_per_side * $supply_gap}]
 
-# Room inside the pad ring for the core ring: a 4 um offset and two 10 um rings 3 um apart
+# Room inside the pad ring for the core ring: a 2 um offset and two 10 um rings 5 um apart
 set core_margin 30.0
 
 # The utilization: cells at the start of placement (scan flops, ties and the placer's buffers) as measured
@@ -140,8 +140,11 @@ set row_min_width 30.0            ;# shorter rows beside a macro are cut
 # 10 um at the same 150 um pitch cut the mesh resistance to 0.4 times and give each crossing 2.5 times
 # the cuts, so the east feeds fall near 30% and 35%.
 set ring_width 10.0
-set ring_spacing 3.0
-set ring_core_offset 4.0
+# The two rings stand 5 um apart, TopMetal2's least space beside a line over 5 um wide on a parallel run of
+# over 50 um (TM2.bR, a rule of the kit's main deck). The inner ring keeps 2 um from the core's edge, so that
+# the outer ring and the pads' joins stay where the grid was sized.
+set ring_spacing 5.0
+set ring_core_offset 2.0
 set rail_width 0.44
 set row_height 3.78
 set top1_width 10.0
@@ -271,6 +274,9 @@ set antenna_diode sg13g2_antennanp
 # Detailed routes ran up to 2.4 times the guides' ratio on 11 nets at a margin of 30 percent, and up to
 # about twice it on 9 nets at 50 (closure trial), so the guides are held to a quarter of the limit
 set antenna_ratio_margin 75
+# A diode beside each SRAM input and beside each gate that an SRAM output drives (flow/macro_diodes.tcl);
+# one within this distance of the pin on its net serves it
+set macro_diode_reach 25.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 
