@@ -1139,8 +1139,32 @@ Power grid
   TopMetal1/TopMetal2 core ring that the five core pad pairs feed. Metal1 rails carry the
   rows, and Metal5 straps over each SRAM reach its Metal4 VDD!, VDDARRAY! and VSS! pins.
   Metal2 to Metal5 carry no straps over the standard cells.
+* The ring's two nets, each 10 um wide, stand 5 um apart, 2 um inside the core's edge:
+  TopMetal2 needs 5 um beside a line over 5 um wide on a parallel run of over 50 um
+  (TM2.bR, among the recommended rules of the kit's main deck). At 3 um apart the north
+  and south runs broke it over their whole length.
 * The static drop may be 2% per rail at 1.25 times the full-load power, that is 1.6% at
   the workload's power. We split it into 0.4% for pads and ring, 0.8% for the top mesh
   and 0.4% for vias and rails.
 * Current density stays under 70% of the DC limits of the technology at 1.25 times the
   workload's current.
+
+Antennas and fill
+-----------------
+
+* The SRAMs' abstracts carry antenna figures, but not the macro's own metal and gates, and
+  an SRAM output's driver joins its net only on Metal2 at the macro's edge. Every SRAM
+  input therefore has an antenna diode beside its pin, and every standard-cell input that
+  an SRAM output drives has one beside its cell, so that each diode joins the gate's metal
+  on the lowest layers. They are placed ahead of the first global route and again for any
+  net that a later repair puts on a macro pin. The router's antenna repair adds diodes
+  elsewhere as before.
+* Antenna ratios are judged on the final GDS as well as on the database: with the macros'
+  metal and gates counted, and a diode or driver counted for a layer only where that layer
+  and those below it join it to the gate (``make antenna-gds``, a stricter copy of the
+  kit's antenna deck made at run time). No ratio may exceed the kit's 200.
+* Metal fill keeps the kit's fill rules (MFil.*, M1Fil.* to M5Fil.*, TM1Fil.*, TM2Fil.*):
+  1 to 5 um shapes, 0.42 um from each other and from the layer's own shapes. Those rules
+  are in the kit's maximal deck, which sign-off leaves out at this size, so a release also
+  runs that deck on the final GDS.
+

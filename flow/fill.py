@@ -244,9 +244,12 @@ def metal_tile(job):
     pieces -= pieces.with_bbox_max(um(5.0) + 1, None, False)
 
     # Pieces that this tile owns
+    # Taken merged: opening and joining leave overlapping polygons in a region (the pieces of one patch
+    # after its necks are opened, grown back over each other), which the checks above read as one shape.
+    # Taken one by one, the thinning below could keep two and drop the third that joined them.
     def owned(region):
         inside = []
-        for polygon in region.each():
+        for polygon in region.each_merged():
             centre = polygon.bbox().center()
             if left <= centre.x < right and bottom <= centre.y < top_edge:
                 inside.append(polygon)

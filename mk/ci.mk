@@ -5,7 +5,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: ci ci-function ci-early four-state
 
-ci: ci-function ci-flow ci-early four-state unit-scheduler unit-core-reset-line unit-scan-pads unit-egress-line-reset
+ci: ci-function ci-flow ci-early four-state unit-scheduler unit-core-reset-line unit-scan-pads unit-egress-line-reset \
+  antenna-gds-bad
 
 # Bench, mutants and coverage on the RTL
 ci-function:
@@ -48,6 +49,7 @@ signoff-layout-checks:
 	$(MAKE) --no-print-directory top-layer || failed="$$failed top-layer"; \
 	$(MAKE) --no-print-directory spare-cells || failed="$$failed spare-cells"; \
 	$(MAKE) --no-print-directory pinout || failed="$$failed pinout"; \
+	$(MAKE) --no-print-directory antenna-gds || failed="$$failed antenna-gds"; \
 	if [ -n "$$failed" ]; then echo "make signoff-layout-checks: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-layout-checks: every step passed"
 
@@ -57,6 +59,35 @@ signoff-power-checks:
 	$(MAKE) --no-print-directory power-groups || failed="$$failed power-groups"; \
 	if [ -n "$$failed" ]; then echo "make signoff-power-checks: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-power-checks: every step passed"
+
+# ANTENNAS ON THE GDS
+# Antenna ratios on the final GDS with the SRAMs' own metal and gates counted, and a diode or driver counted
+# for a layer only where that layer and those below it join it to the gate: the kit's antenna deck, made
+# stricter at run time in the work folder. Sign-off's antenna check and OpenROAD's read the SRAMs'
+# abstracts, and the kit's deck as it stands counts a driver that only a higher metal joins. Fails on a
+# ratio over the kit's 200 in any rule, or on any other marker. The deck takes over half an hour on the
+# final GDS. antenna-gds-bad must fail: an inverter with an 83 um2 Metal1 plate on its input.
+ANTENNA_GDS ?= $(RESULTS)/7_final.gds
+ANTENNA_WORK ?= $(BUILD_DIR)/antenna_gds
+ANTENNA_LIMIT ?= 200
+
+.PHONY: antenna-gds antenna-gds-bad
+
+antenna-gds:
+	tests/antenna_gds/run.sh $(ANTENNA_GDS) toubkal_chip $(ANTENNA_WORK)/final $(ANTENNA_LIMIT)
+
+antenna-gds-bad:
+	mkdir -p $(ANTENNA_WORK)/bad
+	$(or $(PYTHON_EXE),python3) tests/antenna_gds/bad_gds.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  $(ANTENNA_WORK)/bad/antenna_bad.gds
+	@if tests/antenna_gds/run.sh $(ANTENNA_WORK)/bad/antenna_bad.gds antenna_bad $(ANTENNA_WORK)/bad $(ANTENNA_LIMIT) \
+	    > $(ANTENNA_WORK)/bad/check.log 2>&1; then \
+	  cat $(ANTENNA_WORK)/bad/check.log; echo "antenna-gds-bad: the check passed the bad input"; exit 1; \
+	fi; \
+	cat $(ANTENNA_WORK)/bad/check.log; \
+	grep -q "^antenna-gds: Ant.b_Metal1 ratio 345.4 over" $(ANTENNA_WORK)/bad/check.log || \
+	  { echo "antenna-gds-bad: the check failed otherwise"; exit 1; }; \
+	echo "antenna-gds-bad: the check failed on the plate, as it must"
 
 # TOP SIGNAL LAYER
 # Stands in for sign-off's top_layer item, which counts the ports on their bond pads: no routed or special

@@ -81,10 +81,11 @@ reason = "outside pins of the pads drive the board's 10 pF, beyond the Liberty l
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 # DECKS
-# The kit's extra rules run on one core for over two hours on this die and marked nothing on the first
-# whole sign-off pass. Whole runs leave them out, as a release does at this size.
+# The kit's extra rules (its maximal deck) hold the metal fill rules, MFil.b among them, which the main deck
+# leaves out: a release's fill broke M2Fil.b where only they see it. Every whole run takes them, though they
+# run for over an hour on this die.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # POWER
 # Fed only from the five core supply pad pairs, at the pad end of the strap nearest each pad. Points from
