@@ -1141,8 +1141,7 @@ Power grid
   Metal2 to Metal5 carry no straps over the standard cells.
 * The ring's two nets, each 10 um wide, stand 5 um apart, 2 um inside the core's edge:
   TopMetal2 needs 5 um beside a line over 5 um wide on a parallel run of over 50 um
-  (TM2.bR, among the recommended rules of the kit's main deck). At 3 um apart the north
-  and south runs broke it over their whole length.
+  (TM2.bR, among the recommended rules of the kit's main deck).
 * The static drop may be 2% per rail at 1.25 times the full-load power, that is 1.6% at
   the workload's power. We split it into 0.4% for pads and ring, 0.8% for the top mesh
   and 0.4% for vias and rails.

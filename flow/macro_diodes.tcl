@@ -1,12 +1,12 @@
 # Antenna diodes at the SRAMs' edges
 #
-# The SRAMs' own metal and gates lie inside the macro, where check_antennas and repair_antennas see only the
-# LEF's antenna figures, and the macro's output drivers join their nets on Metal2 at the macro's edge. Measured
-# on the GDS, with the macro's metal and gates counted and a driver or diode counted only from the metal that
-# joins it, two SRAM address inputs of the release 1.4 third layout stood at 234 and 236 against the limit of
-# 200. Every SRAM input therefore gets an antenna diode beside its pin, and every standard-cell input that an
-# SRAM output drives gets one beside its cell, so that the diode joins the gate's metal on the lowest layers
-# whatever the router does with the rest of the net.
+# The SRAMs' abstracts give antenna figures, but the macro's own metal and gates lie inside it, where
+# check_antennas and repair_antennas do not see them, and an SRAM output's driver joins its net only on
+# Metal2 at the macro's edge. On the GDS, with the macro's metal and gates counted and a driver or diode
+# counted only from the metal that joins it, an SRAM input's ratio can pass the limit of 200 while the
+# database's check passes. Every SRAM input therefore gets an antenna diode beside its pin, and every
+# standard-cell input that an SRAM output drives gets one beside its cell, so that the diode joins the
+# gate's metal on the lowest layers whatever the router does with the rest of the net.
 #
 # macro_diodes adds the diodes that are missing and returns a dict of the new instances by name. A pin counts
 # as served when a diode on its net stands within macro_diode_reach of it. The new diodes stand where they

@@ -81,9 +81,9 @@ reason = "outside pins of the pads drive the board's 10 pF, beyond the Liberty l
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 # DECKS
-# The kit's extra rules (its maximal deck) hold the metal fill rules, MFil.b among them, which the main deck
-# leaves out: a release's fill broke M2Fil.b where only they see it. Every whole run takes them, though they
-# run for over an hour on this die.
+# The kit's extra rules (its maximal deck) hold the fill rules that the main deck leaves out, the space
+# between fill shapes (M1Fil.b to M5Fil.b) among them. Every whole run takes them, though they run for over
+# an hour on this die.
 [decks]
 extra_rules = true
 
