@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: ci ci-function ci-early four-state
 
 ci: ci-function ci-flow ci-early four-state unit-scheduler unit-core-reset-line unit-scan-pads unit-egress-line-reset \
-  antenna-gds-bad
+  antenna-gds-bad tm2-space-bad
 
 # Bench, mutants and coverage on the RTL
 ci-function:
@@ -50,6 +50,7 @@ signoff-layout-checks:
 	$(MAKE) --no-print-directory spare-cells || failed="$$failed spare-cells"; \
 	$(MAKE) --no-print-directory pinout || failed="$$failed pinout"; \
 	$(MAKE) --no-print-directory antenna-gds || failed="$$failed antenna-gds"; \
+	$(MAKE) --no-print-directory tm2-space || failed="$$failed tm2-space"; \
 	if [ -n "$$failed" ]; then echo "make signoff-layout-checks: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-layout-checks: every step passed"
 
@@ -88,6 +89,31 @@ antenna-gds-bad:
 	grep -q "^antenna-gds: Ant.b_Metal1 ratio 345.4 over" $(ANTENNA_WORK)/bad/check.log || \
 	  { echo "antenna-gds-bad: the check failed otherwise"; exit 1; }; \
 	echo "antenna-gds-bad: the check failed on the plate, as it must"
+
+# TOPMETAL2 SPACE BESIDE WIDE LINES
+# Stands in for the kit's TM2.bR, whose deck measures with shielding and marked nothing on a core ring with
+# two 10 um sides 3 um apart: 5 um beside a TopMetal2 line over 5 um wide on a parallel run over 50 um, on
+# the final GDS without shielding. tm2-space-bad must fail on two 10 um lines 3 um apart over 100 um (and
+# not on the pair that runs only 40 um).
+TM2_GDS ?= $(RESULTS)/7_final.gds
+TM2_WORK ?= $(BUILD_DIR)/tm2_space
+
+.PHONY: tm2-space tm2-space-bad
+
+tm2-space:
+	$(or $(PYTHON_EXE),python3) tests/tm2_space/tm2_space.py $(TM2_GDS) toubkal_chip
+
+tm2-space-bad:
+	mkdir -p $(TM2_WORK)
+	$(or $(PYTHON_EXE),python3) tests/tm2_space/tm2_space.py $(TM2_WORK)/bad.gds tm2_bad --bad
+	@if $(or $(PYTHON_EXE),python3) tests/tm2_space/tm2_space.py $(TM2_WORK)/bad.gds tm2_bad > $(TM2_WORK)/bad.log 2>&1; then \
+	  cat $(TM2_WORK)/bad.log; echo "tm2-space-bad: the check passed the bad input"; exit 1; \
+	fi; \
+	cat $(TM2_WORK)/bad.log; \
+	[ "$$(grep -c '^tm2-space: 3.000 um at' $(TM2_WORK)/bad.log)" = 1 ] && \
+	  grep -q '^tm2-space: 3.000 um at (0.00, 10.00) to (100.00, 13.00)$$' $(TM2_WORK)/bad.log || \
+	  { echo "tm2-space-bad: the check failed otherwise"; exit 1; }; \
+	echo "tm2-space-bad: the check failed on the 100 um run alone, as it must"
 
 # TOP SIGNAL LAYER
 # Stands in for sign-off's top_layer item, which counts the ports on their bond pads: no routed or special
