@@ -14,7 +14,9 @@ change in the RTL, the fix of E5, the transition bound, the clock tree mend and 
 added rows F1 to F7, and a bench case that the review asked for found row F8. Faults
 found in the release 1.3 RTL by cases at the ports and by reading it added rows G1 to G3, and
 the sign-off of the first release 1.4 layout found rows G4 and G5, a case at the
-ports on the release 1.4 RTL found row G6, and the first build of its mend found row G7. Every bench
+ports on the release 1.4 RTL found row G6, and the first build of its mend found row G7. Faults
+in the release 1.4 third layout's GDS that sign-off did not show, found by the kit's decks and a stricter
+antenna count, added rows H1 to H3. Every bench
 run named below passed on the final design, on the RTL and on the synthesised and final
 netlists (bench and gatesim in the clean build's sign-off run, record clean_build), and
 every sign-off check named passed there unless the row says otherwise.
@@ -718,3 +720,39 @@ every sign-off check named passed there unless the row says otherwise.
        registers, which the tree stage and the clock ECO each read
      - Sign-off clocks (port skew) on the release 1.4 third layout; the flow's offset report
        (line_input group)
+   * - H1
+     - The core ring's two 10 um nets stood 3 um apart on TopMetal2 over the north and south
+       runs (about 1,970 um each), under the 5 um that the kit's TM2.bR asks beside a line
+       over 5 um wide on a parallel run of over 50 um. The kit's deck as run by sign-off
+       did not mark it.
+     - medium
+     - The rings stand 5 um apart, the inner one 2 um inside the core's edge, so that the
+       outer ring and the pads' joins keep their places (Power grid)
+     - ``make tm2-space`` on the final GDS (space under 5 um beside the parts over 5 um
+       wide, over runs of more than 50 um, without shielding; ``tm2-space-bad`` fails on
+       two lines 3 um apart): two places at 3.0 um on the third layout's flow, none on the
+       fourth layout (record release_1_4_fourth_layout)
+   * - H2
+     - The SRAMs' abstracts hold no macro metal or gates, and an SRAM output joins its net
+       only on Metal2 at the macro's edge, so nets at the SRAM pins passed the database's
+       antenna check while their ratios on the GDS, with the macro's metal and gates and a
+       diode counted only from the metal that joins it, stood over 200 (two SRAM address
+       inputs, 234 and 236).
+     - medium
+     - A diode beside every SRAM input and beside every gate that an SRAM output drives,
+       placed ahead of the first global route and again after each ECO repair that puts a
+       new net on a macro pin (Antennas and fill)
+     - ``make antenna-gds`` on the final GDS (the kit's antenna deck, made stricter at run
+       time; ``antenna-gds-bad`` fails on an 83 um2 plate); record release_1_4_fourth_layout
+   * - H3
+     - Metal fill: a patch's pieces, left overlapping by the opening, were checked merged
+       but kept or dropped one by one in a tile's thinning, so two Metal2 fill shapes could
+       stand 0.09 um apart where the third piece that joined them was dropped, under the
+       0.42 um of M2Fil.b. Only the kit's extra rules check fill against fill, and sign-off
+       left them out at this size.
+     - low
+     - Each tile takes its pieces merged before it owns and thins them; sign-off runs the
+       kit's extra rules (Antennas and fill)
+     - The kit's extra rules on the fill of the final GDS, and sign-off's drc with the extra
+       rules (record release_1_4_fourth_layout)
+

@@ -90,26 +90,50 @@ first build of the change, passes (lin_clk 0.043 ns at slow); setup is +0.431 ns
 (the sd_dq[0] enable; scan mode +0.533 ns), the worst clock pin 133.57 ps, power
 220.26 mW and IR drop 0.293%. It is not signed off.
 
+Fourth layout
+~~~~~~~~~~~~~
+
+The fourth layout keeps the third's RTL (REVISION still reads 0x0003) and mends three
+faults of the third layout's GDS that its sign-off did not show (run record *Release 1.4
+fourth layout*, design review H1 to H3):
+
+* The core ring's two nets stand 5 um apart on TopMetal1 and TopMetal2, 2 um inside the
+  core; at 3 um their north and south runs broke the kit's TM2.bR (H1).
+* A diode stands beside every SRAM input and beside every gate that an SRAM output drives
+  (1,285 in the final database). With the macros' own metal and gates counted on the GDS,
+  two SRAM address inputs of the third layout's flow stood at ratios of 235.6 and 232.8
+  against 200 (H2). ``make antenna-gds`` now judges the final GDS that way, in make signoff.
+* The metal fill keeps each patch's pieces whole through its thinning; two Metal2 fill
+  shapes of the third layout stood 0.09 um apart against M2Fil.b's 0.42 um (H3). Sign-off
+  now runs the kit's extra rules, which hold the fill rules.
+
+``make finish THREADS=8`` from an empty build folder in a clean checkout of 9244717 built
+it, and ``make signoff THREADS=8 SIGNOFF_JOBS=12`` at c41b238 in the same folder built the
+finish stage again (fill) and signed off. That run ended SIGNOFF FAIL with 26 checks
+passed, on goals alone: the hold goal's pending row had nothing to fail under, since hold
+is +0.048 ns against the goal's +0.04. With the row taken out (ced5c85), a second whole
+sign-off run on the same database ended @@RERUN@@. drc passes with the extra rules,
+``make antenna-gds`` passes, and rtl proves every point (the third layout's rtl failure
+did not recur; its cause was not found). Setup is +0.456 ns at slow (sd_dqm[1]; scan mode
++0.535 ns), the worst clock pin 111.43 ps, power 220.26 mW and IR drop 0.288%.
+
 Open items
 ~~~~~~~~~~
 
 * The two standing rows: the sd_dq pad capacitance, and sign-off's top_layer tool row,
   which still counts the 68 ports on their bond pads, with ``make top-layer`` standing in.
-* rtl fails on the third layout (above), though it proves every point on the same build's
-  synthesised netlist; not diagnosed.
-* The hold goal: +0.026 ns against +0.04 ns (a scan shift path into
-  u_core.u_reorder.u_reorder_2.dout_q[7] at fast). The ECO's round on the rerouted wires
-  mends hold under 0 only.
-* The clock network takes 12.621 mW (own ``make power-groups``) at the workload against
-  release 1.1's 11.88 mW.
-* The idle share of standard-cell power rose to 10.2% (8.6% on the second layout), within
+* rtl failed on the third layout and passes on the fourth; the third layout's cause was not
+  found, so it may come back on another build.
+* The clock network takes 12.594 mW on the fourth layout (own ``make power-groups``; 12.621
+  mW on the third) at the workload against release 1.1's 11.88 mW.
+* The idle share of standard-cell power is 10.2% (8.6% on the second layout), within
   the 15%: the framer's slot counter now also drives the state file's read multiplexers
   in idle, whose registers are gated.
-* The scan tester's change on the line inputs at 4.15 ns leaves 0.131 ns of hold at a
-  chain head at slow; its window is 4.02 to 4.68 ns (``make scan-window``).
-* The third layout was not built from an empty folder at ec427bc (its stages through
-  placement come from 1d239f0's build, with equal inputs), and no second build was made
-  for byte-equality.
+* The scan tester's change on the line inputs at 4.15 ns stands 0.18 ns inside its window
+  at slow, 3.97 to 4.68 ns (``make scan-window`` on the fourth layout).
+* The fourth layout's stages up to the ECO come from a build of 9244717 from an empty
+  folder, its finish stage from c41b238 in the same folder (the inputs of the earlier
+  stages are equal); no second build was made for byte-equality.
 * Sign-off's mutant run keeps survivor 101 (a one-cycle-late line reset of the egress FIFO
   write half), which ``make unit-egress-line-reset`` kills and the locked top testbench
   cannot see, and survivors 14 (proved equivalent in release 1.3) and 19 (nothing on the
@@ -223,7 +247,7 @@ Build
 
 Release 1.1 is the commit with the subject "Release 1.1: the release build of 36ed651, not signed off on
 two listed items". Its databases were built by the flow of commit 36ed651, which no later commit up to
-1.1 changes (run record *Release 1.1 build*, sign-off figures in runs/signoff.csv). It has the clock tree
+1.1 changes (run record *Release 1.1 build*, sign-off figures in runs/signoff_1_1.csv). It has the clock tree
 from the registers up, port registers beside their pads, spare cells, and mending on the ECO's rerouted
 wires.
 

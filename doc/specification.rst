@@ -1141,7 +1141,9 @@ Power grid
   Metal2 to Metal5 carry no straps over the standard cells.
 * The ring's two nets, each 10 um wide, stand 5 um apart, 2 um inside the core's edge:
   TopMetal2 needs 5 um beside a line over 5 um wide on a parallel run of over 50 um
-  (TM2.bR, among the recommended rules of the kit's main deck).
+  (TM2.bR, among the recommended rules of the kit's main deck). That deck measures the rule
+  with shielding and does not mark two wide lines side by side, so ``make tm2-space`` reads
+  the final GDS for it.
 * The static drop may be 2% per rail at 1.25 times the full-load power, that is 1.6% at
   the workload's power. We split it into 0.4% for pads and ring, 0.8% for the top mesh
   and 0.4% for vias and rails.
@@ -1157,13 +1159,14 @@ Antennas and fill
   an SRAM output drives has one beside its cell, so that each diode joins the gate's metal
   on the lowest layers. They are placed ahead of the first global route and again for any
   net that a later repair puts on a macro pin. The router's antenna repair adds diodes
-  elsewhere as before.
+  on any other net where its own check asks for them.
 * Antenna ratios are judged on the final GDS as well as on the database: with the macros'
   metal and gates counted, and a diode or driver counted for a layer only where that layer
   and those below it join it to the gate (``make antenna-gds``, a stricter copy of the
   kit's antenna deck made at run time). No ratio may exceed the kit's 200.
 * Metal fill keeps the kit's fill rules (MFil.*, M1Fil.* to M5Fil.*, TM1Fil.*, TM2Fil.*):
   1 to 5 um shapes, 0.42 um from each other and from the layer's own shapes. Those rules
-  are in the kit's maximal deck, which sign-off leaves out at this size, so a release also
-  runs that deck on the final GDS.
+  are among the kit's extra rules, which sign-off runs on the final GDS. A tile keeps or
+  drops each patch of fill whole, so that no two kept pieces of one patch stand closer
+  than 0.42 um.
 

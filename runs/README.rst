@@ -94,6 +94,11 @@ build_1_4_third_a (extracted)      eco    +0.766   0        +0.001  0         0 
 build_1_4_third_a (sign-off, part) final  pass     0        pass    0         pass     not read
 release_1_4_third (extracted)      eco    +0.781   0        +0.004  0         0 (drt)  not read
 release_1_4_third (sign-off)       final  +0.431   0        +0.026  0         pass     1.187
+third_rebuild_1_4 (global route)   route  +0.159   0        -0.225  0         not run  not read
+third_rebuild_1_4 (extracted)      eco    +0.781   0        +0.004  0         0 (drt)  not read
+release_1_4_fourth (global route)  route  +0.171   0        -0.177  0         not run  not read
+release_1_4_fourth (extracted)     eco    +0.764   0        +0.017  0         0 (drt)  not read
+release_1_4_fourth (sign-off)      final  +0.456   0        +0.048  0         pass     1.195
 =================================  =====  =======  =======  ======  ========  =======  ========
 
 - pad_ring_and_grid: stand-in core, not the design. The clk WNS comes from the sd_dq driver and load.
@@ -262,9 +267,20 @@ release_1_4_third (sign-off)       final  +0.431   0        +0.026  0         pa
 - release_1_4_third: the stages through placement of build_1_4_third_a, then ``make signoff THREADS=8
   SIGNOFF_JOBS=12`` in a clean checkout of ec427bc in a copy of that folder (record release_1_4_third_layout). The
   extracted row is the flow's timing after the ECO (clk). Setup is the func mode's on the sd_dq[0] enable
-  (scan +0.533 ns); hold is at fast. Verdict FAIL on rtl, 25 checks passed; runs/signoff.csv holds its
-  figures.
-- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the release 1.4 third layout's figures (release_1_4_third), runs/signoff_1_4_second.csv the second 1.4 layout's (release_1_4_second), runs/signoff_1_4.csv the first 1.4 layout's (release_1_4), and runs/signoff_1_3.csv the first release 1.3 build's (release_1_3 09ff384). runs/signoff_1_2.csv keeps release 1.2's (the base, name
+  (scan +0.533 ns); hold is at fast. Verdict FAIL on rtl, 25 checks passed; runs/signoff_1_4_third.csv
+  holds its figures.
+- third_rebuild_1_4: ``make place THREADS=8`` and ``make finish THREADS=8`` from an empty folder in a
+  checkout of 7639864, the third layout's flow (record release_1_4_fourth_layout). Its database names the
+  same nets as the third layout's faults and its extracted timing equals release_1_4_third's; its GDS showed
+  the TopMetal2 ring space, the two SRAM antenna ratios and the Metal2 fill space that the fourth layout
+  mends. Not signed off.
+- release_1_4_fourth: ``make finish THREADS=8`` from an empty folder in a clean checkout of 9244717, then
+  ``make signoff THREADS=8 SIGNOFF_JOBS=12`` at c41b238 in the same folder, which built the finish stage
+  again (record release_1_4_fourth_layout). The extracted row is the flow's timing after the ECO. Setup is
+  the func mode's on sd_dqm[1] (scan +0.535 ns); hold is at fast. Verdict FAIL on goals alone (a pending row
+  with nothing under it), 26 checks passed; a second whole run at ced5c85 on the same database ended
+  @@RERUN@@; runs/signoff.csv holds its figures.
+- runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the release 1.4 fourth layout's figures (release_1_4_fourth), runs/signoff_1_4_third.csv the third 1.4 layout's (release_1_4_third), runs/signoff_1_4_second.csv the second 1.4 layout's (release_1_4_second), runs/signoff_1_4.csv the first 1.4 layout's (release_1_4), and runs/signoff_1_3.csv the first release 1.3 build's (release_1_3 09ff384). runs/signoff_1_2.csv keeps release 1.2's (the base, name
   toubkal, and the change, name toubkal_eco).
   runs/signoff_1_1.csv holds release 1.1's (release_1_1). runs/signoff_1_0.csv is release 1.0's, the clean build's whole run (record
   clean_build). runs/signoff_1_1_build.csv,

@@ -101,7 +101,7 @@ Sign-off
 
 The sign-off of ``make signoff`` above ended SIGNOFF FAIL with 25 checks passed; failed:
 rtl; open: routing and electrical (the two standing rows) and goals (the hold goal's
-pending row); not applicable: frozen, rebuilt, levels, faults, record. runs/signoff.csv
+pending row); not applicable: frozen, rebuilt, levels, faults, record. runs/signoff_1_4_third.csv
 holds its figures; the second layout's are kept in runs/signoff_1_4_second.csv.
 
 rtl (the final netlist against the RTL, 4,533 s) proved the ports and every register's
