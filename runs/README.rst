@@ -91,7 +91,7 @@ trial_1_4_tree_hold (trial)        cts    +0.35    0        -1.272  not run   no
 build_1_4_second_a (stopped)       place  not run  not run  -       not run   not run  not read
 release_1_4_second (sign-off)      final  +0.327   0        +0.036  0         pass     1.187
 build_1_4_third_a (extracted)      eco    +0.766   0        +0.001  0         0 (drt)  not read
-build_1_4_third_a (sign-off, part) final  pass     0        pass    0         pass     not read
+build_1_4_third_a (signoff, part)  final  pass     0        pass    0         pass     not read
 release_1_4_third (extracted)      eco    +0.781   0        +0.004  0         0 (drt)  not read
 release_1_4_third (sign-off)       final  +0.431   0        +0.026  0         pass     1.187
 third_rebuild_1_4 (global route)   route  +0.159   0        -0.225  0         not run  not read

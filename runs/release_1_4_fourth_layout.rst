@@ -11,14 +11,14 @@ changes, and the build and sign-off of the fourth layout.
 The third layout's flow, rebuilt
 --------------------------------
 
-``make place THREADS=8`` and then ``make finish THREADS=8`` from an empty build folder in a
-clean checkout of 7639864 (the records of the third layout; its flow is that of ec427bc).
+``make place THREADS=8`` and then ``make finish THREADS=8`` from an empty build folder, in
+checkouts of 7639864 (the records of the third layout; its flow is that of ec427bc).
 Its database names the same nets at the SRAM pins as the third layout's faults did
 (net26348 on u_core.u_packer.u_staging_0.u_macro/A_ADDR[7], net21367 on
 u_core.u_reorder.u_reorder_3.u_macro/A_ADDR[6]), and its fill breaks M2Fil.b at the same
 place, so the runs below read the same layout.
 
-* ``make tm2-space`` on its final GDS (run after the build; tests/tm2_space reads TopMetal2
+* tests/tm2_space on its final GDS (run after the build, as ``make tm2-space`` would; it reads TopMetal2
   flat for space under 5 um between the layer and its parts over 5 um wide, over projected
   runs of more than 50 um, without shielding): FAIL, the core ring's VDD and VSS sides at
   3.0 um on the south run (y 334.54 to 337.54 um) and the north run (y 2,300.90 to 2,303.90
@@ -33,7 +33,9 @@ place, so the runs below read the same layout.
   them merged and found nothing, the thinning kept two and dropped the third, which had
   joined them.
 * ``make antenna-gds`` on its final GDS: FAIL, in 1,285 s. Two SRAM address inputs, each
-  with two gates marked, on every layer from Metal3 (Metal4 for the second) up::
+  with two gates marked, on every layer from Metal3 up (235.6 at (977.5, 693) um in
+  u_staging_0's macro; 214.1 on Metal3 and 232.8 from Metal4 at (2,062.5, 1,940) um in
+  u_reorder_3's)::
 
     antenna-gds: Ant.b_Metal3 ratio 235.6 over 200 at polygon: (977.445,693.89;977.445,694.875;977.575,694.875;977.575,693.89)
     antenna-gds: Ant.b_Metal3 ratio 214.1 over 200 at polygon: (2062.405,1939.33;2062.405,1939.89;2062.535,1939.89;2062.535,1939.33)

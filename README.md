@@ -29,7 +29,7 @@ each memory at its declared word width, so that every register keeps the RTL's n
 check of the final netlist against the RTL proves every point, and the hold repairs keep the
 scan mode's bound on the line inputs (design review G4 and G5). Its third layout runs the line receiver's
 framer on the ungated line clock, so that a member enabled from idle is read on its own bytes from its next bus
-byte (design review G6), with the line input registers on clock branches of their own (G7). Release 1.3 rebuilt every layer with the 1.2 change in its RTL and design review E5 fixed. Release 1.2 is a metal-only change on the base, which is the 1.1 RTL built by this release's flow. That flow
+byte (design review G6), with the line input registers on clock branches of their own (G7). Its fourth layout keeps that RTL and mends three faults of the third layout's GDS that sign-off did not show: the core ring's TopMetal2 space, antenna ratios at the SRAM pins and the spacing of Metal2 fill (H1 to H3). Release 1.3 rebuilt every layer with the 1.2 change in its RTL and design review E5 fixed. Release 1.2 is a metal-only change on the base, which is the 1.1 RTL built by this release's flow. That flow
 repeats exactly ([Base repeatability](runs/base_repeatability.rst)). The change adds ALARM.DELAY_WARN and REVISION
 with spare cells ([Release 1.2 metal change](runs/release_1_2.rst)). Release 1.1's own build could not be rebuilt exactly, because its tree stage
 depended on heap addresses. Commit f346c9e fixed that. Release 1.2 is rebuilt from its commit: `git checkout ee5d57c && make signoff THREADS=8 SIGNOFF_JOBS=7` builds its base and its metal change and signs off both. The open items and caveats of every release are in
@@ -189,8 +189,8 @@ make eco-gds         # GDS of the metal change, with the fill cleared round its 
 make eco-timing      # setup and hold of every new register path at three corners
 ```
 
-CI (`.ci/run`, empty HOME) passed on a clean clone of e6e8bc6, the records of the release 1.4 third layout (flow of ec427bc), in 20 min 12 s,
-and on b78bb17, the framer mend with its bench case, in 19 min 30 s beside its build (earlier: 9ae9e13 in 18 min 39 s, b8dbf9d in 17 min 52 s, 1dbcacf in 19 min 14 s, 09ff384 in 18 min 44 s, 0825c03 in 15 min, ee5d57c in 17 min 41 s).
+CI (`.ci/run`, empty HOME) passed on a clean clone of f2e3898, the release 1.4 fourth layout's flow and checks with its first
+records, in 29 min 33 s beside the layout's second sign-off run, and on ced5c85 in 27 min 56 s (earlier: e6e8bc6 in 20 min 12 s, b78bb17 in 19 min 30 s, 9ae9e13 in 18 min 39 s, b8dbf9d in 17 min 52 s, 1dbcacf in 19 min 14 s, 09ff384 in 18 min 44 s, 0825c03 in 15 min, ee5d57c in 17 min 41 s). Later commits change records only.
 
 Runs repeat exactly at a fixed `THREADS` (default 6, and 8 in the records of runs/). `build/` may be a link to a
 folder outside the checkout.
