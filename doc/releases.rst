@@ -112,7 +112,7 @@ it, and ``make signoff THREADS=8 SIGNOFF_JOBS=12`` at c41b238 in the same folder
 finish stage again (fill) and signed off. That run ended SIGNOFF FAIL with 26 checks
 passed, on goals alone: the hold goal's pending row had nothing to fail under, since hold
 is +0.048 ns against the goal's +0.04. With the row taken out (ced5c85), a second whole
-sign-off run on the same database ended @@RERUN@@. drc passes with the extra rules,
+sign-off run on the same database ended SIGNOFF OPEN with 27 checks passed, on the two standing rows. drc passes with the extra rules,
 ``make antenna-gds`` passes, and rtl proves every point (the third layout's rtl failure
 did not recur; its cause was not found). Setup is +0.456 ns at slow (sd_dqm[1]; scan mode
 +0.535 ns), the worst clock pin 111.43 ps, power 220.26 mW and IR drop 0.288%.

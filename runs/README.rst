@@ -279,7 +279,7 @@ release_1_4_fourth (sign-off)      final  +0.456   0        +0.048  0         pa
   again (record release_1_4_fourth_layout). The extracted row is the flow's timing after the ECO. Setup is
   the func mode's on sd_dqm[1] (scan +0.535 ns); hold is at fast. Verdict FAIL on goals alone (a pending row
   with nothing under it), 26 checks passed; a second whole run at ced5c85 on the same database ended
-  @@RERUN@@; runs/signoff.csv holds its figures.
+  SIGNOFF OPEN with 27 checks passed, on the two standing rows; runs/signoff.csv holds its figures.
 - runs/signoff.csv is written by ``signoff run signoff/toubkal.toml --record``; it holds the release 1.4 fourth layout's figures (release_1_4_fourth), runs/signoff_1_4_third.csv the third 1.4 layout's (release_1_4_third), runs/signoff_1_4_second.csv the second 1.4 layout's (release_1_4_second), runs/signoff_1_4.csv the first 1.4 layout's (release_1_4), and runs/signoff_1_3.csv the first release 1.3 build's (release_1_3 09ff384). runs/signoff_1_2.csv keeps release 1.2's (the base, name
   toubkal, and the change, name toubkal_eco).
   runs/signoff_1_1.csv holds release 1.1's (release_1_1). runs/signoff_1_0.csv is release 1.0's, the clean build's whole run (record

@@ -110,7 +110,7 @@ open: routing (top_layer, the standing tool row) and electrical (the sd_dq pad p
 capacitance, 10.36 to 10.39 pF against 10 pF, the standing row); not applicable: frozen,
 rebuilt, levels, faults, record. ced5c85 takes the row out, and a second whole run on the
 same database (``signoff run signoff/toubkal.toml -j 12 --record --out
-build/signoff/whole`` in the same folder at ced5c85) @@RERUN_RECORD@@ runs/signoff.csv holds its
+build/signoff/whole`` in the same folder at ced5c85) ended SIGNOFF OPEN with 27 checks passed; open: routing and electrical, the two standing rows; not applicable: frozen, rebuilt, levels, faults, record (drc 6,143 s and rtl 6,174 s with CI beside it; every figure as in the first run). runs/signoff.csv holds its
 figures; the third layout's are kept in runs/signoff_1_4_third.csv.
 
 Figures of the first run (the second reads the same database):

@@ -19,7 +19,7 @@ notes](doc/integration.rst), [hand-off views](doc/handoff.rst), [releases](doc/r
 | 1.1 | `make signoff THREADS=8 SIGNOFF_JOBS=12` from an empty build folder in a clean checkout of commit 36ed651 ([Release 1.1 build](runs/release_1_1.rst), sign-off figures in runs/signoff_1_1.csv) | SIGNOFF OPEN with 27 checks passed and the same two rows open. The sd_dq pad pins read 10.36 to 10.39 pF against 10 pF, and top_layer counts the 68 ports on their bond pads on TopMetal2. Not signed off. Two 1.1 aims are missed, the clock network at 11.88 mW against 11.5 mW and a chain of three delay cells on the worst clk path at global route. |
 | 1.2 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout: the base (the 1.1 RTL built by the flow of f346c9e, byte-equal to the repeatability builds) and its sign-off, then `make signoff-eco` at ee5d57c in the same folder for the metal change ([Release 1.2 metal change](runs/release_1_2.rst), figures in runs/signoff_1_2.csv) | Base: SIGNOFF OPEN on three rows, the two of 1.1 and a clock pin slew of 151.85 ps at typical against 150 ps. Change: SIGNOFF OPEN, 26 checks passed, frozen, slack, DRC, LVS and equivalence with the patched RTL among them; open on the same three rows and on two of its goals, setup +0.063 ns against +0.073 and 341 nets rerouted against 337. Not signed off. |
 | 1.3 | `make signoff THREADS=8 SIGNOFF_JOBS=7` from an empty build folder in a clean checkout of 09ff384, the first release build ([Release 1.3 build](runs/release_1_3.rst), sign-off figures in runs/signoff_1_3.csv) | Not signed off. One scan link missed hold (-0.348 ns at slow in every mode), which the ECO's repair round could not mend with one delay cell; e773fce mends it with a chain of delay cells, and its build from an empty folder (final database byte-equal to a second build's) ended SIGNOFF OPEN with 25 checks passed, hold +0.044 ns. Open in it besides the two standing rows: a scan chain head on an early clock branch (port skew 2.007 ns against 1.5 in scan mode) and the setup goal (+0.117 ns in scan mode against +0.15). |
-| 1.4 | fourth layout: `make finish THREADS=8` from an empty build folder in a clean checkout of 9244717, then `make signoff THREADS=8 SIGNOFF_JOBS=12` in the same folder at c41b238, which built the finish stage again ([Release 1.4 fourth layout](runs/release_1_4_fourth_layout.rst), sign-off figures in runs/signoff.csv) | Not signed off. SIGNOFF @@VERDICT@@. The layout mends three faults of the third layout's GDS that sign-off did not show (design review H1 to H3): the core ring's TopMetal2 space (3 um against TM2.bR's 5 um), antenna ratios at two SRAM address inputs (235.6 and 232.8 against 200 with the macros' metal and gates counted) and two Metal2 fill shapes 0.09 um apart (M2Fil.b). Sign-off now runs the kit's extra rules, and `make antenna-gds` judges antenna ratios on the GDS: both pass. rtl, which failed on the third layout, proves every point; the hold goal is met (+0.048 ns). Setup +0.456 ns (func and mbist, sd_dqm[1]), scan +0.535 ns; worst clock pin 111.43 ps; power 220.26 mW. The third layout (ec427bc, [Release 1.4 third layout](runs/release_1_4_third_layout.rst), runs/signoff_1_4_third.csv) ended SIGNOFF FAIL on rtl and the hold goal, the second (b8dbf9d, [Release 1.4 second layout](runs/release_1_4_second_layout.rst), runs/signoff_1_4_second.csv) on the hold goal alone, and the first (2dc0429 and 1dbcacf, [Release 1.4 build](runs/release_1_4.rst), runs/signoff_1_4.csv) on rtl and scan-mode setup. |
+| 1.4 | fourth layout: `make finish THREADS=8` from an empty build folder in a clean checkout of 9244717, then `make signoff THREADS=8 SIGNOFF_JOBS=12` in the same folder at c41b238, which built the finish stage again ([Release 1.4 fourth layout](runs/release_1_4_fourth_layout.rst), sign-off figures in runs/signoff.csv) | Not signed off. Its second whole sign-off run (after the hold goal's row was taken out) ended SIGNOFF OPEN with 27 checks passed, on the two standing rows; the first, in make signoff, ended SIGNOFF FAIL on that row alone. The layout mends three faults of the third layout's GDS that sign-off did not show (design review H1 to H3): the core ring's TopMetal2 space (3 um against TM2.bR's 5 um), antenna ratios at two SRAM address inputs (235.6 and 232.8 against 200 with the macros' metal and gates counted) and two Metal2 fill shapes 0.09 um apart (M2Fil.b). Sign-off now runs the kit's extra rules, and `make antenna-gds` judges antenna ratios on the GDS: both pass. rtl, which failed on the third layout, proves every point; the hold goal is met (+0.048 ns). Setup +0.456 ns (func and mbist, sd_dqm[1]), scan +0.535 ns; worst clock pin 111.43 ps; power 220.26 mW. The third layout (ec427bc, [Release 1.4 third layout](runs/release_1_4_third_layout.rst), runs/signoff_1_4_third.csv) ended SIGNOFF FAIL on rtl and the hold goal, the second (b8dbf9d, [Release 1.4 second layout](runs/release_1_4_second_layout.rst), runs/signoff_1_4_second.csv) on the hold goal alone, and the first (2dc0429 and 1dbcacf, [Release 1.4 build](runs/release_1_4.rst), runs/signoff_1_4.csv) on rtl and scan-mode setup. |
 
 Release 1.4 rebuilds every layer from RTL that mends five faults of 1.3: a member whose SQ changes while its
 group runs, a member enabled into a running group, the frame-15 H4 SQ of a stopping slot, the core reset at the
@@ -80,7 +80,7 @@ fast is 1.32 V, -40 C.
 | Scan shift through every chain (own check) | pass, sd_dq undriven | 8 chains, 2,325 bits, sd_dq undriven in 1,462 shift cycles | release, `make scan-shift` | closed |
 | Top signal layer (own check for top_layer) | Metal5 | 65,010 routed signal nets, none above Metal5 outside the pads | release, `make top-layer` | closed (sign-off's item is a tool row) |
 | Hand-off views (own check) | every view built and read back | every view built and read back | release, `make views` | closed |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; rtl failed; open on routing and electrical (the two standing rows) and goals (the hold goal's pending row, +0.026 ns against +0.04) | release, runs/signoff.csv | open |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass; open on routing and electrical (the two standing rows). The run in make signoff before the hold goal's pending row went out: SIGNOFF FAIL on that row alone | release, runs/signoff.csv | open |
 
 ## Known issues
 
@@ -110,7 +110,7 @@ fourth layout proves every point, but the cause may come back on another build.
 | Registers out of scan | 0 | 8 (the change's flops) | 0 (8 chains, 2,313 bits; spares excepted) | 0 (8 chains, 2,325 bits; spares excepted) | 0 (8 chains, 2,325 bits; spares excepted) | 0 (8 chains, 2,325 bits; spares excepted) | 0 (8 chains, 2,325 bits; spares excepted) |
 | Spares | 66 groups, 1,056 cells, unused | 183 used, 873 free | 66 groups, 1,056 cells, unused, 22 with room for wires | 66 groups, 1,056 cells, unused | 66 groups, 1,056 cells, unused | 66 groups, 1,056 cells, unused | 66 groups, 1,056 cells, unused |
 | SDRAM outputs at slow | +0.497 ns | not read | +0.310 ns (sd_dq output enable) | +0.532 ns (sd_dq output enable) | +0.327 ns (sd_dq output enable) | +0.431 ns (sd_dq output enable) | +0.456 ns (sd_dqm[1]) |
-| Verdict | SIGNOFF OPEN, two rows | base OPEN on three rows, change on three rows and two goals | not signed off (above) | SIGNOFF FAIL: rtl, scan setup, a stale pending row | SIGNOFF FAIL: the hold goal (+0.036 against +0.04), now a pending row | SIGNOFF FAIL: rtl (not diagnosed); the hold goal (+0.026) open on its pending row | SIGNOFF FAIL on a stale pending row (goals); @@RERUN@@ |
+| Verdict | SIGNOFF OPEN, two rows | base OPEN on three rows, change on three rows and two goals | not signed off (above) | SIGNOFF FAIL: rtl, scan setup, a stale pending row | SIGNOFF FAIL: the hold goal (+0.036 against +0.04), now a pending row | SIGNOFF FAIL: rtl (not diagnosed); the hold goal (+0.026) open on its pending row | SIGNOFF FAIL on a stale pending row (goals); SIGNOFF OPEN with 27 checks passed, on the two standing rows |
 
 Power, idle share, IR and EM of 1.3 come from its sign-off run, which had not ended when this table was
 written; [Release 1.3 build](runs/release_1_3.rst) has what was read. Those of the 1.4 fourth layout are in the targets above, the third layout's in [Release 1.4 third layout](runs/release_1_4_third_layout.rst), the second layout's in [Release 1.4 second layout](runs/release_1_4_second_layout.rst) and the first layout's in [Release 1.4 build](runs/release_1_4.rst).
